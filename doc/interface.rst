@@ -1,0 +1,705 @@
+FPC interface
+=============
+
+This note gives every port, data format and register of the fabric packet
+correlator at both levels, `fpc_top` and `fpc_port`. It is written to verify
+from. Times are in core_clk cycles (740.7 ps) unless a clock is named. Bit
+ranges are inclusive and bit 0 is the least significant.
+
+Top ports
+---------
+
+Ports of port partition ``p`` (``p`` = 0 to 7) are named ``sd<p>_*``,
+``rx_hi_<p>`` and ``rx_lo_<p>``. Ports 0 to 3 sit on the north edge and ports
+4 to 7 on the south edge. Link ``k`` uses ports ``k`` and ``k+4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``sd<p>_flit[129:0]``
+     - in
+     - rx of port p
+     - Two 65-bit flits, flit 0 in bits 64:0 and flit 1 in bits 129:65
+   * - ``sd<p>_vld``
+     - in
+     - rx of port p
+     - Both flits are valid in this receive cycle
+   * - ``sd<p>_ltp_end``
+     - in
+     - rx of port p
+     - This flit pair is the last of a link transfer packet (LTP)
+   * - ``sd<p>_ltp_crc[13:0]``
+     - in
+     - rx of port p
+     - The LTP's CRC-14, valid with ``sd<p>_ltp_end``
+   * - ``sd<p>_ltp_seq[7:0]``
+     - in
+     - rx of port p
+     - The LTP's sequence number, valid with ``sd<p>_ltp_end``
+   * - ``rx_hi_<p>``
+     - in
+     - clock
+     - 781.25 MHz recovered clock, used when the port runs at 100G
+   * - ``rx_lo_<p>``
+     - in
+     - clock
+     - 390.625 MHz second output, used when the port runs at 50G
+   * - ``rec<b>_data[127:0]``
+     - out
+     - core_clk
+     - Latency record of bank ``b`` (``b`` = 0 to 3)
+   * - ``rec<b>_valid``
+     - out
+     - core_clk
+     - Record offered
+   * - ``rec<b>_ready``
+     - in
+     - core_clk
+     - Capture engine takes the record
+   * - ``pclk``
+     - in
+     - clock
+     - 100 MHz APB clock
+   * - ``apb_presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - APB requester signals
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - pclk
+     - APB completer signals
+   * - ``core_clk``
+     - in
+     - clock
+     - 1.35 GHz core clock from the PLL
+   * - ``rst_n``
+     - in
+     - async
+     - Block reset, active low
+   * - ``scan_clk``
+     - in
+     - clock
+     - 100 MHz scan shift clock
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 in test: scan_clk replaces every functional clock
+   * - ``scan_en``
+     - in
+     - scan_clk
+     - 1 shifts the chains
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - scan_clk
+     - Chains 0 to 15 run through the partitions (port ``p`` has chains
+       ``2p`` and ``2p+1``), chains 16 to 19 through the top
+
+Partition ports
+---------------
+
+`fpc_port` has one parameter, ``NUM_VL``, the number of virtual lanes (4 to
+14). The top instantiates it eight times without an override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``sd_flit[129:0]``, ``sd_vld``, ``sd_ltp_end``, ``sd_ltp_crc[13:0]``,
+       ``sd_ltp_seq[7:0]``
+     - in
+     - receive
+     - As at the top
+   * - ``rx_hi``, ``rx_lo``
+     - in
+     - clock
+     - The two receive clocks
+   * - ``ev_data[159:0]``
+     - out
+     - core_clk
+     - Event, see `Event`_
+   * - ``ev_valid``
+     - out
+     - core_clk
+     - Event offered, held with its data until taken
+   * - ``ev_ready``
+     - in
+     - core_clk
+     - Top takes the event
+   * - ``st_addr[5:0]``
+     - in
+     - core_clk
+     - Status word address, see `Port status words`_
+   * - ``st_write``
+     - in
+     - core_clk
+     - 1 writes ``st_wdata``, 0 reads
+   * - ``st_wdata[31:0]``
+     - in
+     - core_clk
+     - Write data
+   * - ``st_req``
+     - in
+     - core_clk
+     - Request, four-phase with ``st_ack``
+   * - ``st_ack``
+     - out
+     - core_clk
+     - Acknowledge
+   * - ``st_rdata[31:0]``
+     - out
+     - core_clk
+     - Read data, valid while ``st_ack`` is 1
+   * - ``cfg_en``
+     - in
+     - static
+     - Port enable. While 0 the port takes no flits and makes no events
+   * - ``cfg_rate``
+     - in
+     - static
+     - 0 selects rx_hi (100G), 1 selects rx_lo (50G)
+   * - ``cfg_port_reset``
+     - in
+     - static
+     - Soft reset of the port's receive domain and of its event FIFO
+   * - ``core_clk``, ``scan_clk``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - in
+     -
+     - As at the top
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - scan_clk
+     - Chain 0 on the core_clk tree, chain 1 on the receive tree
+
+The ``cfg_*`` inputs come from pclk registers at the top and are
+synchronised inside the partition, so they may change at any time.
+
+Status handshake
+~~~~~~~~~~~~~~~~
+
+The top raises ``st_req`` with ``st_addr``, ``st_write`` and ``st_wdata``
+stable. The port synchronises the request into its receive domain, performs
+the access, and raises ``st_ack`` (through a synchroniser into core_clk) with
+``st_rdata`` stable. The top then drops ``st_req``, and the port drops
+``st_ack``. A new request may start once ``st_ack`` is 0. A request never
+completes while the receive clock is stopped or the port is in reset. The top
+covers that case with a timeout, see `APB access rules`_.
+
+Clock selection
+---------------
+
+Each port's receive clock comes from a glitch-free mux. ``cfg_rate`` is
+synchronised on the falling edge of each receive clock. The gate of the newly
+selected clock opens only after the other gate has closed. A switch completes
+within 8 rx_lo cycles after ``cfg_rate`` changes, and no mux output pulse is
+shorter than 576 ps. While ``scan_mode`` is 1 both receive gates are closed
+and scan_clk drives the tree. A switch does not reset the port. Flits that
+arrive while the old clock's gate is closed and the new one is not yet open
+are lost, so software disables the port (``cfg_en`` 0) or accepts the loss.
+
+Link transfer packets
+---------------------
+
+An LTP is 16 flits in 8 receive cycles with ``sd_vld`` 1. ``sd_ltp_end`` marks
+the eighth pair and carries the LTP's CRC-14 and 8-bit sequence number on the
+sideband. A cycle with ``sd_vld`` 0 carries nothing and may fall anywhere.
+
+The CRC-14 uses the polynomial x^14 + x^13 + x^11 + x^3 + 1 (0x2805, normal
+form), an initial value of 0x3FFF, no reflection and no final inversion. It
+covers the 16 flits, 65 bits each, flit 0 of the LTP first and bit 64 of each
+flit first.
+
+The port releases an LTP only if its CRC is good and its sequence number is
+the one expected. The expected number then advances by one, modulo 256.
+
+- A good LTP whose number is behind the expected one (the difference
+  expected minus number, modulo 256, is 1 to 128) is a replay. It is dropped
+  and counted.
+- A good LTP that is ahead is dropped. If 64 good LTPs in a row are dropped
+  this way, the port resynchronises. It releases the next good LTP whatever
+  its number, sets the expected number from it and counts one gap.
+- An LTP with a bad CRC is dropped and counted.
+- After a reset, or while the port is disabled, the port is unsynchronised.
+  The first good LTP is released and sets the expected number. No gap is
+  counted.
+
+A resynchronisation, a bad CRC or a port disable marks every open packet as
+damaged, because flits may be missing. A damaged packet is counted as a
+framing error at its tail or at the next head on its lane, and makes no event.
+
+Flits
+-----
+
+Bit 64 of a flit is the control bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit 64
+     - Bits 63:61
+     - Flit
+   * - 1
+     - 000
+     - Idle. It belongs to no packet and does not change the current lane.
+   * - 1
+     - 001
+     - Head. Header word 0 of a packet, see below. It makes its lane the
+       current lane.
+   * - 1
+     - 010
+     - Lane marker. Bits 3:0 give the lane that becomes the current lane,
+       to resume a packet that a head preempted.
+   * - 1
+     - other
+     - Reserved. Counted as a framing error and ignored.
+   * - 0
+     - any
+     - Data. The next flit of the packet open on the current lane.
+
+Flit 0 of a pair comes before flit 1. A pair can hold flits of two lanes, for
+example a data flit of lane 2 and then a head of lane 5. A head on a lane
+whose packet is still open ends that packet as a framing error. A data flit
+with no open packet on the current lane, or with no current lane, is a
+framing error. A head or marker with a lane number of ``NUM_VL`` or more is a
+framing error, and the current lane becomes none.
+
+Packets
+-------
+
+A packet is a head, then its data flits, ``length`` flits in total. The last
+flit is the tail. Its bits 31:0 carry the packet's CRC-32. Lengths of 3 to
+255 are legal. A head with a length under 3 is a framing error.
+
+Header word 0 (the head flit's bits 63:0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:61
+     - Kind, 001
+   * - 60
+     - ``long``: 1 for a 16-byte header, whose word 1 is packet flit 1
+   * - 59:56
+     - ``lane``
+   * - 55:48
+     - ``length`` in flits
+   * - 47:44
+     - ``opcode``. Bit 47 set marks an acknowledgment, clear a message
+   * - 43:34
+     - ``context``
+   * - 33:26
+     - Short ``tag``
+   * - 25:18
+     - Short ``seq``
+   * - 17:0
+     - Source fields, carried in the event only
+
+Header word 1, present when ``long`` is 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - ``tag``
+   * - 47:32
+     - ``seq``
+   * - 31:0
+     - Carried in the event only
+
+The parser takes ``tag`` and ``seq`` from word 1 for a long header, and
+otherwise the short fields with eight leading zeros. A long header with a
+length of 3 is legal, and its data flit is then the tail.
+
+The CRC-32 uses the polynomial 0x04C11DB7, an initial value of 0xFFFFFFFF, no
+reflection and no final inversion. It covers bits 63:0 of every flit of the
+packet before the tail, in order and most significant bit first, then bits
+63:32 of the tail. A packet whose CRC matches is good, and makes exactly one
+event. A bad one is counted and makes none.
+
+Preemption
+~~~~~~~~~~
+
+A head of lane B may arrive while lane A's packet is open. B becomes the
+current lane. After B's tail the sender sends a lane marker for A before A's
+next data flit. Up to ``NUM_VL`` packets can be open at once, one per lane.
+
+Flit buffer and capture
+-----------------------
+
+The first 16 flits of every packet are written to two 128x64 SRAMs. The
+SRAMs are divided into 16 slots of 8 words in each SRAM. Each lane owns one
+slot, and the other ``16 - NUM_VL`` slots (at least two) are spare. Flit ``i``
+of a packet whose head came in pair position ``h`` (0 or 1) is written to SRAM
+``(i + h) mod 2`` at word ``8 * slot + i / 2``. Each SRAM takes at most one
+write a cycle, and a short write queue in front of each absorbs the cycles in
+which a pair holds two flits for one SRAM.
+
+Software captures one packet at a time. It writes ``CAP_CTRL`` with a lane and
+``arm``. The next good packet on that lane is kept. Its slot leaves the lane,
+which moves to a spare slot, so later packets cannot overwrite it.
+``CAP_STATUS`` then shows ``held`` with the packet's length and long flag.
+Software reads the words through ``CAP_INDEX`` and ``CAP_DATA``, then writes
+``release``, which returns the slot to the spares. A packet longer than 16
+flits is kept with its first 16 flits. Arming a lane that has no packet yet
+waits for its next good packet.
+
+Event
+-----
+
+One event for every good packet, in the order of their tails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 159:96
+     - Header word 1 (zero for a short header)
+   * - 95:32
+     - Header word 0
+   * - 31:16
+     - ``tag`` as extracted
+   * - 15:0
+     - ``seq`` as extracted
+
+The top reads ``opcode``, ``context`` and ``lane`` at their header word 0
+positions in bits 95:32.
+
+The event FIFO holds 8 events. An event that finds it full is dropped and
+counted in the port's ``EV_DROP`` word. ``ev_valid`` and ``ev_data`` hold until
+``ev_ready``.
+
+Port status words
+-----------------
+
+Counters are 32 bits, count from 0 after a reset of the port's receive domain
+and wrap. Reads of a counter return a value taken in one receive cycle.
+Writes to a read-only word are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``st_addr``
+     - Name
+     - Access
+     - Content
+   * - 0
+     - ``FLIT_PAIRS``
+     - R
+     - Cycles with ``sd_vld`` 1 while enabled
+   * - 1
+     - ``LTP_GOOD``
+     - R
+     - LTPs released
+   * - 2
+     - ``LTP_CRC_ERR``
+     - R
+     - LTPs with a bad CRC
+   * - 3
+     - ``LTP_REPLAY``
+     - R
+     - Good LTPs dropped as replays (behind)
+   * - 4
+     - ``LTP_GAP``
+     - R
+     - Resynchronisations
+   * - 5
+     - ``PKT_GOOD``
+     - R
+     - Good packets
+   * - 6
+     - ``PKT_CRC_ERR``
+     - R
+     - Packets with a bad CRC-32
+   * - 7
+     - ``PKT_FRAME_ERR``
+     - R
+     - Framing errors
+   * - 8
+     - ``EV_DROP``
+     - R
+     - Events dropped at a full FIFO
+   * - 9
+     - ``EV_SENT``
+     - R
+     - Events written into the FIFO
+   * - 16
+     - ``CAP_CTRL``
+     - W
+     - Bits 3:0 lane, bit 8 arm, bit 9 release. Reads return the last lane
+       written.
+   * - 17
+     - ``CAP_STATUS``
+     - R
+     - Bit 0 armed, bit 1 held, bits 7:4 lane, bits 15:8 length, bit 16
+       long
+   * - 18
+     - ``CAP_INDEX``
+     - RW
+     - Bits 4:0: flit ``index[4:1]``, half ``index[0]`` (0 selects bits 31:0)
+   * - 19
+     - ``CAP_DATA``
+     - R
+     - The selected half of the selected flit of the held packet, zero if
+       none is held or the flit is past the length
+
+Other addresses read as zero.
+
+Banks
+-----
+
+Bank ``b`` takes the events whose context folds to ``b``:
+``bank = c[1:0] ^ c[3:2] ^ c[5:4] ^ c[7:6] ^ c[9:8]``. Within the bank the
+context is identified by ``c[9:2]``.
+
+Sequence check (messages only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each context has a 16-bit expected sequence ``E`` and a valid flag, cleared by
+``rst_n``. For a message with sequence ``s`` and ``d = (s - E) mod 65536``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+     - New ``E``
+   * - Flag clear
+     - First message, no count
+     - ``s + 1``
+   * - ``d`` = 0
+     - In order
+     - ``s + 1``
+   * - ``d`` = 1 to 32767
+     - Gap, counted
+     - ``s + 1``
+   * - ``d`` = 32768 to 65535
+     - Duplicate, counted
+     - ``E``
+
+Events of one bank are judged in the order that the bank accepts them.
+
+Outstanding messages
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank holds up to 512 messages in 256 sets of two ways. The set is
+``c[9:2] ^ tag[7:0] ^ tag[15:8]``. A message is stored in way 0 if that way
+is free, else in way 1, else it is counted in ``TABLE_FULL`` and not stored.
+An entry holds the context, the tag, the core time at which the crossbar took
+the event, the port and bits 2:0 of the opcode.
+
+An acknowledgment from port ``q`` matches an entry of its set whose context
+and tag equal its own and whose port is ``q ^ 4``, the other direction of the
+same link. Way 0 is tried first. A match frees the entry and makes a record.
+An acknowledgment that matches nothing is counted in ``UNMATCHED``.
+
+Entries age out. ``AGE_CTRL`` gives a tick every ``2^(shift + 10)`` cycles.
+At each tick, an entry that was already marked is freed and counted in
+``AGED_OUT``, and every other valid entry is marked. An entry that is stored is
+unmarked. Software sets the tick period longer than the largest latency to be
+measured. An entry survives at least one and at most two tick periods.
+
+Latency record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:96
+     - Latency in core_clk cycles: acknowledgment time minus send time,
+       modulo 2^32
+   * - 95:64
+     - Send time, the message's core time
+   * - 63:48
+     - Tag
+   * - 47:38
+     - Context
+   * - 37:35
+     - Message port
+   * - 34:32
+     - Acknowledgment port
+   * - 31:29
+     - Message opcode bits 2:0
+   * - 28:25
+     - Acknowledgment opcode
+   * - 24:21
+     - Acknowledgment lane
+   * - 20:5
+     - Acknowledgment sequence
+   * - 4:0
+     - Zero
+
+Core time is a 32-bit counter of core_clk cycles from the end of ``rst_n``.
+The crossbar stamps each event with it in the cycle it takes the event from
+the partition.
+
+``rec<b>_valid`` and ``rec<b>_data`` hold until ``rec<b>_ready`` is 1. A new
+record that finds the output register full and not being taken in that cycle
+is dropped and counted in ``REC_DROP``. With no contention a record leaves
+within 9 cycles of the bank taking the acknowledgment.
+
+Crossbar
+--------
+
+Each input takes its port's event when the per-bank queue for the event's
+bank has room, stamps it with the core time, and writes it to that queue. A
+full queue holds back only its own input's events for that bank. Each bank
+takes one event a cycle from its eight queues in round-robin order. Events
+from one port to one bank keep their order.
+
+APB
+---
+
+The APB completer runs on pclk. Transfers follow the AMBA APB protocol with
+wait states. Addresses are byte addresses of 32-bit words, and ``apb_paddr``
+bits 1:0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x4650_4301
+   * - 0x004
+     - ``PORT_EN``
+     - RW
+     - Bit ``p`` drives ``cfg_en`` of port ``p``. Reset 0.
+   * - 0x008
+     - ``PORT_RATE``
+     - RW
+     - Bit ``p`` drives ``cfg_rate`` of port ``p``. Reset 0.
+   * - 0x00C
+     - ``PORT_RESET``
+     - RW
+     - Bit ``p`` drives ``cfg_port_reset`` of port ``p``. Reset 0.
+   * - 0x010
+     - ``AGE_CTRL``
+     - RW
+     - Bits 4:0 shift, bit 8 enable. Reset 0x00A (disabled).
+   * - 0x100 + 0x40 b + 4 n
+     - Bank ``b`` counter ``n``
+     - R
+     - See below
+   * - 0x800 + 0x100 p + 4 w
+     - Port ``p`` status word ``w``
+     - R or RW
+     - See `Port status words`_
+
+Bank counters, 32 bits, cleared by ``rst_n``, wrapping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``n``
+     - Name
+     - Content
+   * - 0
+     - ``EVENTS``
+     - Events taken by the bank
+   * - 1
+     - ``MESSAGES``
+     - Messages
+   * - 2
+     - ``ACKS``
+     - Acknowledgments
+   * - 3
+     - ``GAPS``
+     - Sequence gaps
+   * - 4
+     - ``DUPLICATES``
+     - Sequence duplicates
+   * - 5
+     - ``TABLE_FULL``
+     - Messages not stored because both ways were taken
+   * - 6
+     - ``RECORDS``
+     - Records made
+   * - 7
+     - ``REC_DROP``
+     - Records dropped at a full output register
+   * - 8
+     - ``UNMATCHED``
+     - Acknowledgments without a message
+   * - 9
+     - ``AGED_OUT``
+     - Entries freed by ageing
+
+APB access rules
+~~~~~~~~~~~~~~~~
+
+- A read of a counter or status word is carried to core_clk by a handshake
+  and completes with wait states.
+- An access to an unmapped address completes with ``apb_pslverr`` 1 and reads
+  zero.
+- An access to a port's status word while that port's ``PORT_RESET`` bit is
+  1, or its ``PORT_EN`` bit is 0, completes at once with ``apb_pslverr`` 1.
+- An access to a port's status word that is not acknowledged within 1024
+  core_clk cycles completes with ``apb_pslverr`` 1. Further accesses to that
+  port then complete with ``apb_pslverr`` 1 until its old request has
+  cleared. Other registers stay reachable.
+- Writes to read-only words complete without error and change nothing.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - Every domain: receive, core and pclk of the whole block, both sides
+       of every event FIFO
+     - 100 ns with every clock running
+   * - ``apb_presetn``
+     - The APB completer and its registers (pclk domain)
+     - 4 pclk cycles (40 ns)
+   * - ``PORT_RESET`` bit ``p``
+     - Port ``p``'s receive domain and both sides of its event FIFO
+     - 100 ns, with the selected receive clock running
+
+Each reset is asserted at once and released through a two-stage synchroniser
+in each domain. A domain takes no input while its reset is active: a port
+takes no flits, the APB completer holds ``apb_pready`` 0 and a bank takes no
+events.
+
+The core side of a port's event FIFO stays empty after any reset until the
+receive side, on a running clock, has reported through a synchroniser that it
+is out of reset. Events written before the reset are never delivered.
+Resetting ``PORT_RESET`` or ``PORT_EN`` of one port leaves the other ports and
+the banks running.
+
+``apb_presetn`` returns the configuration registers to their reset values, so
+every port is disabled and every ``cfg_port_reset`` is 0.
+
+Scan
+----
+
+Every flop is on a scan chain except the reset synchronisers and the clock
+mux synchronisers. The top's test muxes put scan_clk on the core_clk and pclk
+trees while ``scan_mode`` is 1. Clock gates take ``scan_en`` on their test
+enable. In shift mode (``scan_mode`` 1, ``scan_en`` 1) each chain shifts one
+bit per scan_clk cycle from ``scan_in`` to ``scan_out``.

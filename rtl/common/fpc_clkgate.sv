@@ -1,0 +1,16 @@
+// Integrated clock gate wrapper around the kit's latch-based ICG cell.
+module fpc_clkgate (
+  input  logic clk_in,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_out
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk_in),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (clk_out)
+  );
+
+endmodule
