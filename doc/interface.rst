@@ -656,9 +656,12 @@ APB access rules
 - An access to a port's status word while that port's ``PORT_RESET`` bit is
   1, or its ``PORT_EN`` bit is 0, completes at once with ``apb_pslverr`` 1.
 - An access to a port's status word that is not acknowledged within 1024
-  core_clk cycles completes with ``apb_pslverr`` 1. Further accesses to that
-  port then complete with ``apb_pslverr`` 1 until its old request has
-  cleared. Other registers stay reachable.
+  core_clk cycles completes with ``apb_pslverr`` 1. Its request stays
+  raised, and further accesses to that port complete with ``apb_pslverr`` 1
+  until the port has answered it. A timed-out write can therefore still take
+  effect when the port's clock returns or its reset ends. Every other port
+  and register stays reachable, because each port has its own request,
+  address and data registers.
 - Writes to read-only words complete without error and change nothing.
 
 Resets
@@ -688,7 +691,10 @@ events.
 
 The core side of a port's event FIFO stays empty after any reset until the
 receive side, on a running clock, has reported through a synchroniser that it
-is out of reset. Events written before the reset are never delivered.
+is out of reset. A soft reset reaches the core side through a synchroniser,
+so an event can still be taken in the first 3 core_clk cycles after
+``cfg_port_reset`` rises. No event written before a reset is delivered after
+that.
 Resetting ``PORT_RESET`` or ``PORT_EN`` of one port leaves the other ports and
 the banks running.
 
