@@ -107,7 +107,7 @@ Partition ports
 ---------------
 
 `fpc_port` has one parameter, ``NUM_VL``, the number of virtual lanes (4 to
-14). The top instantiates it eight times without an override.
+14, default 14). The top instantiates it eight times without an override.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ An LTP is 16 flits in 8 receive cycles with ``sd_vld`` 1. ``sd_ltp_end`` marks
 the eighth pair and carries the LTP's CRC-14 and 8-bit sequence number on the
 sideband. A cycle with ``sd_vld`` 0 carries nothing and may fall anywhere.
 
-The CRC-14 uses the polynomial x^14 + x^13 + x^11 + x^3 + 1 (0x2805, normal
+The CRC-14 uses the polynomial x^14 + x^13 + x^11 + x^2 + 1 (0x2805, normal
 form), an initial value of 0x3FFF, no reflection and no final inversion. It
 covers the 16 flits, 65 bits each, flit 0 of the LTP first and bit 64 of each
 flit first.
@@ -226,17 +226,23 @@ the one expected. The expected number then advances by one, modulo 256.
 - A good LTP whose number is behind the expected one (the difference
   expected minus number, modulo 256, is 1 to 128) is a replay. It is dropped
   and counted.
-- A good LTP that is ahead is dropped. If 64 good LTPs in a row are dropped
-  this way, the port resynchronises. It releases the next good LTP whatever
-  its number, sets the expected number from it and counts one gap.
-- An LTP with a bad CRC is dropped and counted.
+- A good LTP that is ahead is dropped. When 64 good LTPs in a row have been
+  dropped this way, the port resynchronises. It releases the next good LTP
+  whatever its number, sets the expected number from it and counts one gap.
+  A release or a replay starts the run of 64 again. LTPs with a bad CRC
+  neither count in the run nor end it.
+- An LTP with a bad CRC is dropped and counted. So is a misframed LTP: an
+  ``sd_ltp_end`` before the eighth pair, or an eighth pair without it.
 - After a reset, or while the port is disabled, the port is unsynchronised.
-  The first good LTP is released and sets the expected number. No gap is
-  counted.
+  It frames from the first ``sd_ltp_end`` it sees, and drops that partial LTP
+  without counting it. The first good LTP after that is released and sets
+  the expected number. No gap is counted.
 
-A resynchronisation, a bad CRC or a port disable marks every open packet as
-damaged, because flits may be missing. A damaged packet is counted as a
-framing error at its tail or at the next head on its lane, and makes no event.
+A resynchronisation or a port disable marks every open packet as damaged,
+because flits may be missing. A damaged packet is counted as a framing error
+at its tail or at the next head on its lane, and makes no event. A bad CRC
+marks nothing, because the link replays the LTP and the released stream
+stays whole.
 
 Flits
 -----
@@ -272,14 +278,17 @@ example a data flit of lane 2 and then a head of lane 5. A head on a lane
 whose packet is still open ends that packet as a framing error. A data flit
 with no open packet on the current lane, or with no current lane, is a
 framing error. A head or marker with a lane number of ``NUM_VL`` or more is a
-framing error, and the current lane becomes none.
+framing error, and the current lane becomes none. A flit counts at most one
+framing error, so a head that ends an open packet and also has a bad length
+counts once.
 
 Packets
 -------
 
 A packet is a head, then its data flits, ``length`` flits in total. The last
 flit is the tail. Its bits 31:0 carry the packet's CRC-32. Lengths of 3 to
-255 are legal. A head with a length under 3 is a framing error.
+255 are legal. A head with a length under 3 is a framing error. It still
+makes its lane the current lane, with no packet open.
 
 Header word 0 (the head flit's bits 63:0):
 
@@ -356,7 +365,8 @@ which moves to a spare slot, so later packets cannot overwrite it.
 Software reads the words through ``CAP_INDEX`` and ``CAP_DATA``, then writes
 ``release``, which returns the slot to the spares. A packet longer than 16
 flits is kept with its first 16 flits. Arming a lane that has no packet yet
-waits for its next good packet.
+waits for its next good packet. An arm while a packet is held takes effect
+after the release.
 
 Event
 -----
@@ -513,6 +523,9 @@ At each tick, an entry that was already marked is freed and counted in
 ``AGED_OUT``, and every other valid entry is marked. An entry that is stored is
 unmarked. Software sets the tick period longer than the largest latency to be
 measured. An entry survives at least one and at most two tick periods.
+``AGED_OUT`` is counted by a sweep after the tick and can lag it by up to 256
+cycles. In a cycle with a tick, an acknowledgment is matched before the tick
+acts, and a message is stored after it, unmarked.
 
 Latency record
 ~~~~~~~~~~~~~~
@@ -558,9 +571,12 @@ within 9 cycles of the bank taking the acknowledgment.
 Crossbar
 --------
 
-Each input takes its port's event when the per-bank queue for the event's
-bank has room, stamps it with the core time, and writes it to that queue. A
-full queue holds back only its own input's events for that bank. Each bank
+Each input takes its port's event into an input register, stamps it with
+the core time, and moves it to the per-bank queue of its bank when that queue
+has room. Each queue holds 4 events. While the event in the input register
+waits for a full queue, the port's later events wait behind it in the event
+FIFO, so a busy bank holds back its own events and, once its queue is full,
+that port's. Each bank
 takes one event a cycle from its eight queues in round-robin order. Events
 from one port to one bank keep their order.
 
@@ -635,7 +651,7 @@ Bank counters, 32 bits, cleared by ``rst_n``, wrapping:
      - Messages not stored because both ways were taken
    * - 6
      - ``RECORDS``
-     - Records made
+     - Acknowledgments matched, including records later dropped
    * - 7
      - ``REC_DROP``
      - Records dropped at a full output register

@@ -76,9 +76,12 @@ package fpc_pkg;
     return context_id[1:0] ^ context_id[3:2] ^ context_id[5:4] ^ context_id[7:6] ^ context_id[9:8];
   endfunction
 
-  // Outstanding-table set of a message or acknowledgment.
+  // Outstanding-table set of a message or acknowledgment. Bits 1:0 of the
+  // context are the bank's own and take no part.
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic [7:0] set_of(input logic [9:0] context_id, input logic [15:0] tag);
     return context_id[9:2] ^ tag[7:0] ^ tag[15:8];
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
 endpackage
