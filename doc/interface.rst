@@ -390,8 +390,9 @@ One event for every good packet, in the order of their tails.
 The top reads ``opcode``, ``context`` and ``lane`` at their header word 0
 positions in bits 95:32.
 
-The event FIFO holds 8 events. An event that finds it full is dropped and
-counted in the port's ``EV_DROP`` word. ``ev_valid`` and ``ev_data`` hold until
+The event FIFO holds 8 events, and one more waits in its output register.
+An event that finds both full is dropped and counted in the port's
+``EV_DROP`` word. ``ev_valid`` and ``ev_data`` hold until
 ``ev_ready``.
 
 Port status words
