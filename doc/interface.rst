@@ -228,9 +228,13 @@ the one expected. The expected number then advances by one, modulo 256.
   and counted.
 - A good LTP that is ahead is dropped. When 64 good LTPs in a row have been
   dropped this way, the port resynchronises. It releases the next good LTP
-  whatever its number, sets the expected number from it and counts one gap.
-  A release or a replay starts the run of 64 again. LTPs with a bad CRC
-  neither count in the run nor end it.
+  that is not behind, sets the expected number from it and, unless that LTP
+  is the expected one, counts one gap. Good LTPs behind the expected number
+  are still dropped as replays while the port waits. A release or a replay
+  before the 64th starts the run again. LTPs with a bad CRC neither count in
+  the run nor end it.
+- The rule holds while the link's sender has at most 65 LTPs outstanding,
+  since a replay must reach the expected LTP before 64 others pass.
 - An LTP with a bad CRC is dropped and counted. So is a misframed LTP: an
   ``sd_ltp_end`` before the eighth pair, or an eighth pair without it.
 - After a reset, or while the port is disabled, the port is unsynchronised.

@@ -419,7 +419,7 @@ package fpc_ref_port_pkg;
         behind = expected_seq - ltp.seq;
         if (behind >= 1 && behind <= 128) begin
           counters[LTP_REPLAY]++;
-          ahead_run = 0;
+          if (ahead_run < AHEAD_LIMIT) ahead_run = 0;
           return;
         end
         if (ahead_run < AHEAD_LIMIT) begin

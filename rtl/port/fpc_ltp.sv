@@ -160,10 +160,12 @@ module fpc_ltp
   assign seq_match = seq_behind == 8'd0;
   assign seq_replay = seq_behind != 8'd0 && seq_behind <= 8'd128;
 
-  assign release_ltp = ltp_done && ltp_good && (!synced || seq_match);
-  assign replay_ltp = ltp_done && ltp_good && synced && seq_replay;
+  // While a resynchronisation waits, an LTP behind the old expected number is
+  // still a replay, because releasing it would repeat flits already released.
+  assign release_ltp = ltp_done && ltp_good && (seq_match || (!synced && !(gap_pending && seq_replay)));
+  assign replay_ltp = ltp_done && ltp_good && (synced || gap_pending) && seq_replay;
   assign ahead_ltp = ltp_done && ltp_good && synced && !seq_match && !seq_replay;
-  assign resync_ltp = release_ltp && gap_pending;
+  assign resync_ltp = release_ltp && gap_pending && !seq_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enabled) begin
