@@ -728,5 +728,8 @@ Scan
 Every flop is on a scan chain except the reset synchronisers and the clock
 mux synchronisers. The top's test muxes put scan_clk on the core_clk and pclk
 trees while ``scan_mode`` is 1. Clock gates take ``scan_en`` on their test
-enable. In shift mode (``scan_mode`` 1, ``scan_en`` 1) each chain shifts one
-bit per scan_clk cycle from ``scan_in`` to ``scan_out``.
+enable, except the mux's two receive gates, which ``scan_mode`` holds closed.
+In shift mode (``scan_mode`` 1, ``scan_en`` 1) each chain shifts one bit per
+scan_clk cycle from ``scan_in`` to ``scan_out``. Every scan flop drives its
+successor from its inverted output, so a bit leaves a chain of odd length
+inverted. The chain order and lengths are written by the layout flow.
