@@ -42,7 +42,8 @@ module fpc_apb
   localparam logic [TIMER_BITS-1:0] BANK_WAIT  = TIMER_BITS'(2);
 
   // pclk side
-  logic        setup_phase;
+  logic        transfer_start;
+  logic        transfer_taken;                 // this transfer has been decoded and waits for pready
   logic        is_id;
   logic        is_port_en;
   logic        is_port_rate;
@@ -92,7 +93,9 @@ module fpc_apb
   logic                  port_answered;
 
   // ADDRESS DECODE
-  assign setup_phase = apb_psel && !apb_penable;
+  // A transfer is taken in its setup phase, or in its access phase when the
+  // setup phase fell in the last cycle of a reset.
+  assign transfer_start = apb_psel && !transfer_taken;
   assign is_id = apb_paddr[11:2] == 10'h000;
   assign is_port_en = apb_paddr[11:2] == 10'h001;
   assign is_port_rate = apb_paddr[11:2] == 10'h002;
@@ -122,7 +125,7 @@ module fpc_apb
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
       age_dirty <= 1'b1;
-    end else if (setup_phase && is_age_ctrl && apb_pwrite) begin
+    end else if (transfer_start && is_age_ctrl && apb_pwrite) begin
       age_dirty <= 1'b1;
     end else if (channel_free) begin
       age_dirty <= 1'b0;
@@ -153,6 +156,16 @@ module fpc_apb
     end
   end
 
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      transfer_taken <= 1'b0;
+    end else if (transfer_start) begin
+      transfer_taken <= 1'b1;
+    end else if (apb_psel && apb_penable && apb_pready) begin
+      transfer_taken <= 1'b0;
+    end
+  end
+
   // REGISTERS AND RESPONSE
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
@@ -168,9 +181,9 @@ module fpc_apb
     end else begin
       apb_pready <= 1'b0;
 
-      if (setup_phase && needs_core) begin
+      if (transfer_start && needs_core) begin
         core_wait <= 1'b1;
-      end else if (setup_phase) begin
+      end else if (transfer_start) begin
         apb_pready <= 1'b1;
         apb_pslverr <= !(is_id || is_port_en || is_port_rate || is_port_reset || is_age_ctrl || is_bank);
         apb_prdata <= '0;

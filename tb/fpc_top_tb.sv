@@ -1,0 +1,1419 @@
+// Self-checking testbench of fpc_top, driven through its ports only.
+module fpc_top_tb;
+
+  import fpc_ref_port_pkg::*;
+  import fpc_ref_bank_pkg::*;
+
+  localparam int PORTS = 8;
+  localparam int BANKS = 4;
+  localparam real RX_HI_NS = 1.28;
+  localparam real RX_LO_NS = 2.56;
+  localparam real PCLK_NS = 10.0;
+  localparam real DRIVE_NS = 0.15;          // SerDes launch after the receive edge
+  localparam int ACK_GUARD = 64;            // core cycles from a message's release to its acknowledgment
+  localparam int TIME_OFFSET_MIN = 2;       // core time lags the bench's cycle count by 2 to 4
+  localparam int TIME_OFFSET_MAX = 4;
+  localparam int LATENCY_LIMIT = 11;        // 9 bank cycles and the crossbar's register and queue
+
+  // The port's latency from an LTP end to the crossbar's stamp is not
+  // specified. We bound it by 4 to 36 core cycles at 100G and twice that at
+  // 50G, which covers the LTP hold, the FIFO's synchroniser and the queues of
+  // the workload, so that the time fields are checked to a few cycles.
+  localparam int STAMP_MIN = 4;
+  localparam int STAMP_MAX = 36;
+
+  // DUT SIGNALS
+  logic [129:0] sd_flit [PORTS];
+  logic         sd_vld [PORTS];
+  logic         sd_ltp_end [PORTS];
+  logic [13:0]  sd_ltp_crc [PORTS];
+  logic [7:0]   sd_ltp_seq [PORTS];
+  logic         rx_hi [PORTS];
+  logic         rx_lo [PORTS];
+  logic [127:0] rec_data [BANKS];
+  logic         rec_valid [BANKS];
+  logic         rec_ready [BANKS];
+  logic         core_clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         apb_presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_clk;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  fpc_top dut (
+    .sd0_flit    (sd_flit[0]),
+    .sd0_vld     (sd_vld[0]),
+    .sd0_ltp_end (sd_ltp_end[0]),
+    .sd0_ltp_crc (sd_ltp_crc[0]),
+    .sd0_ltp_seq (sd_ltp_seq[0]),
+    .rx_hi_0     (rx_hi[0]),
+    .rx_lo_0     (rx_lo[0]),
+    .sd1_flit    (sd_flit[1]),
+    .sd1_vld     (sd_vld[1]),
+    .sd1_ltp_end (sd_ltp_end[1]),
+    .sd1_ltp_crc (sd_ltp_crc[1]),
+    .sd1_ltp_seq (sd_ltp_seq[1]),
+    .rx_hi_1     (rx_hi[1]),
+    .rx_lo_1     (rx_lo[1]),
+    .sd2_flit    (sd_flit[2]),
+    .sd2_vld     (sd_vld[2]),
+    .sd2_ltp_end (sd_ltp_end[2]),
+    .sd2_ltp_crc (sd_ltp_crc[2]),
+    .sd2_ltp_seq (sd_ltp_seq[2]),
+    .rx_hi_2     (rx_hi[2]),
+    .rx_lo_2     (rx_lo[2]),
+    .sd3_flit    (sd_flit[3]),
+    .sd3_vld     (sd_vld[3]),
+    .sd3_ltp_end (sd_ltp_end[3]),
+    .sd3_ltp_crc (sd_ltp_crc[3]),
+    .sd3_ltp_seq (sd_ltp_seq[3]),
+    .rx_hi_3     (rx_hi[3]),
+    .rx_lo_3     (rx_lo[3]),
+    .sd4_flit    (sd_flit[4]),
+    .sd4_vld     (sd_vld[4]),
+    .sd4_ltp_end (sd_ltp_end[4]),
+    .sd4_ltp_crc (sd_ltp_crc[4]),
+    .sd4_ltp_seq (sd_ltp_seq[4]),
+    .rx_hi_4     (rx_hi[4]),
+    .rx_lo_4     (rx_lo[4]),
+    .sd5_flit    (sd_flit[5]),
+    .sd5_vld     (sd_vld[5]),
+    .sd5_ltp_end (sd_ltp_end[5]),
+    .sd5_ltp_crc (sd_ltp_crc[5]),
+    .sd5_ltp_seq (sd_ltp_seq[5]),
+    .rx_hi_5     (rx_hi[5]),
+    .rx_lo_5     (rx_lo[5]),
+    .sd6_flit    (sd_flit[6]),
+    .sd6_vld     (sd_vld[6]),
+    .sd6_ltp_end (sd_ltp_end[6]),
+    .sd6_ltp_crc (sd_ltp_crc[6]),
+    .sd6_ltp_seq (sd_ltp_seq[6]),
+    .rx_hi_6     (rx_hi[6]),
+    .rx_lo_6     (rx_lo[6]),
+    .sd7_flit    (sd_flit[7]),
+    .sd7_vld     (sd_vld[7]),
+    .sd7_ltp_end (sd_ltp_end[7]),
+    .sd7_ltp_crc (sd_ltp_crc[7]),
+    .sd7_ltp_seq (sd_ltp_seq[7]),
+    .rx_hi_7     (rx_hi[7]),
+    .rx_lo_7     (rx_lo[7]),
+    .rec0_data   (rec_data[0]),
+    .rec0_valid  (rec_valid[0]),
+    .rec0_ready  (rec_ready[0]),
+    .rec1_data   (rec_data[1]),
+    .rec1_valid  (rec_valid[1]),
+    .rec1_ready  (rec_ready[1]),
+    .rec2_data   (rec_data[2]),
+    .rec2_valid  (rec_valid[2]),
+    .rec2_ready  (rec_ready[2]),
+    .rec3_data   (rec_data[3]),
+    .rec3_valid  (rec_valid[3]),
+    .rec3_ready  (rec_ready[3]),
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // MUX PROBES
+  // The bench may not look inside dut, so the switch is measured on a copy of
+  // the receive clock mux beside it. Each copy sees the port's own clocks,
+  // the scan inputs and a rate select that changes when the PORT_RATE write
+  // completes. The ports show separately that traffic resumes at the new rate.
+  logic probe_rate [PORTS];
+  logic probe_clk [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_probe
+    fpc_clkmux u_probe (
+      .rx_hi     (rx_hi[p]),
+      .rx_lo     (rx_lo[p]),
+      .scan_clk  (scan_clk),
+      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
+      .rst_n     (rst_n),
+      .cfg_rate  (probe_rate[p]),
+      .rx_clk    (probe_clk[p])
+    );
+  end
+
+  // MUX MEASUREMENT
+  bit      mux_measure;
+  int      mux_pulse_ps = 1 << 30;
+  real     mux_switch_cycles = 0.0;
+  int      switches_done [PORTS];
+
+  // RUN STATE
+  string     test_name;
+  bit        verbose;
+  real       core_ns = 0.7407;
+  int        errors;
+  longint    core_now;                      // core_clk rising edges since rst_n was released
+  bit        checking;                      // outputs are judged only after a reset has acted
+
+  fpc_banks_model banks;
+  port_model_c    port_model [PORTS];
+  flit_scheduler_c scheduler [PORTS];
+  bit [7:0]  ltp_seq [PORTS];
+  int        link_mode [PORTS];             // 0 idle, else LTPs back to back with idle flits between packets
+  bit        port_blind [PORTS];            // the port takes nothing now, so the model sees nothing
+  bit        port_rate [PORTS];             // the clock that the bench drives flits on
+  bit        rx_stop [PORTS];
+  bit        feed_banks = 1'b1;
+
+  // FAILURES
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL at %0.1f ns: %s", $realtime, text);
+    if (errors >= 10) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  // CLOCKS
+  initial begin
+    realtime next_edge;
+    core_clk = 1'b0;
+    void'($value$plusargs("period_ns=%f", core_ns));
+    next_edge = 0.0;
+    forever begin
+      next_edge += core_ns / 2.0;
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_rx_clocks
+    initial begin
+      rx_hi[p] = 1'b0;
+      #(0.05 + 0.113 * p);
+      forever begin
+        #(RX_HI_NS / 2.0);
+        rx_hi[p] = rx_stop[p] ? 1'b0 : ~rx_hi[p];
+      end
+    end
+
+    initial begin
+      rx_lo[p] = 1'b0;
+      #(0.37 + 0.291 * p);
+      forever begin
+        #(RX_LO_NS / 2.0);
+        rx_lo[p] = rx_stop[p] ? 1'b0 : ~rx_lo[p];
+      end
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #1.7;
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    #3.1;
+    forever #(PCLK_NS / 2.0) scan_clk = ~scan_clk;
+  end
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) core_now <= 0;
+    else core_now <= core_now + 1;
+  end
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    limit_us = 40.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail("watchdog: the run did not finish");
+    $finish;
+  end
+
+  // APB REQUESTER
+  int apb_wait_limit = 300;                 // pclk cycles, well past the 1024-cycle status timeout
+
+  task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                              output bit [31:0] read_data, output bit error, output int waits);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) break;
+      if (apb_pready !== 1'b0) fail($sformatf("apb_pready unknown at 0x%03h", address));
+      waits++;
+      if (waits > apb_wait_limit) begin
+        fail($sformatf("APB transfer at 0x%03h hangs", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if ($isunknown(apb_pslverr)) fail($sformatf("apb_pslverr unknown at 0x%03h", address));
+    if (!write && $isunknown(apb_prdata)) fail($sformatf("apb_prdata unknown at 0x%03h", address));
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 1'b0);
+    bit [31:0] unused;
+    bit error;
+    int waits;
+    apb_transfer(1'b1, address, data, unused, error, waits);
+    if (error !== expect_error) fail($sformatf("write 0x%03h: pslverr %0b, expected %0b", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    int waits;
+    apb_transfer(1'b0, address, 32'd0, data, error, waits);
+    if (error !== expect_error) fail($sformatf("read 0x%03h: pslverr %0b, expected %0b", address, error, expect_error));
+  endtask
+
+  task automatic apb_expect(bit [11:0] address, bit [31:0] expected, string name);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, data, expected));
+  endtask
+
+  function automatic bit [11:0] bank_address(int bank, int counter);
+    return 12'h100 + 12'(64 * bank) + 12'(4 * counter);
+  endfunction
+
+  function automatic bit [11:0] port_address(int port, int word);
+    return 12'h800 + 12'(256 * port) + 12'(4 * word);
+  endfunction
+
+  // Configuration writes also tell the models and the probes.
+  task automatic write_port_en(bit [7:0] value);
+    apb_write(12'h004, {24'd0, value});
+  endtask
+
+  task automatic write_port_rate(bit [7:0] value);
+    apb_write(12'h008, {24'd0, value});
+    for (int p = 0; p < PORTS; p++) probe_rate[p] = value[p];
+  endtask
+
+  // PACKETS
+  bit [15:0] next_seq [bit [9:0]];
+  bit [7:0]  next_set [BANKS];
+  bit [7:0]  tag_high [BANKS];
+
+  function automatic bit [9:0] context_for(int bank, int index);
+    bit [7:0] slot = 8'(index);
+    bit [1:0] fold = slot[1:0] ^ slot[3:2] ^ slot[5:4] ^ slot[7:6];
+    return {slot, 2'(bank) ^ fold};
+  endfunction
+
+  function automatic bit [15:0] tag_for_set(bit [9:0] context_id, bit [7:0] set, bit [7:0] high);
+    return {high, set ^ context_id[9:2] ^ high};
+  endfunction
+
+  // A fresh tag whose set no recent message of the bank uses.
+  function automatic bit [15:0] spread_tag(bit [9:0] context_id);
+    int bank = bank_of(context_id);
+    bit [15:0] tag = tag_for_set(context_id, next_set[bank], tag_high[bank]);
+    next_set[bank]++;
+    if (next_set[bank] == 0) tag_high[bank]++;
+    return tag;
+  endfunction
+
+  function automatic int lane_of(bit [9:0] context_id);
+    return context_id % NUM_VL;
+  endfunction
+
+  function automatic void send_message(int port, bit [9:0] context_id, bit [15:0] tag,
+                                       int length = 3, bit long_header = 1'b1, bit good = 1'b1);
+    bit [15:0] seq;
+    if (!next_seq.exists(context_id)) next_seq[context_id] = 16'($urandom());
+    seq = next_seq[context_id];
+    next_seq[context_id]++;
+    send_message_seq(port, context_id, tag, seq, length, long_header, good);
+  endfunction
+
+  function automatic void send_message_seq(int port, bit [9:0] context_id, bit [15:0] tag, bit [15:0] seq,
+                                           int length = 3, bit long_header = 1'b1, bit good = 1'b1);
+    scheduler[port].add(packet_c::build(lane_of(context_id), length, long_header, {1'b0, 3'($urandom())},
+                                        context_id, tag, seq, good));
+  endfunction
+
+  function automatic void send_ack(int port, bit [9:0] context_id, bit [15:0] tag,
+                                   int length = 3, bit long_header = 1'b1, bit good = 1'b1, int lane = -1);
+    if (lane < 0) lane = $urandom() % NUM_VL;
+    scheduler[port].add(packet_c::build(lane, length, long_header, {1'b1, 3'($urandom())},
+                                        context_id, tag, 16'($urandom()), good));
+  endfunction
+
+  function automatic int backlog(int port);
+    int count = 0;
+    for (int lane = 0; lane < 16; lane++) count += scheduler[port].waiting_count(lane);
+    return count;
+  endfunction
+
+  function automatic bit has_traffic(int port);
+    return backlog(port) != 0 || !scheduler[port].all_closed();
+  endfunction
+
+  // ACKNOWLEDGMENT QUEUES
+  typedef struct {
+    bit [9:0]  context_id;
+    bit [15:0] tag;
+    longint    due;
+  } pending_ack_t;
+
+  pending_ack_t ack_queue [PORTS][$];
+  bit           auto_ack;
+  int           message_budget [PORTS];     // messages the generator still makes, -1 without end
+  bit           generate_on [PORTS];
+
+  // EVENTS TO THE BANK MODEL
+  function automatic void release_events(int port);
+    while (port_model[port].events.size() != 0) begin
+      bank_event_t bank_event;
+      bit [3:0]    opcode;
+      bank_event.data = port_model[port].events.pop_front();
+      bank_event.port = port;
+      bank_event.stamp_min = core_now + (port_rate[port] ? 2 : 1) * STAMP_MIN;
+      bank_event.stamp_max = core_now + (port_rate[port] ? 2 : 1) * STAMP_MAX;
+      if (verbose) $display("%0.1f ns: port %0d event 0x%040h", $realtime, port, bank_event.data);
+      if (!feed_banks) continue;
+      banks.take(bank_event);
+      opcode = event_opcode(bank_event.data);
+      if (auto_ack && !opcode[3]) begin
+        pending_ack_t ack;
+        ack.context_id = event_context(bank_event.data);
+        ack.tag = event_tag(bank_event.data);
+        ack.due = core_now + ACK_GUARD;
+        ack_queue[port ^ 4].push_back(ack);
+      end
+    end
+  endfunction
+
+  // FLIT DRIVERS
+  for (genvar p = 0; p < PORTS; p++) begin : g_driver
+    initial begin
+      ltp_t ltp;
+      int   pair;
+      bit   active;
+      pair = 0;
+      active = 1'b0;
+      sd_vld[p] = 1'b0;
+      sd_ltp_end[p] = 1'b0;
+      sd_flit[p] = '0;
+      sd_ltp_crc[p] = '0;
+      sd_ltp_seq[p] = '0;
+      forever begin
+        if (port_rate[p]) @(posedge rx_lo[p]);
+        else @(posedge rx_hi[p]);
+        #(DRIVE_NS);
+        if (pair == 0) begin
+          active = link_mode[p] != 0;
+          if (active) begin
+            ltp.flits = scheduler[p].next_ltp_flits();
+            ltp.crc = ltp_crc14(ltp.flits);
+            ltp.seq = ltp_seq[p];
+            ltp_seq[p]++;
+          end
+        end
+        if (active) begin
+          sd_vld[p] = 1'b1;
+          sd_flit[p] = {ltp.flits[2 * pair + 1], ltp.flits[2 * pair]};
+          sd_ltp_end[p] = pair == 7;
+          sd_ltp_crc[p] = pair == 7 ? ltp.crc : 14'($urandom());
+          sd_ltp_seq[p] = pair == 7 ? ltp.seq : 8'($urandom());
+          if (!port_blind[p]) port_model[p].count_pair();
+          if (pair == 7) begin
+            if (!port_blind[p]) begin
+              port_model[p].take_ltp(ltp);
+              release_events(p);
+            end
+            pair = 0;
+          end else begin
+            pair++;
+          end
+        end else begin
+          sd_vld[p] = 1'b0;
+          sd_ltp_end[p] = 1'b0;
+          sd_flit[p] = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+        end
+      end
+    end
+
+    // Keeps the scheduler stocked: acknowledgments when due, else messages.
+    initial begin
+      pending_ack_t ack;
+      bit [9:0]     context_id;
+      forever begin
+        @(posedge core_clk);
+        if (generate_on[p] && backlog(p) < 12) begin
+          if (ack_queue[p].size() != 0 && ack_queue[p][0].due <= core_now) begin
+            ack = ack_queue[p].pop_front();
+            send_ack(p, ack.context_id, ack.tag);
+          end else if (message_budget[p] != 0) begin
+            context_id = context_for((p + int'(core_now)) % BANKS, 1 + p);
+            send_message(p, context_id, spread_tag(context_id));
+            if (message_budget[p] > 0) message_budget[p]--;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic bit links_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (has_traffic(p) || ack_queue[p].size() != 0) return 1'b0;
+      if (generate_on[p] && message_budget[p] != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Waits until every queued packet and acknowledgment has gone out, then some more.
+  task automatic wait_quiet(int extra = 200);
+    int waited = 0;
+    while (!links_idle()) begin
+      core_cycles(8);
+      waited += 8;
+      if (waited > 20000) begin
+        for (int p = 0; p < PORTS; p++)
+          $display("port %0d: backlog %0d closed %0b acks %0d budget %0d link %0d", p, backlog(p),
+                   scheduler[p].all_closed(), ack_queue[p].size(), message_budget[p], link_mode[p]);
+        fail("traffic does not drain");
+        break;
+      end
+    end
+    core_cycles(extra + 40);
+  endtask
+
+  // RECORD OUTPUTS
+  int        ready_mode [BANKS];            // 0 always ready, 1 random, 2 never
+  int        records_seen [BANKS];
+  bit        prev_valid [BANKS];
+  bit        prev_ready [BANKS];
+  bit [127:0] prev_data [BANKS];
+  longint    valid_since [BANKS];
+  bit        measure_latency;
+  longint    latency_max = -1;
+  longint    latency_min = 1 << 30;
+  longint    send_offset_min = 1 << 30;
+  longint    send_offset_max = -(1 << 30);
+  longint    ack_offset_min = 1 << 30;
+  longint    ack_offset_max = -(1 << 30);
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_record
+    always @(posedge core_clk) begin
+      #(0.1);
+      case (ready_mode[b])
+        0: rec_ready[b] = 1'b1;
+        1: rec_ready[b] = $urandom() % 2;
+        default: rec_ready[b] = 1'b0;
+      endcase
+    end
+
+    always @(negedge core_clk) begin
+      if (!checking) begin
+        prev_valid[b] <= 1'b0;
+      end else begin
+        if ($isunknown(rec_valid[b])) fail($sformatf("rec%0d_valid unknown", b));
+        if (prev_valid[b] && !prev_ready[b]) begin
+          if (rec_valid[b] !== 1'b1) fail($sformatf("rec%0d_valid fell before the record was taken", b));
+          else if (rec_data[b] !== prev_data[b]) fail($sformatf("rec%0d_data changed while held", b));
+        end
+        if (rec_valid[b] === 1'b1 && !(prev_valid[b] && !prev_ready[b])) valid_since[b] = core_now;
+        if (rec_valid[b] === 1'b1 && rec_ready[b]) take_record(b);
+        prev_valid[b] <= rec_valid[b] === 1'b1;
+        prev_ready[b] <= rec_ready[b];
+        prev_data[b] <= rec_data[b];
+      end
+    end
+  end
+
+  task automatic take_record(int b);
+    string reason;
+    bit [127:0] word = rec_data[b];
+    longint send = longint'(word[95:64]);
+    longint ack_time = send + longint'(word[127:96]);
+    if ($isunknown(word)) begin
+      fail($sformatf("rec%0d_data unknown while valid", b));
+      return;
+    end
+    if (bank_of(word[47:38]) != 2'(b)) fail($sformatf("record of context %0d on bank %0d", word[47:38], b));
+    foreach (banks.bank[b].records[i]) begin
+      if (record_mismatch(word, banks.bank[b].records[i]) == "") begin
+        record_t record = banks.bank[b].records[i];
+        send_offset_min = send - record.send_min < send_offset_min ? send - record.send_min : send_offset_min;
+        send_offset_max = send - record.send_min > send_offset_max ? send - record.send_min : send_offset_max;
+        ack_offset_min = ack_time - record.ack_min < ack_offset_min ? ack_time - record.ack_min : ack_offset_min;
+        ack_offset_max = ack_time - record.ack_min > ack_offset_max ? ack_time - record.ack_min : ack_offset_max;
+        break;
+      end
+    end
+    if (verbose) $display("%0.1f ns: bank %0d record 0x%032h", $realtime, b, word);
+    reason = banks.bank[b].accept_record(word);
+    if (reason != "") begin
+      fail($sformatf("bank %0d record 0x%032h: %s", b, word, reason));
+      return;
+    end
+    records_seen[b]++;
+    if (measure_latency) begin
+      longint latency = valid_since[b] - TIME_OFFSET_MIN - ack_time;
+      if (latency > latency_max) latency_max = latency;
+      if (latency < latency_min) latency_min = latency;
+    end
+  endtask
+
+  // COUNTER CHECKS
+  // Records that never came out were dropped, so REC_DROP equals what the
+  // model still holds once every output is ready and idle.
+  task automatic check_bank_counters(int bank, bit all_counters = 1'b1);
+    bit [31:0] value;
+    longint expected;
+    for (int n = 0; n < NUM_BANK_COUNTERS; n++) begin
+      if (!all_counters && n != CNT_EVENTS && n != CNT_RECORDS && n != CNT_REC_DROP) continue;
+      expected = n == CNT_REC_DROP ? banks.bank[bank].records.size() : banks.bank[bank].counters[n];
+      apb_read(bank_address(bank, n), value);
+      if (value !== 32'(expected))
+        fail($sformatf("bank %0d %s reads %0d, expected %0d", bank, counter_name(n), value, expected));
+    end
+  endtask
+
+  task automatic check_all_banks(bit all_counters = 1'b1);
+    for (int b = 0; b < BANKS; b++) ready_mode[b] = 0;
+    core_cycles(40);
+    banks.expire(core_now - TIME_OFFSET_MAX);
+    if (banks.ambiguous() != 0) fail($sformatf("traffic left %0d outcomes to arbitration", banks.ambiguous()));
+    for (int b = 0; b < BANKS; b++) check_bank_counters(b, all_counters);
+  endtask
+
+  // Links keep sending idle LTPs, so FLIT_PAIRS and LTP_GOOD move during a
+  // read. Each must fall between the model's value two LTPs before the
+  // request and its value when the read completes.
+  task automatic check_port_word(int port, int word);
+    bit [31:0] value;
+    bit [31:0] mask = port_model[port].status_mask(word);
+    bit [31:0] expected = port_model[port].status_read(word);
+    bit [31:0] slack = word == FLIT_PAIRS ? 16 : 2;
+    apb_read(port_address(port, word), value);
+    if (word == FLIT_PAIRS || word == LTP_GOOD) begin
+      if (value + slack < expected || value > port_model[port].status_read(word))
+        fail($sformatf("port %0d status word %0d reads %0d, expected %0d to %0d", port, word, value,
+                       expected - slack, port_model[port].status_read(word)));
+    end else if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("port %0d status word %0d reads 0x%08h, expected 0x%08h", port, word, value, expected));
+    end
+  endtask
+
+  // RESET AND START
+  task automatic clear_models();
+    banks.reset();
+    for (int p = 0; p < PORTS; p++) begin
+      port_model[p].reset();
+      port_model[p].set_enable(1'b0);
+      scheduler[p] = new();
+      ack_queue[p].delete();
+      generate_on[p] = 1'b0;
+      message_budget[p] = 0;
+    end
+    for (int b = 0; b < BANKS; b++) records_seen[b] = 0;
+  endtask
+
+  // rst_n for its minimum of 100 ns with every clock running.
+  task automatic block_reset(real length_ns = 100.0, bit with_apb = 1'b1);
+    @(negedge core_clk);
+    checking = 1'b0;
+    rst_n = 1'b0;
+    if (with_apb) apb_presetn = 1'b0;
+    clear_models();
+    for (int p = 0; p < PORTS; p++) probe_rate[p] = 1'b0;
+    #(length_ns);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+  endtask
+
+  // Enables ports, then runs idle LTPs on their links so that each port has
+  // framed on an LTP end before the first packet comes.
+  task automatic enable_ports(bit [7:0] mask);
+    for (int p = 0; p < PORTS; p++) port_model[p].set_enable(mask[p]);
+    write_port_en(mask);
+    for (int p = 0; p < PORTS; p++) if (mask[p]) link_mode[p] = 1;
+    #100;
+  endtask
+
+  task automatic start_traffic(bit [7:0] mask, int mode = 1);
+    for (int p = 0; p < PORTS; p++) if (mask[p]) link_mode[p] = mode;
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    bit [31:0] start_count [BANKS];
+    bit [31:0] end_count [BANKS];
+    realtime   start_time [BANKS];
+    realtime   end_time [BANKS];
+    bit [31:0] value;
+    real       rate = 0.0;
+    longint    drops = 0;
+
+    enable_ports(8'hff);
+    auto_ack = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      message_budget[p] = -1;
+      generate_on[p] = 1'b1;
+    end
+    #30;
+    start_traffic(8'hff, 2);
+
+    // steady window
+    #700;
+    for (int b = 0; b < BANKS; b++) begin
+      start_time[b] = $realtime;
+      apb_read(bank_address(b, CNT_EVENTS), start_count[b]);
+    end
+    #2500;
+    for (int b = 0; b < BANKS; b++) begin
+      end_time[b] = $realtime;
+      apb_read(bank_address(b, CNT_EVENTS), end_count[b]);
+    end
+    for (int b = 0; b < BANKS; b++) rate += real'(end_count[b] - start_count[b]) / ((end_time[b] - start_time[b]) / 1000.0);
+
+    // drain, then count
+    for (int p = 0; p < PORTS; p++) message_budget[p] = 0;
+    wait_quiet();
+    start_traffic(8'hff, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      apb_read(port_address(p, EV_DROP), value);
+      drops += value;
+      if (value != 0) fail($sformatf("port %0d dropped %0d events", p, value));
+    end
+    $display("FIGURE event_rate_meps %0.1f", rate);
+    $display("FIGURE event_drops %0d", drops);
+    if (rate < 4150.0) fail($sformatf("bank event rate %0.1f M/s is below 4150", rate));
+    check_all_banks();
+  endtask
+
+  // Latency from the stamp of the acknowledgment to the cycle its record is
+  // offered. The stamp is the cycle the crossbar took the event from the
+  // port, so this bounds the bank's own latency from above.
+  task automatic run_pairing();
+    bit [9:0] context_id;
+    bit [15:0] tag;
+
+    enable_ports(8'hff);
+    start_traffic(8'hff);
+
+    // isolated pairs, one per bank, for the latency
+    measure_latency = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      int port = (b * 3) % PORTS;
+      context_id = context_for(b, 40 + b);
+      tag = spread_tag(context_id);
+      send_message(port, context_id, tag);
+      wait_quiet(100);
+      send_ack(port ^ 4, context_id, tag);
+      wait_quiet(60);
+    end
+    measure_latency = 1'b0;
+    $display("record latency after the acknowledgment's stamp: %0d to %0d cycles", latency_min, latency_max);
+    if (latency_max > LATENCY_LIMIT) fail($sformatf("record latency up to %0d cycles", latency_max));
+    if (latency_min < 1) fail($sformatf("record offered %0d cycles after its acknowledgment", latency_min));
+
+    // every link in both directions, contexts over every bank
+    auto_ack = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      message_budget[p] = 12;
+      generate_on[p] = 1'b1;
+    end
+    wait_quiet();
+
+    // sequence check on one context of each bank: first, in order, gap, duplicates, wrap
+    auto_ack = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      int port = (b + 5) % PORTS;
+      bit [15:0] sequence_values [$] = '{16'h1234, 16'h1235, 16'h1237, 16'h1236, 16'h1238,
+                                         16'h9238, 16'h1239, 16'h9239 + 16'h8000, 16'hfffe,
+                                         16'hffff, 16'h0000, 16'h0000, 16'h0002};
+      context_id = context_for(b, 60 + b);
+      foreach (sequence_values[i]) begin
+        send_message_seq(port, context_id, spread_tag(context_id), sequence_values[i], 3 + (i % 3));
+      end
+    end
+
+    // short headers carry eight-bit tags and sequences
+    context_id = context_for(2, 70);
+    tag = {8'd0, 8'h5a};
+    send_message_seq(3, context_id, tag, 16'h00fe, 4, 1'b0);
+    send_message_seq(3, context_id, 16'h005b, 16'h00ff, 3, 1'b0);
+    wait_quiet(100);
+    send_ack(7, context_id, tag, 5, 1'b0);
+
+    // acknowledgments that match nothing: wrong direction, unknown tag
+    send_ack(3, context_id, 16'h005b);
+    send_ack(6, context_for(1, 71), 16'h1111);
+    wait_quiet(100);
+    send_ack(7, context_id, 16'h005b);
+    wait_quiet();
+    check_all_banks();
+  endtask
+
+  task automatic run_table();
+    bit [9:0]  context_a = context_for(1, 80);
+    bit [9:0]  context_b = context_for(1, 81);
+    bit [9:0]  context_c = context_for(1, 82);
+    bit [9:0]  context_d = context_for(1, 83);
+    bit [9:0]  context_many = context_for(3, 90);
+    bit [7:0]  set = 8'h3c;
+    bit [15:0] tag_a = tag_for_set(context_a, set, 8'h01);
+    bit [15:0] tag_b = tag_for_set(context_b, set, 8'h02);
+    bit [15:0] tag_c = tag_for_set(context_c, set, 8'h03);
+    bit [15:0] tag_d = tag_for_set(context_d, set, 8'h04);
+    bit [15:0] tags [$];
+    bit [9:0]  aged [$];
+
+    enable_ports(8'hff);
+    start_traffic(8'hff);
+
+    // a full set: way 0, way 1, then TABLE_FULL
+    send_message(0, context_a, tag_a);
+    send_message(0, context_b, tag_b);
+    send_message(0, context_c, tag_c);
+    wait_quiet(100);
+    send_ack(4, context_b, tag_b);
+    send_ack(4, context_c, tag_c);
+    wait_quiet(100);
+    send_message(0, context_d, tag_d);
+    wait_quiet(100);
+    send_ack(4, context_d, tag_d);
+    send_ack(4, context_a, tag_a);
+    wait_quiet(100);
+
+    // one key twice: way 0 answers first, with its own send time
+    send_message(1, context_b, tag_b);
+    wait_quiet(150);
+    send_message(1, context_b, tag_b);
+    wait_quiet(100);
+    send_ack(5, context_b, tag_b);
+    wait_quiet(100);
+    send_ack(5, context_b, tag_b);
+
+    // a message from another link is not a partner
+    send_message(2, context_c, tag_c);
+    wait_quiet(100);
+    send_ack(3, context_c, tag_c);
+    send_ack(2, context_c, tag_c);
+    wait_quiet(100);
+    send_ack(6, context_c, tag_c);
+    wait_quiet(100);
+
+    // many outstanding messages of one context, some sharing a set with full tags apart
+    for (int i = 0; i < 48; i++) tags.push_back(16'(i * 5 + 1));
+    tags.push_back(16'h0107);
+    tags.push_back(16'h010a);
+    tags.push_back(16'h0204);
+    foreach (tags[i]) begin
+      send_message(3, context_many, tags[i]);
+      if (i % 8 == 7) core_cycles(30);
+    end
+    wait_quiet(100);
+    for (int i = tags.size() - 1; i >= 0; i--) send_ack(7, context_many, tags[i]);
+    wait_quiet(100);
+
+    // ageing: a tick every 1024 cycles, so an entry lives 1024 to 2048 cycles
+    apb_write(12'h010, 32'h0000_0100);
+    banks.set_ageing(1024);
+    core_cycles(20);
+    for (int b = 0; b < BANKS; b++) begin
+      bit [9:0] context_id = context_for(b, 100 + b);
+      bit [15:0] tag = spread_tag(context_id);
+      bit [15:0] lost = spread_tag(context_id);
+      send_message(b, context_id, tag);
+      send_message(b, context_id, lost);
+      wait_quiet(100);
+      send_ack(b ^ 4, context_id, tag);
+      aged.push_back(context_id);
+      tags.push_back(lost);
+    end
+    wait_quiet(2400);
+    check_all_banks();
+
+    // a late acknowledgment finds nothing
+    foreach (aged[i]) send_ack(i ^ 4, aged[i], tags[tags.size() - BANKS + i]);
+    wait_quiet(100);
+    apb_write(12'h010, 32'h0000_000a);
+    banks.set_ageing(0);
+    check_all_banks();
+  endtask
+
+  task automatic run_backpressure();
+    bit [9:0] context_id;
+    bit [15:0] tag;
+    bit [15:0] first_tag [BANKS];
+    bit [9:0]  first_context [BANKS];
+
+    enable_ports(8'hff);
+    start_traffic(8'hff);
+
+    // records pile up behind a stalled output: the first is held, the rest dropped
+    for (int b = 0; b < BANKS; b++) ready_mode[b] = 2;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        context_id = context_for(b, 110 + i);
+        tag = spread_tag(context_id);
+        send_message(i, context_id, tag);
+        wait_quiet(80);
+        send_ack(i ^ 4, context_id, tag);
+        wait_quiet(60);
+      end
+    end
+    core_cycles(100);
+    for (int b = 0; b < BANKS; b++) begin
+      if (records_seen[b] != 0) fail($sformatf("bank %0d: a record passed a stalled output", b));
+      if (banks.bank[b].records.size() != 4) fail($sformatf("bank %0d: model holds %0d records", b, banks.bank[b].records.size()));
+      first_tag[b] = banks.bank[b].records[0].tag;
+      first_context[b] = banks.bank[b].records[0].context_id;
+      apb_expect(bank_address(b, CNT_RECORDS), 32'd4, "RECORDS behind a stalled output");
+      apb_expect(bank_address(b, CNT_REC_DROP), 32'd3, "REC_DROP behind a stalled output");
+    end
+
+    // release one bank at a time: the oldest record was the one held
+    for (int b = 0; b < BANKS; b++) begin
+      ready_mode[b] = 0;
+      core_cycles(5);
+      if (records_seen[b] != 1) fail($sformatf("bank %0d gave %0d held records", b, records_seen[b]));
+      foreach (banks.bank[b].records[i]) begin
+        if (banks.bank[b].records[i].tag == first_tag[b] && banks.bank[b].records[i].context_id == first_context[b])
+          fail($sformatf("bank %0d held a later record", b));
+      end
+    end
+
+    // random ready under load
+    for (int b = 0; b < BANKS; b++) ready_mode[b] = 1;
+    auto_ack = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      message_budget[p] = 40;
+      generate_on[p] = 1'b1;
+    end
+    start_traffic(8'hff, 2);
+    wait_quiet();
+    start_traffic(8'hff, 1);
+    core_cycles(50);
+    check_all_banks();
+    for (int b = 0; b < BANKS; b++) $display("bank %0d: %0d records taken, %0d dropped", b, records_seen[b],
+                                             banks.bank[b].records.size());
+  endtask
+
+  // Every port sends acknowledgments of bank 0 at full rate, three times what one bank takes.
+  task automatic run_hotbank();
+    bit [31:0] start_count;
+    bit [31:0] end_count;
+    bit [31:0] value;
+    realtime   start;
+    realtime   finish;
+    real       rate;
+    longint    sent = 0;
+    longint    dropped = 0;
+
+    enable_ports(8'hff);
+    feed_banks = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      repeat (1000) send_ack(p, context_for(0, 120 + p), 16'($urandom()));
+    end
+    start_traffic(8'hff, 1);
+    #300;
+    start = $realtime;
+    apb_read(bank_address(0, CNT_EVENTS), start_count);
+    #1000;
+    finish = $realtime;
+    apb_read(bank_address(0, CNT_EVENTS), end_count);
+    rate = real'(end_count - start_count) / ((finish - start) / 1000.0);
+    $display("hot bank takes %0.1f M events/s", rate);
+    if (rate < 0.95 * 1000.0 / core_ns) fail($sformatf("hot bank takes %0.1f M events/s, below one a cycle", rate));
+    wait_quiet();
+
+    for (int p = 0; p < PORTS; p++) begin
+      bit [31:0] good;
+      bit [31:0] drop;
+      bit [31:0] sent_port;
+      apb_read(port_address(p, PKT_GOOD), good);
+      apb_read(port_address(p, EV_DROP), drop);
+      apb_read(port_address(p, EV_SENT), sent_port);
+      if (good != port_model[p].counters[PKT_GOOD]) fail($sformatf("port %0d PKT_GOOD %0d", p, good));
+      if (drop + sent_port != good) fail($sformatf("port %0d: %0d sent and %0d dropped of %0d", p, sent_port, drop, good));
+      if (drop == 0) fail($sformatf("port %0d: no event dropped at a full FIFO", p));
+      sent += sent_port;
+      dropped += drop;
+    end
+    $display("events sent %0d, dropped before the bank %0d", sent, dropped);
+    foreach (banks.bank[0].counters[n]) begin
+      longint expected = 0;
+      if (n == CNT_EVENTS || n == CNT_ACKS || n == CNT_UNMATCHED) expected = sent;
+      apb_read(bank_address(0, n), value);
+      if (value != 32'(expected)) fail($sformatf("bank 0 %s reads %0d, expected %0d", counter_name(n), value, expected));
+    end
+    for (int b = 1; b < BANKS; b++) begin
+      apb_read(bank_address(b, CNT_EVENTS), value);
+      if (value != 0) fail($sformatf("bank %0d took %0d events of bank 0", b, value));
+    end
+    feed_banks = 1'b1;
+  endtask
+
+  // 50G on every port, with preemption, idles and bad packet CRCs.
+  task automatic run_errors();
+    write_port_rate(8'hff);
+    for (int p = 0; p < PORTS; p++) port_rate[p] = 1'b1;
+    #100;
+    enable_ports(8'hff);
+    auto_ack = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      scheduler[p].preempt_percent = 30;
+      scheduler[p].idle_percent = 10;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 24; i++) begin
+        bit [9:0] context_id = context_for(i % BANKS, 130 + p * 2 + (i / 12));
+        int length = 3 + $urandom() % 18;
+        send_message(p, context_id, spread_tag(context_id), length, $urandom() % 2, $urandom() % 6 != 0);
+      end
+      send_ack(p, context_for(p % BANKS, 150), 16'h0bad, 7, 1'b1, 1'b0);
+    end
+    start_traffic(8'hff, 1);
+    for (int p = 0; p < PORTS; p++) generate_on[p] = 1'b1;
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      check_port_word(p, PKT_GOOD);
+      check_port_word(p, PKT_CRC_ERR);
+      check_port_word(p, PKT_FRAME_ERR);
+      check_port_word(p, EV_SENT);
+    end
+    check_all_banks();
+  endtask
+
+  task automatic run_muxswitch();
+    enable_ports(8'hff);
+    auto_ack = 1'b1;
+    mux_measure = 1'b1;
+    start_traffic(8'hff);
+    for (int round = 0; round < 4; round++) begin
+      bit rate = round % 2 == 0;
+      for (int p = 0; p < PORTS; p++) begin
+        message_budget[p] = 6;
+        generate_on[p] = 1'b1;
+      end
+      wait_quiet(60);
+      for (int b = 0; b < BANKS; b++) begin
+        if (banks.bank[b].records.size() != 0) fail($sformatf("bank %0d: records missing before switch %0d", b, round));
+      end
+
+      // links fall silent across the switch, since flits between the gates are lost
+      for (int p = 0; p < PORTS; p++) link_mode[p] = 0;
+      #(20 * RX_HI_NS + round * 1.7);
+      write_port_rate({8{rate}});
+      #(30 * RX_LO_NS);
+      for (int p = 0; p < PORTS; p++) begin
+        port_rate[p] = rate;
+        link_mode[p] = 1;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      message_budget[p] = 6;
+      generate_on[p] = 1'b1;
+    end
+    wait_quiet();
+    mux_measure = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (switches_done[p] != 4) fail($sformatf("probe %0d finished %0d of 4 switches", p, switches_done[p]));
+    end
+    $display("FIGURE mux_pulse_ps %0d", mux_pulse_ps);
+    $display("FIGURE mux_switch_cycles %0.2f", mux_switch_cycles);
+    if (mux_pulse_ps < 576) fail($sformatf("mux output pulse of %0d ps", mux_pulse_ps));
+    if (mux_switch_cycles > 8.0) fail($sformatf("mux switch took %0.2f rx_lo cycles", mux_switch_cycles));
+    check_all_banks(1'b0);
+  endtask
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_mux_measure
+    realtime last_edge;
+    realtime edge_time;
+    int      width;
+    real     cycles;
+    realtime hi_rise;
+    realtime lo_rise;
+    realtime change_time;
+    bit      pending;
+    bit      target;
+
+    always @(posedge rx_hi[p]) hi_rise = $realtime;
+    always @(posedge rx_lo[p]) lo_rise = $realtime;
+
+    always @(probe_rate[p]) begin
+      if (mux_measure) begin
+        change_time = $realtime;
+        pending = 1'b1;
+        target = probe_rate[p];
+      end
+    end
+
+    always @(probe_clk[p]) begin
+      if (mux_measure && last_edge > 0.0) begin
+        width = int'(($realtime - last_edge) * 1000.0);
+        if (width < mux_pulse_ps) mux_pulse_ps = width;
+      end
+      last_edge = $realtime;
+    end
+
+    // The source edges of this time step are all recorded a picosecond later.
+    always @(posedge probe_clk[p]) begin
+      edge_time = $realtime;
+      #0.001;
+      if (pending && edge_time == (target ? lo_rise : hi_rise)) begin
+        cycles = (edge_time - change_time) / RX_LO_NS;
+        if (cycles > mux_switch_cycles) mux_switch_cycles = cycles;
+        pending = 1'b0;
+        switches_done[p]++;
+      end
+    end
+  end
+
+  task automatic run_apb();
+    bit [31:0] value;
+    bit [31:0] patterns [$] = '{32'hffff_ffff, 32'h0000_00a5, 32'h0000_005a, 32'h0000_0000};
+    bit [11:0] unmapped [$] = '{12'h014, 12'h0fc, 12'h200, 12'h7fc};
+    bit        error;
+    int        waits;
+    realtime   start;
+
+    // configuration registers after reset, then written and read back
+    apb_expect(12'h000, 32'h4650_4301, "ID");
+    apb_expect(12'h004, 32'h0, "PORT_EN");
+    apb_expect(12'h008, 32'h0, "PORT_RATE");
+    apb_expect(12'h00c, 32'h0, "PORT_RESET");
+    apb_expect(12'h010, 32'h0000_000a, "AGE_CTRL");
+    foreach (patterns[i]) begin
+      apb_write(12'h004, patterns[i]);
+      apb_write(12'h00c, ~patterns[i]);
+      apb_write(12'h010, patterns[i]);
+      apb_expect(12'h004, patterns[i] & 32'hff, "PORT_EN");
+      apb_expect(12'h00c, ~patterns[i] & 32'hff, "PORT_RESET");
+      apb_expect(12'h010, patterns[i] & 32'h11f, "AGE_CTRL");
+    end
+    apb_write(12'h008, 32'h0000_00c3);
+    for (int p = 0; p < PORTS; p++) probe_rate[p] = p == 0 || p == 1 || p == 6 || p == 7;
+    apb_expect(12'h008, 32'h0000_00c3, "PORT_RATE");
+    write_port_rate(8'h00);
+    apb_write(12'h00c, 32'h0);
+    apb_write(12'h010, 32'h0000_000a);
+    apb_write(12'h000, 32'h1234_5678);
+    apb_expect(12'h000, 32'h4650_4301, "ID after a write");
+
+    // every bank counter, read-only
+    for (int b = 0; b < BANKS; b++) begin
+      for (int n = 0; n < NUM_BANK_COUNTERS; n++) apb_expect(bank_address(b, n), 32'h0, counter_name(n));
+    end
+    apb_write(bank_address(2, CNT_EVENTS), 32'h55);
+    apb_expect(bank_address(2, CNT_EVENTS), 32'h0, "EVENTS after a write");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], value, 1'b1);
+      if (value != 0) fail($sformatf("unmapped 0x%03h reads 0x%08h", unmapped[i], value));
+      apb_write(unmapped[i], 32'hdead_beef, 1'b1);
+    end
+
+    // traffic, then every status word of two ports and the counters of all
+    enable_ports(8'hff);
+    start_traffic(8'hff);
+    auto_ack = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      message_budget[p] = 4;
+      generate_on[p] = 1'b1;
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      int words [$] = p % 7 == 0 ? '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17, 18, 19, 10, 63} : '{0, 5, 9};
+      foreach (words[i]) check_port_word(p, words[i]);
+    end
+    apb_write(port_address(1, FLIT_PAIRS), 32'h77);
+    check_port_word(1, FLIT_PAIRS);
+
+    // capture of a frozen lane
+    capture_test(2, 3);
+
+    // a port in reset or disabled answers at once with an error
+    apb_write(12'h00c, 32'h0000_0004);
+    apb_transfer(1'b0, port_address(2, PKT_GOOD), 32'd0, value, error, waits);
+    if (!error || waits > 4) fail($sformatf("port in reset: pslverr %0b after %0d waits", error, waits));
+    apb_write(12'h00c, 32'h0);
+    write_port_en(8'hf7);
+    port_model[3].set_enable(1'b0);
+    apb_transfer(1'b0, port_address(3, PKT_GOOD), 32'd0, value, error, waits);
+    if (!error || waits > 4) fail($sformatf("disabled port: pslverr %0b after %0d waits", error, waits));
+
+    // a stopped receive clock: the request times out, the rest stays reachable
+    rx_stop[5] = 1'b1;
+    #20;
+    start = $realtime;
+    apb_transfer(1'b0, port_address(5, PKT_GOOD), 32'd0, value, error, waits);
+    $display("status read of a stopped port ends after %0.0f ns", $realtime - start);
+    if (!error) fail("status read of a stopped port completed without error");
+    if ($realtime - start < 1024 * core_ns) fail("status read of a stopped port ended before its timeout");
+    apb_expect(12'h000, 32'h4650_4301, "ID beside a stopped port");
+    check_port_word(6, PKT_GOOD);
+    apb_transfer(1'b0, port_address(5, PKT_GOOD), 32'd0, value, error, waits);
+    if (!error) fail("second read of a stopped port completed without error");
+    rx_stop[5] = 1'b0;
+    #500;
+    check_port_word(5, PKT_GOOD);
+    check_all_banks();
+  endtask
+
+  task automatic capture_test(int port, int lane);
+    bit [9:0] context_id = context_for(lane % BANKS, 160);
+    packet_c packet;
+    apb_write(port_address(port, CAP_CTRL), 32'h100 | lane);
+    port_model[port].status_write(CAP_CTRL, 32'h100 | lane);
+    check_port_word(port, CAP_STATUS);
+    packet = packet_c::build(lane, 11, 1'b1, 4'h2, context_id, 16'h0c0c, 16'h0001);
+    scheduler[port].add(packet);
+    wait_quiet(100);
+    check_port_word(port, CAP_STATUS);
+    for (int index = 0; index < 24; index++) begin
+      apb_write(port_address(port, CAP_INDEX), index);
+      port_model[port].status_write(CAP_INDEX, index);
+      check_port_word(port, CAP_DATA);
+    end
+    check_port_word(port, CAP_INDEX);
+
+    // a later packet on the lane leaves the held one alone
+    scheduler[port].add(packet_c::build(lane, 5, 1'b0, 4'h1, context_id, 16'h00d0, 16'h0002));
+    wait_quiet(100);
+    apb_write(port_address(port, CAP_INDEX), 5'd3);
+    port_model[port].status_write(CAP_INDEX, 5'd3);
+    check_port_word(port, CAP_DATA);
+    check_port_word(port, CAP_CTRL);
+    apb_write(port_address(port, CAP_CTRL), 32'h200 | lane);
+    port_model[port].status_write(CAP_CTRL, 32'h200 | lane);
+    check_port_word(port, CAP_STATUS);
+    check_port_word(port, CAP_DATA);
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    bit        error;
+    int        waits;
+
+    // rst_n in mid-traffic: everything in flight is lost
+    enable_ports(8'hff);
+    auto_ack = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      message_budget[p] = -1;
+      generate_on[p] = 1'b1;
+    end
+    start_traffic(8'hff, 2);
+    #400;
+    for (int p = 0; p < PORTS; p++) port_blind[p] = 1'b1;
+    block_reset(100.0, 1'b0);
+    for (int p = 0; p < PORTS; p++) link_mode[p] = 0;
+    first_access_after(12'h004, 32'h0, "PORT_EN after rst_n");
+    after_reset_clean();
+
+    // apb_presetn alone: the banks keep their state and held records
+    $display("%0.1f ns: apb_presetn alone", $realtime);
+    restart_traffic(8'hff, 40);
+    for (int b = 0; b < BANKS; b++) ready_mode[b] = 2;
+    #300;
+    for (int p = 0; p < PORTS; p++) begin
+      generate_on[p] = 1'b0;
+      ack_queue[p].delete();
+    end
+    wait_quiet(100);
+    for (int p = 0; p < PORTS; p++) begin
+      link_mode[p] = 2;
+      port_blind[p] = 1'b1;
+    end
+    #30;
+    @(negedge pclk);
+    apb_presetn = 1'b0;
+    for (int p = 0; p < PORTS; p++) probe_rate[p] = 1'b0;
+    repeat (4) @(negedge pclk);
+    apb_presetn = 1'b1;
+    first_access_after(12'h004, 32'h0, "PORT_EN after apb_presetn");
+    for (int p = 0; p < PORTS; p++) begin
+      link_mode[p] = 0;
+      port_model[p].set_enable(1'b0);
+    end
+    #50;
+    for (int p = 0; p < PORTS; p++) port_blind[p] = 1'b0;
+    check_all_banks(1'b0);
+
+    // PORT_RESET of port 3 in mid-packet while the others carry on
+    $display("%0.1f ns: PORT_RESET of port 3", $realtime);
+    restart_traffic(8'hff, 30);
+    #200;
+    generate_on[3] = 1'b0;
+    wait_quiet_port(3);
+    scheduler[3].add(packet_c::build(4, 250, 1'b1, 4'h1, context_for(1, 170), 16'h3333, 16'h0001));
+    link_mode[3] = 2;
+    #(12 * RX_HI_NS);
+    apb_write(12'h00c, 32'h08);
+    port_blind[3] = 1'b1;
+    #(4 * RX_HI_NS);
+    link_mode[3] = 0;
+    #100;
+    apb_write(12'h00c, 32'h00);
+    apb_transfer(1'b0, port_address(3, FLIT_PAIRS), 32'd0, value, error, waits);
+    if (error || value != 0) fail($sformatf("port 3 right after PORT_RESET: pslverr %0b, FLIT_PAIRS %0d", error, value));
+    port_model[3].reset();
+    port_model[3].set_enable(1'b1);
+    ltp_seq[3] = 8'($urandom());
+    port_blind[3] = 1'b0;
+    link_mode[3] = 1;
+    message_budget[3] = 10;
+    generate_on[3] = 1'b1;
+    for (int p = 0; p < PORTS; p++) if (p != 3) message_budget[p] = 0;
+    wait_quiet();
+    for (int w = 0; w < 10; w++) if (w != FLIT_PAIRS) check_port_word(3, w);
+    check_all_banks();
+
+    // every reset together
+    $display("%0.1f ns: every reset together", $realtime);
+    restart_traffic(8'hff, -1);
+    #300;
+    checking = 1'b0;
+    for (int p = 0; p < PORTS; p++) port_blind[p] = 1'b1;
+    apb_write(12'h00c, 32'hff);
+    #50;
+    block_reset(100.0, 1'b1);
+    for (int p = 0; p < PORTS; p++) link_mode[p] = 0;
+    first_access_after(12'h00c, 32'h0, "PORT_RESET after every reset");
+    after_reset_clean();
+    restart_traffic(8'hff, 6);
+    wait_quiet();
+    check_all_banks();
+  endtask
+
+  task automatic wait_quiet_port(int port);
+    while (has_traffic(port)) core_cycles(8);
+    core_cycles(200);
+  endtask
+
+  // An access that starts in the first pclk cycle after a reset ends.
+  task automatic first_access_after(bit [11:0] address, bit [31:0] expected, string name);
+    bit [31:0] value;
+    bit        error;
+    int        waits;
+    apb_transfer(1'b0, address, 32'd0, value, error, waits);
+    if (error || value !== expected) fail($sformatf("%s: 0x%08h, pslverr %0b", name, value, error));
+  endtask
+
+  task automatic after_reset_clean();
+    core_cycles(4);
+    checking = 1'b1;
+    for (int p = 0; p < PORTS; p++) port_blind[p] = 1'b0;
+    core_cycles(200);
+    for (int b = 0; b < BANKS; b++) begin
+      if (rec_valid[b] !== 1'b0) fail($sformatf("rec%0d_valid after reset", b));
+      apb_expect(bank_address(b, CNT_EVENTS), 32'h0, "EVENTS after reset");
+    end
+  endtask
+
+  task automatic restart_traffic(bit [7:0] mask, int budget);
+    enable_ports(mask);
+    auto_ack = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!mask[p]) continue;
+      message_budget[p] = budget;
+      generate_on[p] = 1'b1;
+    end
+    start_traffic(mask, budget < 0 ? 2 : 1);
+  endtask
+
+  // MAIN
+  initial begin
+    banks = new();
+    for (int p = 0; p < PORTS; p++) begin
+      port_model[p] = new();
+      scheduler[p] = new();
+      probe_rate[p] = 1'b0;
+      rx_stop[p] = 1'b0;
+      link_mode[p] = 0;
+      port_rate[p] = 1'b0;
+    end
+    for (int b = 0; b < BANKS; b++) ready_mode[b] = 0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+
+    #20;
+    block_reset();
+    core_cycles(4);
+    checking = 1'b1;
+    core_cycles(20);
+
+    case (test_name)
+      "workload":     run_workload();
+      "muxswitch":    run_muxswitch();
+      "pairing":      run_pairing();
+      "table":        run_table();
+      "backpressure": run_backpressure();
+      "hotbank":      run_hotbank();
+      "errors":       run_errors();
+      "apb":          run_apb();
+      "resets":       run_resets();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    for (int b = 0; b < BANKS; b++) begin
+      if (banks.bank[b].records.size() != 0 && ready_mode[b] == 0)
+        $display("bank %0d: %0d expected records never came out", b, banks.bank[b].records.size());
+    end
+    $display("time offsets of send %0d..%0d and acknowledgment %0d..%0d cycles",
+             send_offset_min, send_offset_max, ack_offset_min, ack_offset_max);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
