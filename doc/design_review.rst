@@ -1,0 +1,154 @@
+FPC design review
+=================
+
+The plan was reviewed against the requirements before any RTL, by working
+concrete cases through it. Findings R1 to R10 came from that review and were
+fixed in the plan. Findings R11 to R16 came from a second reading of the plan
+and are fixed in the specification and the RTL. Each row names the test or
+run that covers it. A state of "open" means that the covering run has not
+passed yet, and the row says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 8 25 22 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Back-to-back 3-flit packets put flits 0 and 2 of every packet into
+       one SRAM, 1.33 writes a cycle into a single write port
+     - Critical
+     - Flit ``i`` of a packet whose head came in pair position ``h`` goes to
+       SRAM ``(i + h) mod 2``, with a short write queue per SRAM
+     - RTL assertion of one write per SRAM per cycle in ``fpc_flitbuf``;
+       port bench runs ``test=b2b`` and ``test=capture``
+     - passes in both runs; the assertion never fired
+   * - R2
+     - Packet ``n+1`` on the same lane overwrites the header that the parser
+       is reading for packet ``n``
+     - Critical
+     - The parser takes the header from the lane's flop staging, copied in
+       the tail's cycle
+     - Port bench ``test=b2b``: back-to-back 3-flit packets on one lane and
+       on every lane, every event compared with the model
+     - passes
+   * - R3
+     - One queue per crossbar input saturates at 0.82 events a bank-cycle,
+       against a workload of 0.77
+     - Major
+     - Four per-bank queues at each input, round-robin per bank
+     - Top bench ``test=workload`` (``event_rate_meps`` and
+       ``event_drops``) and ``test=hotbank``
+     - passes: 4,169 M events/s, no drops; the hot bank takes one event a cycle
+   * - R4
+     - Queue depth and area were not budgeted
+     - Major
+     - Depths from a queue model, flops counted in the cell budget
+     - Queue model (FPC queue model); cell counts in README
+     - passes: 8-entry FIFO and 4-entry queues drop nothing on the even workload
+   * - R5
+     - Two messages of one context with different tags share one table
+       entry, so an acknowledgment gets the wrong send time
+     - Major
+     - 256 sets of two ways, each entry with context, full tag, time and
+       port; a full set is counted
+     - Top bench ``test=table``: colliding sets, many outstanding messages
+       per context, ``TABLE_FULL`` checked
+     - passes
+   * - R6
+     - After an LTP error, releasing any new sequence reorders the stream or
+       stalls until the sequence wraps
+     - Major
+     - Go-back-N: release only the expected LTP; resynchronise after 64
+       good LTPs ahead and count a gap
+     - Port bench ``test=replay`` and ``test=gap``: CRC error with replay,
+       error seen only at the tap, sequence wrap; link replay model
+     - passes; the model's tap-outage case is open (see the protocol models note)
+   * - R7
+     - Case analysis on the mux select does not reach the clock path
+     - Major
+     - Case 0 on the idle leg's gated clock in each functional mode
+     - ``signoff run --early`` at both levels in every mode, check_setup
+       clean
+     - open
+   * - R8
+     - Receive insertion spends most of the 380 ps before the flops
+     - Major
+     - Three ICGs and one OR3, then an LVT tree on M5; SerDes input hold
+       repaired at SS and FF
+     - Our clock script on the routed layouts, both rates
+     - open
+   * - R9
+     - Partition rows on the die edge leave no room for the top's SerDes
+       port buffers
+     - Major
+     - Rows about 2 um in from the die edge, port buffers in that strip
+     - Top sign-off, check ``electrical``
+     - open
+   * - R10
+     - ``st_addr[7:0]`` cannot address 384 flit words
+     - Minor
+     - Counters mapped directly, flit words read through ``CAP_INDEX`` and
+       ``CAP_DATA``
+     - Port bench ``test=capture``; top bench ``test=apb`` (capture of a
+       frozen lane over APB)
+     - passes
+   * - R11
+     - A soft reset clears only the FIFO's write pointer, so the core side
+       delivers up to 27 stale events; the same at power-up with the
+       selected receive clock absent
+     - Major
+     - Both FIFO sides cleared by ``rst_n`` and the soft reset; the core
+       side stays empty until the receive side confirms its reset through a
+       synchroniser
+     - Port bench ``test=softreset``; top bench ``test=resets``
+     - passes
+   * - R12
+     - Lost acknowledgments leave entries valid forever, so sets fill and
+       the bank stops making records
+     - Major
+     - Age flag per entry; a tick frees and counts entries marked at the
+       previous tick
+     - Top bench ``test=table`` (``AGED_OUT`` and reuse of the set)
+     - passes
+   * - R13
+     - A status read of a port in reset or without a receive clock hangs
+       the APB, and the write that would end the reset cannot start
+     - Major
+     - ``apb_pslverr`` at once for a port in reset or disabled, and after
+       1024 core cycles without an acknowledge; that port refused until its
+       old request clears
+     - Top bench ``test=resets`` (port in reset) and ``test=apb`` (receive
+       clock stopped, 1024-cycle timeout)
+     - passes
+   * - R14
+     - The expected-sequence SRAM holds stale or random values after reset,
+       so the first message of a context is flagged
+     - Major
+     - One valid flop per context, cleared by reset and included in the
+       bypass; the first message loads its expected value
+     - Top bench ``test=pairing``: first message of each context after reset
+       flags nothing, then in order, gap, duplicate and wrap; bank pipeline
+       model
+     - passes
+   * - R15
+     - The lane's next packet overwrites the capture view while software
+       reads it
+     - Major
+     - 16 slots per SRAM, lanes own slots; a captured packet keeps its slot
+       until released, and the lane moves to a spare slot
+     - Port bench ``test=capture`` with traffic on the captured lane during
+       the read
+     - passes
+   * - R16
+     - It is not stated whether an offered record is held until ready
+     - Minor
+     - ``rec_valid`` and ``rec_data`` hold until ``rec_ready``; only a new
+       record that finds the register full and not taken is dropped
+     - Top bench ``test=backpressure``: hold checked every cycle,
+       ``REC_DROP`` compared with the model
+     - passes

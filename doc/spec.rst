@@ -1,0 +1,313 @@
+FPC specification
+=================
+
+The fabric packet correlator (FPC) sits in a 100G HPC-fabric analyzer. It
+taps four full-duplex fabric links, one port partition per direction, checks
+the link transfer packets (LTPs) and packets that it sees, and turns every
+good packet header into an event. Four correlation banks on the 1.35 GHz core
+clock check each context's message sequence, hold outstanding messages, and
+pair each acknowledgment with its message into a latency record for the
+capture engine.
+
+The ports, formats, registers and reset rules are given in the interface
+note (FPC interface). This document gives the structure, clocking, modes,
+floorplan and targets, and the reasons behind the main sizes.
+
+Block structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Content
+   * - `fpc_top`
+     - one
+     - Crossbar, four banks, APB completer, core time, test clock muxes,
+       reset synchronisers, and the eight partitions as hardened blocks
+   * - `fpc_port`
+     - ``u_port0`` to ``u_port7``
+     - Receive clock mux, LTP check, lane tracking, lane records, flit
+       buffer, parser, event FIFO and status port
+
+Port partition
+~~~~~~~~~~~~~~
+
+Flits move from the SerDes edge to the inner edge in this order:
+
+- ``fpc_clkmux`` selects rx_hi or rx_lo for the receive domain, or scan_clk
+  in scan mode. It is built from three clock gates and one OR3, so only two
+  cells precede the receive tree.
+- ``fpc_ltp`` computes the CRC-14 of each LTP over its 16 flits while the
+  flit pairs wait in an eight-entry hold buffer. It releases an LTP only if
+  the CRC is good and the sequence number is the expected one. This is the
+  go-back-N rule of the link's own receiver, so the released stream equals
+  the receiver's.
+- ``fpc_vl`` follows heads and lane markers and tags each flit with its
+  lane, its index in the packet, and head and tail flags. The two flits of a
+  pair can belong to two lanes.
+- ``fpc_lane`` holds ``NUM_VL`` lane records in flops: header staging of 16
+  bytes, running CRC-32, length, flit index and state. It reads, updates over
+  up to two flits and writes back in one receive cycle.
+- ``fpc_flitbuf`` writes the first 16 flits of each packet into two
+  128x64 two-port SRAMs, and keeps the capture view.
+- ``fpc_parse`` builds the 160-bit event at a good tail, from the lane's
+  header staging copied in the tail's cycle.
+- ``fpc_evfifo`` carries events to core_clk through an eight-entry
+  asynchronous FIFO with Gray pointers.
+- ``fpc_pstat`` holds the status counters and capture registers in the
+  receive domain and answers the top's status requests.
+
+Top
+~~~
+
+- ``fpc_xbar`` registers each port's event at the partition edge, stamps it
+  with the core time and sorts it into one of four per-bank queues at that
+  input. Each bank takes one event a cycle from its eight queues in
+  round-robin order. A full queue holds back only its own bank's events.
+- ``fpc_bank`` (four) checks message sequences against a table of expected
+  values in two 128x64 two-port SRAMs, holds outstanding messages in two
+  256x64 SRAMs used as two ways of 256 sets, pairs acknowledgments and drives
+  its record port.
+- ``fpc_apb`` is the APB completer on pclk. It holds the configuration and
+  reads counters and status words through a pclk to core_clk handshake.
+- ``fpc_time`` is the free-running 32-bit core time.
+
+All 32 SRAMs are kit macros behind wrappers (``fpc_rf128x64`` and
+``fpc_ram256x64``). The kit's models of these macros do not match their LEF,
+so the project has its own models with the LEF's pins.
+
+Throughput
+----------
+
+A 3-flit packet takes 1.5 receive cycles, so a port at 100G makes at most
+2/3 of an event per rx_hi cycle, 521 M events/s. Eight ports make 4,167 M
+events/s, 1,042 M events/s per bank with contexts spread evenly, against
+1,350 M events/s that a bank takes. That is a load of 0.77 per bank. A
+crossbar with one queue per input would saturate near 0.82 from head-of-line
+blocking, so each input has one queue per bank. The queue model (FPC queue
+model) sizes the event FIFO and the per-bank queues.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Source
+   * - core_clk
+     - 740.7 ps
+     - 20 ps
+     - PLL pin at the keep-out's north edge
+   * - rx_hi_0 to rx_hi_7
+     - 1280 ps
+     - 40 ps
+     - SerDes, 100G mode
+   * - rx_lo_0 to rx_lo_7
+     - 2560 ps
+     - 75 ps
+     - SerDes, 50G mode
+   * - pclk
+     - 10 ns
+     - 300 ps
+     - APB
+   * - scan_clk
+     - 10 ns
+     - 300 ps
+     - Tester
+
+Hold uncertainty is 8 ps on every clock. Every receive clock is asynchronous
+to every other clock, and pclk is asynchronous to core_clk. No uncertainty is
+given for scan_clk, so we use pclk's.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - Receive
+     - core_clk
+     - Event FIFO with Gray pointers; status acknowledge and data held while
+       the acknowledge is high
+   * - core_clk
+     - Receive
+     - Status request with address and write data held while it is high
+   * - pclk
+     - Receive
+     - ``cfg_en`` and ``cfg_rate`` through two-stage synchronisers;
+       ``cfg_port_reset`` into the receive reset synchroniser
+   * - pclk
+     - core_clk
+     - APB request handshake with held address and data; ``AGE_CTRL``
+       through synchronisers
+   * - core_clk
+     - pclk
+     - Handshake acknowledge with held read data
+
+Each crossing's data is bounded in the constraints by a maximum delay of one
+period of the faster clock, without clock latency, and is false for hold.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setting
+     - Clocks reaching the registers
+   * - ``func100``
+     - ``scan_mode`` 0, ``scan_en`` 0, case 0 on each mux's rx_lo leg
+     - core_clk, rx_hi_p, pclk
+   * - ``func50``
+     - ``scan_mode`` 0, ``scan_en`` 0, case 0 on each mux's rx_hi leg
+     - core_clk, rx_lo_p, pclk
+   * - ``shift``
+     - ``scan_mode`` 1, ``scan_en`` 1
+     - scan_clk on every register
+
+The mux select does not pass a case value to the clock path, because it
+reaches the gates through synchroniser flops. The functional modes therefore
+set the case value on the idle leg's gated clock, where the OR3 takes it. The
+live gate's enable stays free, because the timer would pass no edge through
+a gate whose enable is held at 1. All three modes are signed off on one
+routed database. The constraints note (FPC constraints) gives each mode's
+file and every exception with its reason.
+
+Both rates share the receive tree after each mux. Hold at 50G is therefore
+timed in its own mode and is not a copy of 100G.
+
+Resets
+------
+
+Reset rules, minimum lengths and what each reset clears are in the interface
+note. The minimum lengths follow from the synchronisers:
+
+- ``rst_n`` asserts every domain's synchroniser at once and releases them
+  two edges later. The domains' synchronous resets then act on the next
+  edge. The slowest clocks, pclk and scan_clk, need 3 edges (30 ns). The
+  event FIFO's core side waits for the receive side's confirmation through a
+  further two-stage synchroniser, about 6 rx_lo cycles (15 ns). 100 ns covers
+  both with margin.
+- ``apb_presetn`` needs 3 pclk edges, rounded up to 4 cycles.
+- A port's soft reset crosses from pclk into the receive reset synchroniser
+  and into the core side of the event FIFO. 100 ns covers 3 rx_lo edges, the
+  two synchronisers and the FIFO confirmation.
+
+Scan
+----
+
+Every flop is a scan flop except the reset synchronisers (which must keep
+their asynchronous assertion) and the four clock mux synchronisers (which
+run on falling edges of clocks that scan_clk replaces). Each partition has
+two chains: chain 0 on the core_clk tree and chain 1 on the receive tree. The
+top has four chains of its own: three on the core_clk tree and one on the
+pclk tree. No chain crosses a clock tree, so no lockup latch is needed. The
+flops are swapped for scan flops after the floorplan and stitched by location
+after global placement. Clock gates take ``scan_en`` on their test enable.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.6:1. The first estimate is 466 x 292 um.
+Partitions are about 79 x 108 um, with their narrow edge on the SerDes side,
+and sit in two rows of four about 2 um in from the north and south die edges.
+That strip holds a buffer for each SerDes port, in pin order. The north row
+is mirrored (MX), with ``u_portk`` above ``u_port(k+4)``. Channels between
+partitions are no wider than 12 um.
+
+The core PLL's keep-out is a square of side 0.2 times the square root of the
+die area (73 um at the first estimate), with a hard placement blockage and
+routing blockages on M1 to M7. Its west edge is a quarter of the die width in
+from the west edge, and its north edge lies on the middle band. ``u_port4``
+is west of it and ``u_port5`` to ``u_port7`` east of it. core_clk enters at
+the middle of its north edge.
+
+The middle band holds the crossbar at its centre, the four banks along its
+length and the APB completer at the east end. The gap in the north row above
+the keep-out and the strip beside the keep-out hold the rest of the top logic
+and the bank SRAMs. The core_clk trunk runs along the band's centre line from
+the keep-out, west to column 0 and east to column 3, and taps every
+partition's core_clk pin and the banks. Its tracks are reserved before the
+crossbar buses, which share the band and are registered at each partition
+edge.
+
+Partitions route on M1 to M6 with supply pins on M6. The top routes signals on
+M1 to M7, and only on M7 over the partitions. M8 and M9 carry the top's
+supply mesh, fed at bump points on M9. The static drop of 3% per rail is
+shared out as 2% at the top and 1% in each partition.
+
+Inside a partition the SerDes pins are on the outer edge in the SerDes
+neighbour's order, and the event, status, configuration, clock and test pins
+on the inner edge. The two SRAMs sit mid-partition with their pin edge (left,
+M4) towards the logic.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Setup, SS 0.63 V 100 C, 5% OCV
+     - Slack 0 or more in all three modes
+     - Sign-off, timing
+   * - Hold, SS and FF
+     - Slack 0 or more in all three modes
+     - Sign-off, timing
+   * - SerDes input delay
+     - 5% to 45% of the receive period, from the clock pin
+     - Sign-off, timing
+   * - Record ports
+     - 295 ps, from the mean clock arrival
+     - Sign-off, timing
+   * - APB ports
+     - 5 ns in and out
+     - Sign-off, timing
+   * - core_clk insertion
+     - 650 ps or less from the PLL pin to any flop
+     - Our flat clock script
+   * - core_clk skew
+     - 120 ps across levels, 60 ps within a partition
+     - Our flat clock script
+   * - Receive clock insertion and skew
+     - 380 ps and 60 ps from the partition pin, both rates
+     - Our clock script
+   * - Static IR drop
+     - 2% at the top, 1% in each partition
+     - Sign-off at each level
+   * - SLVT share
+     - 32% of cells or less
+     - Our script
+   * - Throughput
+     - 4,150 M events/s or more, no drops, workload run
+     - Top bench figures
+   * - Mux switch
+     - No pulse under 576 ps, switch within 8 rx_lo cycles
+     - Top bench figures
+   * - Cells
+     - About 36,000 a partition, 35,000 at the top
+     - First synthesis, then ``NUM_VL``
+
+Known risks
+-----------
+
+- The lane update must fit one receive cycle (1280 ps) and the bank's
+  compare, increment and bypass one core cycle (740.7 ps). Both are designed
+  for timing in the RTL.
+- SerDes inputs are timed from the receive clock pin, so the receive tree's
+  insertion (up to 380 ps) must be matched by hold delay on about 155 inputs
+  a port, at SS as well as FF. The receive tree is kept short and the two
+  rate legs are balanced.
+- The crossbar's buses and the core_clk trunk share the middle band.
+  Congestion is read at global route.
