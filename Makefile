@@ -1,0 +1,56 @@
+FPC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= $(FPC_ROOT)/build
+FPC_LEVELS := fpc_port fpc_top
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+PYTHON ?= python3
+PLATFORM_LEF := /opt/orfs/flow/platforms/asap7/lef
+
+.PHONY: all ci test signoff lock function flow early floorplan-check clean
+
+all: ci
+
+include $(FPC_ROOT)/tools/tools.mk
+-include $(FPC_ROOT)/model/model.mk
+-include $(FPC_ROOT)/flow/fpc_top/top.mk
+
+# CI
+# The landing checks: lock, design and bench at both levels, the flow at full
+# size as far as it goes, the early sign-off on each placed level, and the
+# floorplan and scan targets.
+ci: lock function flow early floorplan-check
+
+test: ci
+
+lock:
+	$(SIGNOFF) lock
+
+# FUNCTION
+FUNCTION_CHECKS ?= lock,design,bench
+
+function: function-fpc_port function-fpc_top
+
+function-%:
+	@mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/ci_function_$*
+
+# FLOW
+flow: fpc_port-placed-def fpc_top-placed-def
+
+# EARLY SIGN-OFF on each placed level
+early: early-fpc_port early-fpc_top
+
+early-%: %-placed-def
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD_DIR)/$*/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/ci_early_$*
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan-check: fpc_port-placed-def fpc_top-placed-def
+	$(PYTHON) scripts/check_floorplan.py fpc_port $(BUILD_DIR)/fpc_port/placed.def flow/fpc_port/config.mk \
+	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(PLATFORM_LEF)/fakeregfile_128x64.lef
+	$(PYTHON) scripts/check_floorplan.py fpc_top $(BUILD_DIR)/fpc_top/placed.def flow/fpc_top/config.mk \
+	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram_256x64.lef $(BUILD_DIR)/fpc_port/views/fpc_port.lef
+
+clean:
+	rm -rf $(BUILD_DIR)/fpc_port $(BUILD_DIR)/fpc_top $(BUILD_DIR)/signoff
