@@ -51,7 +51,9 @@ level_sdc = $(sort $(call flow_var,$(1),SDC_FILE) $(wildcard $(dir $(call flow_v
 
 # Scripts that the stages source; the report, DEF and picture scripts change no stage.
 flow_hooks = $(FPC_ROOT)/flow/$(1)/config.mk $(FPC_ROOT)/flow/serdes_pins.tcl \
-  $(filter-out %/write_def.tcl %/save_image.tcl %/report_timing.tcl,$(wildcard $(FPC_ROOT)/flow/scripts/*.tcl))
+  $(filter-out %/partition_views.tcl,$(wildcard $(FPC_ROOT)/flow/$(1)/*.tcl)) \
+  $(if $(filter fpc_top,$(1)),$(wildcard $(BUILD_DIR)/fpc_port/views/fpc_port*.lef $(BUILD_DIR)/fpc_port/views/fpc_port*.lib)) \
+  $(FPC_ROOT)/flow/scripts/macro_lef.py $(filter-out %/write_def.tcl %/save_image.tcl %/report_timing.tcl %/partition_views.tcl,$(wildcard $(FPC_ROOT)/flow/scripts/*.tcl))
 
 define level_rules
 $(1)_FPC_DONT_USE_CELLS = $$(call flow_var,$(1),FPC_DONT_USE_CELLS)
@@ -79,7 +81,9 @@ $(1)-synth:
 $(1)-floorplan: $(1)-synth
 	$$(call hashed_stage,$(1),floorplan,$(BUILD_DIR)/$(1)/synth/$(1).v \
 	  $$(call level_sdc,$(1)) $$(call flow_hooks,$(1)),\
-	  mkdir -p $(call flow_results,$(1)) && \
+	  mkdir -p $(call flow_results,$(1)) $(BUILD_DIR)/$(1)/macros && \
+	  $$(if $$(call flow_var,$(1),FPC_MACRO_LEF),python3 $(FPC_ROOT)/flow/scripts/macro_lef.py \
+	    $$(call flow_var,$(1),FPC_MACRO_LEF_SOURCE) $$(call flow_var,$(1),FPC_MACRO_LEF) &&) \
 	  cp $(BUILD_DIR)/$(1)/synth/$(1).v $(call flow_results,$(1))/1_2_yosys.v && \
 	  echo 'source $$(call flow_var,$(1),SDC_FILE)' > $(call flow_results,$(1))/1_2_yosys.sdc && \
 	  $$(call flow_make,$(1)) do-1_synth do-floorplan)
@@ -107,7 +111,7 @@ $(1)-route: $(1)-cts
 $(1)-finish: $(1)-route
 	$$(call hashed_stage,$(1),finish,$(call flow_results,$(1))/5_route.odb \
 	  $(call flow_results,$(1))/5_route.sdc $$(call flow_hooks,$(1)),\
-	  $$(call flow_make,$(1)) do-finish)
+	  $$(call flow_make,$(1)) do-finish do-gds)
 
 # PLACED DEF for the early checks; only the router reads its own database
 .PHONY: $(1)-placed-def
@@ -126,6 +130,22 @@ $(1)-image: $(1)-placed-def
 	  FPC_LEFS='$$(call flow_var,$(1),TECH_LEF) $$(call flow_var,$(1),SC_LEF) $$(call flow_var,$(1),ADDITIONAL_LEFS)' \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FPC_ROOT)/flow/scripts/save_image.tcl)
 
+# FINAL DEF for sign-off, and its picture
+.PHONY: $(1)-final-def
+$(1)-final-def: $(1)-finish
+	$$(call hashed_stage,$(1),final_def,$(call flow_results,$(1))/6_final.odb \
+	  $(FPC_ROOT)/flow/scripts/write_def.tcl,\
+	  FPC_DB=$(call flow_results,$(1))/6_final.odb FPC_DEF=$(BUILD_DIR)/$(1)/final.def \
+	  $(LAYPNR) -exit -no_init $(FPC_ROOT)/flow/scripts/write_def.tcl)
+
+.PHONY: $(1)-final-image
+$(1)-final-image: $(1)-final-def
+	$$(call hashed_stage,$(1),final_image,$(BUILD_DIR)/$(1)/final.def \
+	  $(FPC_ROOT)/flow/scripts/save_image.tcl,\
+	  FPC_DEF=$(BUILD_DIR)/$(1)/final.def FPC_IMAGE=$(BUILD_DIR)/$(1)/final.png \
+	  FPC_LEFS='$$(call flow_var,$(1),TECH_LEF) $$(call flow_var,$(1),SC_LEF) $$(call flow_var,$(1),ADDITIONAL_LEFS)' \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FPC_ROOT)/flow/scripts/save_image.tcl)
+
 # TIMING of a saved stage at each corner: make fpc_port-timing STAGE=3_place
 .PHONY: $(1)-timing
 $(1)-timing:
@@ -135,3 +155,26 @@ $(1)-timing:
 endef
 
 $(foreach level,$(FPC_LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS
+# Abstract LEF and one Liberty view a corner of the finished partition, each corner in a session
+# of its own. The make call hides the session's exit status, so every view is removed first and
+# must exist afterwards.
+PORT_VIEW_DIR = $(BUILD_DIR)/fpc_port/views
+port_view_command = set -e; rm -f $(PORT_VIEW_DIR)/fpc_port.lef; \
+  for corner in slow typical fast; do \
+  rm -f $(PORT_VIEW_DIR)/fpc_port_$$corner.lib; \
+  $(call flow_make,fpc_port) run RUN_SCRIPT=$(FPC_ROOT)/flow/scripts/partition_views.tcl \
+    RUN_LOG_NAME_STEM=views_$$corner FPC_VIEW_CORNER=$$corner FPC_VIEW_DIR=$(PORT_VIEW_DIR) \
+    FPC_VIEW_SDC=$(FPC_ROOT)/constraints/fpc_port_view.sdc; \
+  test -s $(PORT_VIEW_DIR)/fpc_port_$$corner.lib; \
+  done; \
+  test -s $(PORT_VIEW_DIR)/fpc_port.lef
+
+.PHONY: fpc_port-views
+fpc_port-views: fpc_port-finish
+	@mkdir -p $(PORT_VIEW_DIR)
+	$(call hashed_stage,fpc_port,views,$(call flow_results,fpc_port)/6_final.odb \
+	  $(FPC_ROOT)/flow/scripts/partition_views.tcl $(call level_sdc,fpc_port) \
+	  $(FPC_ROOT)/constraints/fpc_port_view.sdc,\
+	  $(port_view_command))
