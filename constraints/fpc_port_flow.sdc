@@ -6,6 +6,15 @@ source [file join [file dirname [info script]] fpc_port.sdc]
 # not real. The groups also drop the bound between the two select synchronisers, which the
 # sign-off modes keep.
 set_clock_groups -physically_exclusive -group rx_hi -group rx_lo -group scan_clk
+# The groups leave the rx_hi and rx_lo maximum delays of the common file in force, and those
+# would time rx_hi flops against scan_out[1]'s rx_lo budget. False paths outrank them.
+foreach from {rx_hi rx_lo scan_clk} {
+  foreach to {rx_hi rx_lo scan_clk} {
+    if {$from ne $to} {
+      set_false_path -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
 
 # TEST CONTROLS
 # Left free here, so that the flow times both the functional and the shift paths.

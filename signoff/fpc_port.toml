@@ -61,6 +61,8 @@ load_ff = 4
 # MEMORIES
 [[macro]]
 name = "fakeregfile_128x64"
+# The layout's copy of the kit's LEF, with the M4 supply bars cut back from the pin edge.
+lef = "build/fpc_port/macros/fakeregfile_128x64.lef"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # CROSSINGS

@@ -1,0 +1,9 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+fpc_port_r00,2026-12-24,fpc_port,place,-69.5,-4757.9,-6.7,,,,"first placement; rx_hi through three full adders; scan_out[1] -377.7 on the flow bound"
+fpc_port_r01,2026-12-24,fpc_port,place,11.5,0.0,-9.6,,,,"full adder barred; flow constraints with false paths between receive clocks"
+fpc_port_r02,2026-12-24,fpc_port,cts,21.6,0.0,14.9,,,5614,"register files on the register tree; ideal port delays removed before the post-tree read"
+fpc_port_r03,2026-12-24,fpc_port,grt,,,,122398,,5614,"scan chains ordered by x within each column; 64% of the die over capacity"
+fpc_port_r04,2026-12-24,fpc_port,route,,,,0,717,5824,"chain order fixed (HPWL 362605 to 143498 um); violations all at the register file pins"
+fpc_port_r05,2026-12-24,fpc_port,finish,39.4,0.0,14.2,0,0,5790,"register file LEF copy with supply bars cut back from the pins; routed and streamed"
+fpc_port_r06,2026-12-24,fpc_port,signoff,39.1,0.0,13.8,0,0,5790,"slack passes in all modes at SS/TT/FF; clock slew 68.5 ps at TT on 82 pins; scan_out without port buffers"
+fpc_port_r07,2026-12-24,fpc_port,finish,40.8,0.0,11.0,0,0,5791,"buffers on scan_out[0] and scan_out[1]; not yet signed off"
