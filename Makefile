@@ -13,6 +13,7 @@ all: ci
 include $(FPC_ROOT)/tools/tools.mk
 -include $(FPC_ROOT)/model/model.mk
 -include $(FPC_ROOT)/flow/fpc_top/top.mk
+include $(FPC_ROOT)/scripts/checks.mk
 
 # CI
 # The landing checks: lock, design and bench at both levels, the flow at full

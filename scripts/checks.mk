@@ -1,0 +1,132 @@
+FPC_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(FPC_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+CHECK_LEVELS ?= fpc_port fpc_top
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECK_THREADS ?= 3
+CHECK_MODES ?= func100 func50
+CHECK_CORNERS ?= ss ff tt
+
+.PHONY: checks
+checks: $(addprefix checks-,$(CHECK_LEVELS))
+
+# LAYOUT OF EACH LEVEL
+# The newest of the placed, clock-tree, routed and final databases, unless one is named
+# (fpc_port_CHECK_DB=...). The SPEF is read only with the final database it was extracted from.
+check_results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
+newest_db = $(firstword $(shell ls -t $(addprefix $(call check_results,$(1))/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb) 2>/dev/null))
+$(foreach level,$(CHECK_LEVELS),$(eval $(level)_CHECK_DB ?= $(call newest_db,$(level))))
+fpc_port_CHAINS ?= $(call check_results,fpc_port)/scan_chains.txt
+fpc_top_CHAINS ?= $(call check_results,fpc_top)/scan_chains_top.txt
+$(foreach level,$(CHECK_LEVELS),$(eval $(level)_CHECK_SPEF ?= \
+  $(if $(filter %/6_final.odb,$($(level)_CHECK_DB)),$(wildcard $(call check_results,$(level))/6_final.spef))))
+
+PORT_VIEWS = $(BUILD_DIR)/fpc_port/views
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_LEFS_fpc_port = $(KIT_LEFS) $(KIT_DIR)/lef/fakeregfile_128x64.lef
+CHECK_LEFS_fpc_top = $(CHECK_LEFS_fpc_port) $(KIT_DIR)/lef/fakeram_256x64.lef $(PORT_VIEWS)/fpc_port.lef
+
+# LIBERTY BY CORNER
+# $(1) level, $(2) kit corner (SS, FF, TT), $(3) partition view corner (slow, fast, typical).
+# The SRAMs have one view for every corner.
+kit_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+check_libs = $(call kit_libs,$(2)) $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(if $(filter fpc_top,$(1)),$(KIT_DIR)/lib/NLDM/fakeram_256x64.lib $(PORT_VIEWS)/fpc_port_$(3).lib)
+
+# CELL MODELS FOR THE SHIFT BENCH
+# The kit has behavioural models of its RVT cells only, so each is copied under its LVT and
+# SLVT name. Every flop output gets 20 ps, so that a flop on a later leaf of a zero-delay
+# clock tree cannot take its predecessor's new bit in the same time step.
+KIT_MODELS = $(addprefix $(KIT_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+
+$(CHECKS_DIR)/cells.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	for vt in L R SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*buf\) (\(QN\?\), /\1 #0.02 (\2, /' $(KIT_MODELS) || exit 1; \
+	done > $@.part
+	test "$$(grep -c 'buf #0.02' $@.part)" -gt 0
+	mv $@.part $@
+
+# SCAN CHAIN LENGTHS from the layout's chain lists, as the bench's plusargs
+# The top's scan ports 0 to 15 carry the partitions' chains (two a partition, in instance
+# order) and ports 16 to 19 its own four, which its list numbers by port.
+chain_lengths = awk -v offset=$(2) '!/^\#/ { count[$$1]++ } END { for (chain in count) printf "+length%d=%d\n", chain + offset, count[chain] }' $(1)
+
+$(CHECKS_DIR)/fpc_port/scan_lengths.txt: $(fpc_port_CHAINS)
+	@mkdir -p $(@D)
+	$(call chain_lengths,$<,0) > $@
+	test "$$(wc -l < $@)" -eq 2
+
+$(CHECKS_DIR)/fpc_top/scan_lengths.txt: $(fpc_top_CHAINS) $(fpc_port_CHAINS)
+	@mkdir -p $(@D)
+	for port in 0 1 2 3 4 5 6 7; do offset=$$((2 * port)); $(call chain_lengths,$(fpc_port_CHAINS),$$offset) || exit 1; done > $@
+	$(call chain_lengths,$(fpc_top_CHAINS),0) >> $@
+	test "$$(wc -l < $@)" -eq 20
+
+SCAN_NETLIST_fpc_port ?= $(CHECKS_DIR)/fpc_port/layout.v
+SCAN_NETLIST_fpc_top ?= $(CHECKS_DIR)/fpc_top/layout.v $(CHECKS_DIR)/fpc_port/layout.v
+SCAN_LENGTHS_fpc_port = $(CHECKS_DIR)/fpc_port/scan_lengths.txt
+SCAN_LENGTHS_fpc_top = $(CHECKS_DIR)/fpc_top/scan_lengths.txt
+SCAN_MACRO_MODELS_fpc_port = $(FPC_ROOT)/rtl/macros/fakeregfile_128x64.sv
+SCAN_MACRO_MODELS_fpc_top = $(FPC_ROOT)/rtl/macros/fakeregfile_128x64.sv $(FPC_ROOT)/rtl/macros/fakeram_256x64.sv
+SCAN_DEFINES_fpc_top = -D FPC_TOP
+
+# CLOCK TREES
+# Each mode and corner in a session of its own. The top adds each partition's own spread of
+# core_clk arrivals behind its core_clk pin, read from the logs of clock-fpc_port, which must
+# have run first.
+CORE_INSERTION_PS = 650
+CORE_SKEW_PS_fpc_port = 60
+CORE_SKEW_PS_fpc_top = 120
+RX_INSERTION_PS = 380
+RX_SKEW_PS = 60
+
+partition_core = $$$$(sed -n "s/^FIGURE $(1)_$(2)_core_clk_min_ps //p" $(CHECKS_DIR)/fpc_port/clock_$(1)_$(2).log 2>/dev/null) \
+  $$$$(sed -n "s/^FIGURE $(1)_$(2)_core_clk_max_ps //p" $(CHECKS_DIR)/fpc_port/clock_$(1)_$(2).log 2>/dev/null)
+
+define clock_run
+	FPC_LEVEL=$(1) FPC_MODE=$(2) FPC_CORNER=$(3) FPC_DEF=$(CHECKS_DIR)/$(1)/layout.def \
+	  FPC_SPEF='$($(1)_CHECK_SPEF)' FPC_SDC=$(FPC_ROOT)/constraints/$(1)_$(2).sdc \
+	  FPC_LIBS='$(call check_libs,$(1),$(4),$(5))' FPC_LEFS='$(CHECK_LEFS_$(1))' \
+	  FPC_RC=$(FPC_ROOT)/flow/scripts/rc.tcl PLATFORM_DIR=$(KIT_DIR) \
+	  FPC_PARTITION_CORE="$(call partition_core,$(2),$(3))" \
+	  FPC_CORE_INSERTION_PS=$(CORE_INSERTION_PS) FPC_CORE_SKEW_PS=$(CORE_SKEW_PS_$(1)) \
+	  FPC_RX_INSERTION_PS=$(RX_INSERTION_PS) FPC_RX_SKEW_PS=$(RX_SKEW_PS) \
+	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) $(FPC_ROOT)/scripts/clock_report.tcl \
+	  > $(CHECKS_DIR)/$(1)/clock_$(2)_$(3).log 2>&1 || status=1; \
+	grep -E '^(CLOCK|FIGURE)|^Error' $(CHECKS_DIR)/$(1)/clock_$(2)_$(3).log; \
+	grep -q '^CLOCK PASS' $(CHECKS_DIR)/$(1)/clock_$(2)_$(3).log || status=1;
+endef
+
+corner_names = ss:SS:slow ff:FF:fast tt:TT:typical
+
+define clock_rules
+.PHONY: clock-$(1)
+clock-$(1): $(CHECKS_DIR)/$(1)/layout.def
+	@status=0; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(filter $(addsuffix :%,$(CHECK_CORNERS)),$(corner_names)),\
+	  $(call clock_run,$(1),$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner)))))) \
+	if [ $$$$status -ne 0 ]; then echo "CLOCK FAIL $(1)"; exit 1; fi; echo "CLOCK PASS $(1)"
+
+# MEASUREMENT: area, utilization, cells and Vt mix
+.PHONY: measure-$(1)
+measure-$(1): $(CHECKS_DIR)/$(1)/layout.def $(if $(filter fpc_top,$(1)),measure-fpc_port)
+	$(PYTHON) $(FPC_ROOT)/scripts/measure.py $(1) $(CHECKS_DIR)/$(1)/layout.def $(CHECK_LEFS_$(1)) \
+	  --csv $(CHECKS_DIR)/$(1)/measure.csv \
+	  $(if $(filter fpc_top,$(1)),--partition fpc_port=$(CHECKS_DIR)/fpc_port/measure.csv)
+
+.PHONY: checks-$(1)
+checks-$(1): scan-$(1) clock-$(1) measure-$(1)
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call clock_rules,$(level))))
+
+include $(FPC_ROOT)/tools/checks_tools.mk
