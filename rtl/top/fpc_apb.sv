@@ -85,11 +85,14 @@ module fpc_apb
   logic                  timer_done;
   logic [1:0]            cmd_bank;
   logic [2:0]            cmd_port;
+  logic [7:0]            ack_seen;             // st_ack, one cycle late
+  logic [31:0]           status_data;          // st_rdata of the addressed port, one cycle late
   logic                  port_ack;
   logic                  port_busy;
   logic [7:0]            port_stuck;           // a request timed out and has not cleared
   logic                  port_issued;
   logic                  port_issue;
+  logic                  issue_now;            // port_issue, one cycle late
   logic                  port_answered;
 
   // ADDRESS DECODE
@@ -238,24 +241,51 @@ module fpc_apb
   assign cmd_port = cmd_addr[8:6];
   assign timer_done = timer == TIMER_LAST;
 
+  // STATUS RETURN
+  // The partitions' st_ack and st_rdata come from flops at their inner edges,
+  // up to 400 um away, so both are registered before any decision. st_rdata
+  // is taken one cycle after st_ack rises and stays stable while st_ack is 1.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ack_seen <= '0;
+    end else begin
+      ack_seen <= st_ack;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    status_data <= st_rdata[32*cmd_port +: 32];
+  end
+
   // Port status requests. Each port has its own request, address and data
   // registers, held while its request is high, because a port reads them
   // whenever its synchronised request arrives. After a timeout, or an APB
   // reset that abandons the access, that port's request stays high, and
   // accesses to that port alone fail until it clears.
-  assign port_ack = st_ack[cmd_port];
+  assign port_ack = ack_seen[cmd_port];
   assign port_busy = st_req[cmd_port] || port_ack;
   assign port_issue = core_state == CORE_PORT && cmd_at_core && !port_issued && !port_busy && !timer_done;
   assign port_answered = core_state == CORE_PORT && port_issued && port_ack;
+
+  // The request registers sit beside their partitions, so they are loaded
+  // from a flop a cycle after the decision. The command fields hold until the
+  // core side returns to idle.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      issue_now <= 1'b0;
+    end else begin
+      issue_now <= port_issue;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       st_req <= '0;
     end else begin
       for (int port = 0; port < NUM_PORTS; port++) begin
-        if (port_issue && cmd_port == 3'(port)) begin
+        if (issue_now && cmd_port == 3'(port)) begin
           st_req[port] <= 1'b1;
-        end else if (st_ack[port]) begin
+        end else if (ack_seen[port]) begin
           st_req[port] <= 1'b0;
         end
       end
@@ -263,7 +293,7 @@ module fpc_apb
   end
 
   always_ff @(posedge core_clk) begin
-    if (port_issue) begin
+    if (issue_now) begin
       st_addr[6*cmd_port +: 6] <= cmd_addr[5:0];
       st_write[cmd_port] <= cmd_write;
       st_wdata[32*cmd_port +: 32] <= cmd_wdata;
@@ -277,7 +307,7 @@ module fpc_apb
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (core_state == CORE_PORT && cmd_port == 3'(port) && (timer_done || !cmd_at_core) && !port_answered) begin
           port_stuck[port] <= 1'b1;
-        end else if (!st_req[port] && !st_ack[port]) begin
+        end else if (!st_req[port] && !ack_seen[port]) begin
           port_stuck[port] <= 1'b0;
         end
       end
@@ -322,7 +352,7 @@ module fpc_apb
           end
         end
 
-        // count_data follows count_addr one cycle later; one more is allowed.
+        // count_data follows count_addr two cycles later.
         CORE_BANK: begin
           timer <= timer + 1'b1;
           if (timer == BANK_WAIT) begin
@@ -362,8 +392,13 @@ module fpc_apb
     if (core_state == CORE_BANK && timer == BANK_WAIT) begin
       resp_data <= count_data[32*cmd_bank +: 32];
     end else if (port_answered) begin
-      resp_data <= st_rdata[32*cmd_port +: 32];
+      resp_data <= status_data;
     end
   end
+
+  // CHECKS
+  // The registered copy still equals the port's data when it is taken.
+  status_data_stable : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    port_answered |-> status_data == st_rdata[32*cmd_port +: 32]);
 
 endmodule

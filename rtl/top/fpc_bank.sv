@@ -37,6 +37,7 @@ module fpc_bank
   logic [3:0]  s1_lane;
   logic [2:0]  s1_port;
   logic [31:0] s1_time;
+  logic [7:0]  s1_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,17 +57,16 @@ module fpc_bank
     s1_lane <= ev_lane;
     s1_port <= ev_port;
     s1_time <= ev_time;
+    s1_set <= set_of(ev_context, ev_tag);
   end
 
   logic       s1_message;
   logic       s1_ack;
   logic [7:0] s1_key;                   // context within the bank
-  logic [7:0] s1_set;
 
   assign s1_message = s1_valid & ~s1_opcode[3];
   assign s1_ack = s1_valid & s1_opcode[3];
   assign s1_key = s1_context[9:2];
-  assign s1_set = set_of(s1_context, s1_tag);
 
   // STAGE 2 REGISTERS
   logic        s2_valid;
@@ -85,6 +85,7 @@ module fpc_bank
   logic        s2_known;                // the context has had a message
   logic        s2_seq_bypass;           // the message ahead has this context
   logic        s2_set_bypass;           // the event ahead has this set
+  logic        s2_older_bypass;         // the event two ahead has this set
 
   assign s2_key = s2_context[9:2];
   assign s2_seq_next = s2_seq + 16'd1;
@@ -155,6 +156,7 @@ module fpc_bank
     s2_known <= context_known[s1_key] | s1_same_key;
     s2_seq_bypass <= s1_same_key;
     s2_set_bypass <= s2_valid & (s2_set == s1_set);
+    s2_older_bypass <= s3_set == s1_set;
   end
 
   // STAGE 2: SEQUENCE CHECK
@@ -164,9 +166,12 @@ module fpc_bank
   logic [15:0] s3_expected;             // value written back by the event in stage 3
   logic [15:0] stored_expected;
   logic [15:0] expected;
-  logic [15:0] distance_stored;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [15:0] distance_stored;         // only the sign is used
   logic [15:0] distance_forward;
-  logic [15:0] distance;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        behind;                  // the sequence is behind the expected one
+  logic        equal;
   logic        duplicate;
   logic        gap;
 
@@ -174,17 +179,25 @@ module fpc_bank
   assign distance_stored = s2_seq - stored_expected;
   assign distance_forward = s2_seq - s3_expected;
   assign expected = s2_seq_bypass ? s3_expected : stored_expected;
-  assign distance = s2_seq_bypass ? distance_forward : distance_stored;
-  assign duplicate = s2_message & s2_known & distance[15];
-  assign gap = s2_message & s2_known & ~distance[15] & (distance != 16'd0);
+  assign behind = s2_seq_bypass ? distance_forward[15] : distance_stored[15];
+  assign equal = s2_seq_bypass ? s2_seq == s3_expected : s2_seq == stored_expected;
+  assign duplicate = s2_message & s2_known & behind;
+  assign gap = s2_message & s2_known & ~behind & ~equal;
   assign expected_next = duplicate ? expected : s2_seq_next;
 
   // STAGE 1: TABLE FLAGS
+  // Each event updates the flags from stage 4, a cycle after an
+  // acknowledgment's match, to keep the match off the flags' enables. The
+  // flags of the event's set are read here and registered as they will stand
+  // at the start of stage 2, after this cycle's update and tick.
   logic [7:0] s3_set;
   logic       s3_store;
-
-  // The flags of the event's set are read here and registered as they will
-  // stand at the start of stage 2, after this cycle's update and tick.
+  logic       s3_way;
+  logic [7:0] s4_set;
+  logic       s4_store;
+  logic       s4_way;
+  logic [1:0] s4_free;
+  logic       s4_aged;
   logic [1:0] table_valid;
   logic [1:0] table_mark;
   logic [1:0] s2_table_valid;
@@ -193,11 +206,14 @@ module fpc_bank
   logic       update_way;
   logic       age_tick;
 
+  assign update_valid = s4_store | (|s4_free);
+  assign update_way = s4_store ? s4_way : s4_free[1];
+
   always_ff @(posedge clk) begin
     for (int way = 0; way < 2; way++) begin
-      if (update_valid && s3_set == s1_set && update_way == 1'(way)) begin
-        s2_table_valid[way] <= s3_store;
-        s2_table_mark[way] <= 1'b0;
+      if (update_valid && s4_set == s1_set && update_way == 1'(way)) begin
+        s2_table_valid[way] <= s4_store;
+        s2_table_mark[way] <= s4_store & age_tick;
       end else if (age_tick) begin
         s2_table_valid[way] <= table_valid[way] & ~table_mark[way];
         s2_table_mark[way] <= table_valid[way];
@@ -209,12 +225,11 @@ module fpc_bank
   end
 
   // STAGE 2: TABLE LOOKUP
-  // The event in stage 3 updates its entry at the end of this cycle, so its
-  // store or free is forwarded here. A free is known only late in the cycle,
-  // from the way read data. A tick in this cycle then acts before this
+  // The updates of the events in stages 3 and 4 are not in the flags yet, so
+  // they are forwarded here. The free in stage 3 is known only late in the
+  // cycle, from the way read data. A tick in this cycle then acts before this
   // event, as it does on the flags: a message may take an entry that the
   // tick frees, and an acknowledgment no longer matches it.
-  logic        s3_way;
   logic [1:0]  s3_free;
   logic [1:0]  current_valid;
   logic [1:0]  current_mark;
@@ -230,6 +245,12 @@ module fpc_bank
         current_valid[way] = 1'b1;
         current_mark[way] = 1'b0;
       end else if (s2_set_bypass && s3_free[way]) begin
+        current_valid[way] = 1'b0;
+        current_mark[way] = 1'b0;
+      end else if (s2_older_bypass && s4_store && s4_way == 1'(way)) begin
+        current_valid[way] = 1'b1;
+        current_mark[way] = 1'b0;
+      end else if (s2_older_bypass && s4_free[way]) begin
         current_valid[way] = 1'b0;
         current_mark[way] = 1'b0;
       end else begin
@@ -248,28 +269,57 @@ module fpc_bank
   assign store_aged = (store_way[0] & lookup_mark[0]) | (store_way[1] & lookup_mark[1]);
 
   // OUTSTANDING MESSAGES
-  // A message writes only the way it takes, and an acknowledgment reads both.
+  // An acknowledgment reads both ways in stage 2. A message goes to a
+  // one-entry write buffer, so that its way choice, which depends on the
+  // match just before it, drives no SRAM pin. The buffer is written into its
+  // way in the next cycle without an acknowledgment in stage 2, which is
+  // at the latest the next message's own cycle. An acknowledgment that reads
+  // the set and way of the buffered message takes the buffer instead.
   logic [63:0] entry_write;
   logic [63:0] way0_read;
   logic [63:0] way1_read;
+  logic        pend_valid;
+  logic        pend_way;
+  logic [7:0]  pend_set;
+  logic [63:0] pend_data;
+  logic [7:0]  way_addr;
 
   assign entry_write = {s2_tag, s2_time, s2_context, s2_port, s2_opcode[2:0]};
+  assign way_addr = s2_ack ? s2_set : pend_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+    end else if (s2_message) begin
+      pend_valid <= ~table_full;
+    end else if (!s2_ack) begin
+      pend_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_message) begin
+      pend_way <= lookup_valid[0];
+      pend_set <= s2_set;
+      pend_data <= entry_write;
+    end
+  end
 
   fpc_ram256x64 u_way0 (
     .clk        (clk),
-    .enable     (s2_ack | store_way[0]),
-    .write_en   (s2_message),
-    .addr       (s2_set),
-    .write_data (entry_write),
+    .enable     (s2_ack | (pend_valid & ~pend_way)),
+    .write_en   (~s2_ack),
+    .addr       (way_addr),
+    .write_data (pend_data),
     .read_data  (way0_read)
   );
 
   fpc_ram256x64 u_way1 (
     .clk        (clk),
-    .enable     (s2_ack | store_way[1]),
-    .write_en   (s2_message),
-    .addr       (s2_set),
-    .write_data (entry_write),
+    .enable     (s2_ack | (pend_valid & pend_way)),
+    .write_en   (~s2_ack),
+    .addr       (way_addr),
+    .write_data (pend_data),
     .read_data  (way1_read)
   );
 
@@ -282,6 +332,7 @@ module fpc_bank
   logic [2:0]  s3_port;
   logic [31:0] s3_time;
   logic [1:0]  s3_live;                 // entry valid when the acknowledgment compares
+  logic [1:0]  s3_pend_hit;             // the way's entry is still in the write buffer
   logic        s3_aged;
   logic        s3_full;
   logic        s3_gap;
@@ -308,6 +359,8 @@ module fpc_bank
     s3_way <= lookup_valid[0];
     s3_aged <= store_aged;
     s3_live <= lookup_valid;
+    s3_pend_hit[0] <= pend_valid & (pend_set == s2_set) & ~pend_way;
+    s3_pend_hit[1] <= pend_valid & (pend_set == s2_set) & pend_way;
     s3_set <= s2_set;
     s3_tag <= s2_tag;
     s3_seq <= s2_seq;
@@ -318,18 +371,27 @@ module fpc_bank
   end
 
   // STAGE 3: MATCH
+  // The buffer is compared beside the SRAMs, and its match is chosen after.
+  // It holds in an acknowledgment's cycles, so it is the one that stage 2 saw.
   logic [1:0]  hit;
+  logic [1:0]  read_hit;
+  logic        pend_hit;
   logic        matched;
+  logic [47:0] way0_entry;
+  logic [47:0] way1_entry;
   logic [47:0] entry_read;
 
-  assign hit[0] = s3_ack & s3_live[0] & (way0_read[63:48] == s3_tag) & (way0_read[5:3] == (s3_port ^ 3'd4));
-  assign hit[1] = s3_ack & s3_live[1] & (way1_read[63:48] == s3_tag) & (way1_read[5:3] == (s3_port ^ 3'd4));
+  assign read_hit[0] = (way0_read[63:48] == s3_tag) & (way0_read[5:3] == (s3_port ^ 3'd4));
+  assign read_hit[1] = (way1_read[63:48] == s3_tag) & (way1_read[5:3] == (s3_port ^ 3'd4));
+  assign pend_hit = (pend_data[63:48] == s3_tag) & (pend_data[5:3] == (s3_port ^ 3'd4));
+  assign hit[0] = s3_ack & s3_live[0] & (s3_pend_hit[0] ? pend_hit : read_hit[0]);
+  assign hit[1] = s3_ack & s3_live[1] & (s3_pend_hit[1] ? pend_hit : read_hit[1]);
   assign s3_free[0] = hit[0];
   assign s3_free[1] = hit[1] & ~hit[0];
   assign matched = hit[0] | hit[1];
-  assign entry_read = hit[0] ? way0_read[47:0] : way1_read[47:0];
-  assign update_valid = s3_store | matched;
-  assign update_way = s3_store ? s3_way : ~hit[0];
+  assign way0_entry = s3_pend_hit[0] ? pend_data[47:0] : way0_read[47:0];
+  assign way1_entry = s3_pend_hit[1] ? pend_data[47:0] : way1_read[47:0];
+  assign entry_read = hit[0] ? way0_entry : way1_entry;
 
   logic [1:0] aged_count;
 
@@ -343,10 +405,10 @@ module fpc_bank
     .read_valid   (table_valid),
     .read_mark    (table_mark),
     .update_valid (update_valid),
-    .update_set   (s3_set),
+    .update_set   (s4_set),
     .update_way   (update_way),
-    .update_store (s3_store),
-    .update_aged  (s3_aged),
+    .update_store (s4_store),
+    .update_aged  (s4_aged),
     .aged_count   (aged_count)
   );
 
@@ -368,9 +430,13 @@ module fpc_bank
     if (!rst_n) begin
       s4_record <= 1'b0;
       s4_unmatched <= 1'b0;
+      s4_store <= 1'b0;
+      s4_free <= '0;
     end else begin
       s4_record <= matched;
       s4_unmatched <= s3_ack & ~matched;
+      s4_store <= s3_store;
+      s4_free <= s3_free;
     end
   end
 
@@ -385,6 +451,9 @@ module fpc_bank
     s4_ack_opcode <= s3_opcode;
     s4_lane <= s3_lane;
     s4_seq <= s3_seq;
+    s4_set <= s3_set;
+    s4_way <= s3_way;
+    s4_aged <= s3_aged & ~age_tick;     // a tick clears the marks that the last sweep counted
   end
 
   // STAGE 4: RECORD

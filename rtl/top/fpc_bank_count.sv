@@ -4,29 +4,61 @@ module fpc_bank_count (
   input  logic            rst_n,
   input  logic [9:0][1:0] increment,    // counter n adds increment[n], from flops
   input  logic [3:0]      count_addr,
-  output logic [31:0]     count_data
+  output logic [31:0]     count_data    // two cycles after count_addr
 );
 
-  logic [9:0][31:0] counter;
+  // COUNTERS
+  // Each counter is split at bit 16. The low half's carry is held in a flop
+  // and added to the high half a cycle later, so the value is
+  // {high + carry, low}.
+  logic [9:0][15:0] low;
+  logic [9:0]       carry;
+  logic [9:0][15:0] high;
+  logic [9:0][16:0] low_sum;
+
+  always_comb begin
+    for (int index = 0; index < 10; index++) begin
+      low_sum[index] = {1'b0, low[index]} + {15'd0, increment[index]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter <= '0;
+      low <= '0;
+      carry <= '0;
+      high <= '0;
     end else begin
       for (int index = 0; index < 10; index++) begin
-        counter[index] <= counter[index] + {30'd0, increment[index]};
+        low[index] <= low_sum[index][15:0];
+        carry[index] <= low_sum[index][16];
+        high[index] <= high[index] + {15'd0, carry[index]};
       end
     end
   end
 
   // READ PORT
+  // The three parts of one counter are taken in the same cycle, then joined.
+  logic [15:0] read_low;
+  logic        read_carry;
+  logic [15:0] read_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || count_addr >= 4'd10) begin
+      read_low <= '0;
+      read_carry <= 1'b0;
+      read_high <= '0;
+    end else begin
+      read_low <= low[count_addr];
+      read_carry <= carry[count_addr];
+      read_high <= high[count_addr];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_data <= '0;
-    end else if (count_addr < 4'd10) begin
-      count_data <= counter[count_addr];
     end else begin
-      count_data <= '0;
+      count_data <= {read_high + {15'd0, read_carry}, read_low};
     end
   end
 

@@ -53,7 +53,8 @@ module fpc_bank_table (
   end
 
   // FLAGS
-  // An update by an event takes priority over the tick in the same cycle.
+  // An update comes from an event that is older than a tick in the same
+  // cycle, so the tick then marks a stored entry.
   always_ff @(posedge clk) begin
     for (int set = 0; set < 256; set++) begin
       for (int way = 0; way < 2; way++) begin
@@ -62,7 +63,7 @@ module fpc_bank_table (
           entry_mark[set][way] <= 1'b0;
         end else if (update_valid && update_set == 8'(set) && update_way == 1'(way)) begin
           entry_valid[set][way] <= update_store;
-          entry_mark[set][way] <= 1'b0;
+          entry_mark[set][way] <= update_store & age_tick;
         end else if (age_tick) begin
           entry_valid[set][way] <= entry_valid[set][way] & ~entry_mark[set][way];
           entry_mark[set][way] <= entry_valid[set][way];
@@ -78,7 +79,9 @@ module fpc_bank_table (
   // A sweep after each tick counts the entries that the tick freed, one set a
   // cycle. Ticks are at least 1024 cycles apart, so the sweep of 256 cycles is
   // over before the next tick clears the marks it counts. A message stored
-  // into such an entry ahead of the sweep counts it instead.
+  // into such an entry ahead of the sweep counts it instead. The sweep skips
+  // an entry that is updated in the same cycle, since a tick can leave a
+  // matched entry aged out for the cycle before its free.
   logic       sweep_active;
   logic [7:0] sweep_set;
   logic [1:0] sweep_hit;
@@ -102,7 +105,7 @@ module fpc_bank_table (
       sweep_hit[way] = sweep_active
                      & ~entry_valid[sweep_set][way]
                      & entry_mark[sweep_set][way]
-                     & ~(update_valid & update_store & update_set == sweep_set & update_way == 1'(way));
+                     & ~(update_valid & update_set == sweep_set & update_way == 1'(way));
     end
   end
 

@@ -43,7 +43,7 @@ module fpc_xbar
 
   typedef logic [ENTRY_BITS-1:0] entry_t;
 
-  logic [7:0][3:0] queue_nonempty;      // [port][bank]
+  logic [7:0][3:0] queue_waiting;       // [port][bank], holds an event in the next cycle
   logic [7:0][3:0] queue_pop;
   logic [7:0][3:0] queue_full;
   entry_t [7:0][3:0] queue_head;
@@ -87,10 +87,12 @@ module fpc_xbar
       logic [1:0] write_ptr;
       logic [1:0] read_ptr;
       logic [2:0] count;
+      logic [2:0] count_next;
       logic       write;
       entry_t     storage [DEPTH];
 
       assign write = edge_leave & (edge_bank == 2'(bank));
+      assign count_next = count + {2'b0, write} - {2'b0, queue_pop[port][bank]};
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -100,7 +102,7 @@ module fpc_xbar
         end else begin
           write_ptr <= write_ptr + {1'b0, write};
           read_ptr <= read_ptr + {1'b0, queue_pop[port][bank]};
-          count <= count + {2'b0, write} - {2'b0, queue_pop[port][bank]};
+          count <= count_next;
         end
       end
 
@@ -122,7 +124,7 @@ module fpc_xbar
         assign storage[slot] = slot_entry;
       end
 
-      assign queue_nonempty[port][bank] = count != 3'd0;
+      assign queue_waiting[port][bank] = count_next != 3'd0;
       assign queue_full[port][bank] = count[2];
       assign queue_head[port][bank] = storage[read_ptr];
     end
@@ -144,35 +146,66 @@ module fpc_xbar
     end
   end
 
+  // The full time of a held event is rebuilt after the output register, from
+  // the time as it stood when the event was taken. This is exact because a
+  // bank takes its event in every cycle that one is held.
+  logic [STAMP_BITS-1:0] taken_low;
+  logic [31:STAMP_BITS]  taken_high;
+  logic [31:STAMP_BITS]  taken_high_before;
+
+  always_ff @(posedge clk) begin
+    taken_low <= core_time[STAMP_BITS-1:0];
+    taken_high <= time_high;
+    taken_high_before <= time_high_before;
+  end
+
   // BANK ARBITERS
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
-    logic [7:0]  request;
-    logic [7:0]  grant;
+    logic [7:0]  request_next;
+    logic [7:0]  grant_next;
+    logic [2:0]  grant_port_next;
+    logic [2:0]  last_next;
+    logic [7:0]  grant;                  // one-hot, decided in the cycle before
     logic [2:0]  grant_port;
     logic [2:0]  last_port;
     logic        out_free;
     logic        out_clk;
     entry_t      selected;
-    logic [STAMP_BITS-1:0] stamp;
     logic [1:0]  low_context;
 
     for (genvar port = 0; port < NUM_PORTS; port++) begin : g_request
-      assign request[port] = queue_nonempty[port][bank];
+      assign request_next[port] = queue_waiting[port][bank];
       assign queue_pop[port][bank] = grant[port] & out_free;
     end
 
     assign out_free = ~out_valid[bank] | out_ready[bank];
 
-    // Round robin: the first requester after the last one granted.
+    // Round robin: the first requester after the last one granted. The grant
+    // is decided a cycle ahead, from the queue counts and last port that the
+    // next cycle will have, so the output register sees only a select.
+    assign last_next = ((|grant) & out_free) ? grant_port : last_port;
+
     always_comb begin
-      grant = '0;
-      grant_port = '0;
+      grant_next = '0;
+      grant_port_next = '0;
       for (int step = 8; step >= 1; step--) begin
-        if (request[3'(last_port + 3'(step))]) begin
-          grant = '0;
-          grant[3'(last_port + 3'(step))] = 1'b1;
-          grant_port = 3'(last_port + 3'(step));
+        if (request_next[3'(last_next + 3'(step))]) begin
+          grant_next = '0;
+          grant_next[3'(last_next + 3'(step))] = 1'b1;
+          grant_port_next = 3'(last_next + 3'(step));
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        grant <= '0;
+        grant_port <= '0;
+        last_port <= '0;
+      end else begin
+        grant <= grant_next;
+        grant_port <= grant_port_next;
+        last_port <= last_next;
       end
     end
 
@@ -186,10 +219,8 @@ module fpc_xbar
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_valid[bank] <= 1'b0;
-        last_port <= '0;
       end else if (out_free) begin
-        out_valid[bank] <= |request;
-        last_port <= (|request) ? grant_port : last_port;
+        out_valid[bank] <= |grant;
       end
     end
 
@@ -200,7 +231,6 @@ module fpc_xbar
       .clk_out     (out_clk)
     );
 
-    assign stamp = selected[STAMP_BITS-1:0];
     assign low_context = 2'(bank) ^ bank_of({selected[ENTRY_BITS-5 -: 8], 2'b00});
 
     logic [3:0]  held_opcode;
@@ -209,7 +239,7 @@ module fpc_xbar
     logic [15:0] held_tag;
     logic [15:0] held_seq;
     logic [2:0]  held_port;
-    logic [31:0] held_time;
+    logic [STAMP_BITS-1:0] held_stamp;
 
     always_ff @(posedge out_clk) begin
       held_opcode <= selected[ENTRY_BITS-1 -: 4];
@@ -218,7 +248,7 @@ module fpc_xbar
       held_tag <= selected[ENTRY_BITS-17 -: 16];
       held_seq <= selected[ENTRY_BITS-33 -: 16];
       held_port <= grant_port;
-      held_time <= {(stamp > core_time[STAMP_BITS-1:0]) ? time_high_before : time_high, stamp};
+      held_stamp <= selected[STAMP_BITS-1:0];
     end
 
     assign out_opcode[bank] = held_opcode;
@@ -227,9 +257,9 @@ module fpc_xbar
     assign out_tag[bank] = held_tag;
     assign out_seq[bank] = held_seq;
     assign out_port[bank] = held_port;
-    assign out_time[bank] = held_time;
+    assign out_time[bank] = {(held_stamp > taken_low) ? taken_high_before : taken_high, held_stamp};
 
-    // The stamp rebuild above relies on the bank taking an event every cycle.
+    // The stamp rebuilds rely on the bank taking an event every cycle.
     bank_never_stalls : assert property (@(posedge clk) disable iff (!rst_n) out_valid[bank] |-> out_ready[bank]);
   end
 
