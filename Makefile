@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 PLATFORM_LEF := /opt/orfs/flow/platforms/asap7/lef
 
-.PHONY: all ci test signoff lock function flow early floorplan-check clean
+.PHONY: all ci test signoff lock function flow early floorplan-check route-check clean
 
 all: ci
 
@@ -19,7 +19,7 @@ include $(FPC_ROOT)/scripts/checks.mk
 # The landing checks: lock, design and bench at both levels, the flow at full
 # size as far as it goes, the early sign-off on each placed level, and the
 # floorplan and scan targets.
-ci: lock function flow early floorplan-check
+ci: lock function flow early floorplan-check route-check
 
 test: ci
 
@@ -52,6 +52,15 @@ floorplan-check: fpc_port-placed-def fpc_top-placed-def
 	$(PYTHON) scripts/check_floorplan.py fpc_top $(BUILD_DIR)/fpc_top/placed.def flow/fpc_top/config.mk \
 	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram_256x64.lef $(BUILD_DIR)/fpc_port/views/fpc_port.lef
+
+# ROUTED LEVELS
+# Router violations and the flow's last slack; a miss passes only where signoff/pending lists it.
+ROUTED_LEVELS ?= fpc_port
+
+route-check: $(addsuffix -finish,$(ROUTED_LEVELS))
+	for level in $(ROUTED_LEVELS); do \
+	  $(PYTHON) scripts/check_route.py $$level $(BUILD_DIR)/$$level/logs/asap7/$$level/base || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD_DIR)/fpc_port $(BUILD_DIR)/fpc_top $(BUILD_DIR)/signoff
