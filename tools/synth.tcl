@@ -37,7 +37,9 @@ set_dont_touch $wrapper_cells
 puts "kept wrapper cells: [llength $wrapper_cells]"
 
 # BUILD
-synthesize -effort medium
+# The stages guide the equivalence proof, which finds no relation at the top without them.
+# They leave the netlist unchanged.
+synthesize -effort medium -stages $out_dir/stages
 report_results
 report_cell_usage
 
