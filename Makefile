@@ -6,11 +6,12 @@ SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 PLATFORM_LEF := /opt/orfs/flow/platforms/asap7/lef
 
-.PHONY: all ci test signoff lock function flow early floorplan-check route-check clean
+.PHONY: all ci test signoff lock function flow early floorplan-check route-check equivalence clean
 
 all: ci
 
 include $(FPC_ROOT)/tools/tools.mk
+include $(FPC_ROOT)/tools/eqcheck.mk
 -include $(FPC_ROOT)/model/model.mk
 -include $(FPC_ROOT)/flow/fpc_top/top.mk
 include $(FPC_ROOT)/scripts/checks.mk
@@ -19,7 +20,7 @@ include $(FPC_ROOT)/scripts/checks.mk
 # The landing checks: lock, design and bench at both levels, the flow at full
 # size as far as it goes, the early sign-off on each placed level, and the
 # floorplan and scan targets.
-ci: lock function flow early floorplan-check route-check
+ci: lock function flow early floorplan-check route-check equivalence
 
 test: ci
 
@@ -52,6 +53,10 @@ floorplan-check: fpc_port-placed-def fpc_top-placed-def
 	$(PYTHON) scripts/check_floorplan.py fpc_top $(BUILD_DIR)/fpc_top/placed.def flow/fpc_top/config.mk \
 	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram_256x64.lef $(BUILD_DIR)/fpc_port/views/fpc_port.lef
+
+# EQUIVALENCE of each level's last netlist with its RTL
+equivalence: flow
+	$(MAKE) --no-print-directory fpc_port-eqcheck fpc_top-eqcheck
 
 # ROUTED LEVELS
 # Router violations and the flow's last slack; a miss passes only where signoff/pending lists it.
