@@ -4,7 +4,7 @@ module fpc_port_tb;
 
   localparam int STATUS_WAIT  = 4000;       // core cycles for each handshake phase
   localparam int DRAIN_WAIT   = 6000;       // core cycles for the expected events to leave
-  localparam int RESET_GRACE  = 40;         // core cycles in which older events may still leave
+  localparam int SOFT_RESET_TAKES = 3;      // core edges after cfg_port_reset rises that may still take an event
   localparam int WATCHDOG_NS  = 60000;
 
   // CLOCKS AND RESET
@@ -77,6 +77,8 @@ module fpc_port_tb;
   int status_accesses = 0;
   bit check_outputs = 1'b0;     // outputs are judged once the first reset has acted
   bit hold_exempt = 1'b0;       // a reset may take back an offered event
+  int reset_edges = -1;         // core edges since a reset was asserted, -1 outside one
+  int reset_takes = 0;          // of those, the edges that may still take an event
   bit status_busy = 1'b0;
   int ready_percent = 100;      // chance of ev_ready in each core cycle
   int gap_percent = 0;          // chance of an empty receive cycle before each pair
@@ -88,7 +90,7 @@ module fpc_port_tb;
   link_c link = new();
 
   // TRAFFIC PROFILE
-  bit [15:0] lane_mask = 16'h0fff;
+  bit [15:0] lane_mask = 16'h3fff;
   int min_length = 3;
   int max_length = 24;
   int long_percent = 25;
@@ -163,12 +165,26 @@ module fpc_port_tb;
         if (ev_valid !== 1'b1) fail("ev_valid dropped before ev_ready");
         else if (ev_data !== last_data) fail("ev_data changed before ev_ready");
       end
-      if (ev_valid === 1'b1 && ev_ready === 1'b1) take_event(ev_data);
+      if (ev_valid === 1'b1 && ev_ready === 1'b1 && reset_edges < 0) take_event(ev_data);
+      if (reset_edges >= 0) reset_edge();
     end
     last_valid = ev_valid;
     last_ready = ev_ready;
     last_data = ev_data;
   end
+
+  // An event taken in the first edges of a reset is still an old one. After those the port must
+  // offer nothing and acknowledge nothing until the reset ends.
+  function automatic void reset_edge();
+    reset_edges++;
+    if (reset_edges <= reset_takes) begin
+      if (ev_valid === 1'b1 && ev_ready === 1'b1) take_event(ev_data);
+      if (reset_edges == reset_takes) model.reset();
+    end else begin
+      if (ev_valid !== 1'b0) fail($sformatf("ev_valid is 1 at core edge %0d of a reset", reset_edges));
+      if (st_ack !== 1'b0) fail($sformatf("st_ack is 1 at core edge %0d of a reset", reset_edges));
+    end
+  endfunction
 
   // STATUS HANDSHAKE CHECK
   logic        last_ack = 1'b0;
@@ -283,9 +299,10 @@ module fpc_port_tb;
     end
   endtask
 
-  task automatic drive_ltp(ltp_t ltp);
+  // A first_pair above 0 drives only the end of the LTP, as the port sees it when it starts mid-LTP.
+  task automatic drive_ltp(ltp_t ltp, int first_pair = 0);
     if (rx_active) model.take_ltp(ltp);
-    for (int pair = 0; pair < LTP_PAIRS; pair++) begin
+    for (int pair = first_pair; pair < LTP_PAIRS; pair++) begin
       while (($urandom() % 100) < gap_percent) begin
         rx_cycle();
         idle_bus();
@@ -300,6 +317,25 @@ module fpc_port_tb;
       pairs_driven++;
     end
     ltps_driven++;
+  endtask
+
+  // An sd_ltp_end before the eighth pair ends a misframed LTP of idles. The next LTP starts after it.
+  task automatic drive_misframed(int pairs);
+    ltp_t ltp;
+    for (int index = 0; index < LTP_FLITS; index++) ltp.flits[index] = idle_flit();
+    ltp.crc = ltp_crc14(ltp.flits);
+    ltp.seq = link.next_seq;
+    if (rx_active) model.take_misframed();
+    for (int pair = 0; pair < pairs; pair++) begin
+      rx_cycle();
+      sd_vld = 1'b1;
+      sd_flit = {ltp.flits[2 * pair + 1], ltp.flits[2 * pair]};
+      sd_ltp_end = pair == pairs - 1;
+      sd_ltp_crc = ltp.crc;
+      sd_ltp_seq = ltp.seq;
+      if (rx_active) model.count_pair();
+      pairs_driven++;
+    end
   endtask
 
   function automatic packet_c random_packet(int lane);
@@ -388,7 +424,8 @@ module fpc_port_tb;
 
   // Drives traffic, asserts a reset in pair assert_pair of an LTP, holds it for 100 ns while
   // traffic goes on, and makes a status access in the first core cycle after the release.
-  // kind 0 is cfg_port_reset, 1 is rst_n, 2 is both, overlapping.
+  // kind 0 is cfg_port_reset, 1 is rst_n, 2 is both, overlapping. rst_n acts at once, so an event
+  // can be taken only at the first core edge. The soft reset passes a synchroniser first.
   task automatic reset_in_traffic(int kind, int assert_pair);
     ltp_t ltp;
     realtime asserted_at;
@@ -406,14 +443,10 @@ module fpc_port_tb;
       if (pair == assert_pair) begin
         hold_exempt = 1'b1;
         asserted_at = $realtime;
+        reset_takes = kind == 1 ? 1 : SOFT_RESET_TAKES;
+        reset_edges = 0;
         if (kind == 1) rst_n = 1'b0;
         else cfg_port_reset = 1'b1;
-        fork
-          begin
-            repeat (RESET_GRACE) @(posedge core_clk);
-            model.reset();
-          end
-        join_none
       end
       sd_vld = 1'b1;
       sd_flit = {ltp.flits[2 * pair + 1], ltp.flits[2 * pair]};
@@ -435,8 +468,7 @@ module fpc_port_tb;
       cfg_port_reset = 1'b0;
       wait_until(rst_at + 100ns);
     end
-    if (ev_valid !== 1'b0) fail("ev_valid is not 0 at the end of the reset");
-    if (st_ack !== 1'b0) fail("st_ack is not 0 at the end of the reset");
+    reset_edges = -1;
     if (kind == 0) cfg_port_reset = 1'b0;
     else rst_n = 1'b1;
 
@@ -512,13 +544,25 @@ module fpc_port_tb;
     push_flits(packet, 0, 3);
     scheduler.push_raw(data_flit());
 
-    // head of a lane past NUM_VL, whose data then has no lane
+    // heads of lanes past NUM_VL, whose data then has no lane
+    packet = directed_packet(14, 4, 1'b0);
+    push_flits(packet, 0, 3);
+    packet = directed_packet(15, 3, 1'b1);
+    push_flits(packet, 0, 2);
+
+    // the last lane is a lane
     packet = directed_packet(13, 4, 1'b0);
     push_flits(packet, 0, 3);
 
-    // marker past NUM_VL, then data
+    // markers past NUM_VL, then data
     scheduler.push_raw(marker_flit(14));
     scheduler.push_raw(data_flit());
+    packet = directed_packet(12, 5, 1'b0);
+    push_flits(packet, 0, 1);
+    scheduler.push_raw(marker_flit(15));
+    scheduler.push_raw(data_flit());
+    scheduler.push_raw(marker_flit(12));
+    push_flits(packet, 2, 4);
 
     // head on an open lane ends its packet, the new one is good
     packet = directed_packet(2, 6, 1'b0);
@@ -537,6 +581,13 @@ module fpc_port_tb;
     scheduler.push_raw({1'b1, 3'b110, 61'($urandom())});
     scheduler.push_raw({1'b1, 3'b111, 61'($urandom())});
     push_flits(packet, 4, 4);
+
+    // a short head that also ends an open packet counts one error
+    packet = directed_packet(9, 6, 1'b0);
+    push_flits(packet, 0, 2);
+    packet = directed_packet(9, 2, 1'b0);
+    scheduler.push_raw(packet.flits[0]);
+    scheduler.push_raw(data_flit());
 
     // heads shorter than three flits, each followed by a head
     for (int length = 0; length < 3; length++) begin
@@ -581,20 +632,22 @@ module fpc_port_tb;
       if (index % 7 == 0) check_status(CAP_INDEX);
       check_status(CAP_DATA);
     end
+    check_status(CAP_CTRL);
   endtask
 
-  // Arms a lane with the port quiet, then lets a bad and a good packet of that lane come.
-  task automatic capture_lane(int lane, int length, bit long_header, int traffic_ltps);
+  // Arms a lane with the port quiet, so that the model and the port see the arm between the same LTPs.
+  task automatic arm_quiet(int lane);
     quiesce();
     wait_drained();
     check_status(CAP_DATA);
     status_write(CAP_CTRL, 32'h100 | lane);
     check_status(CAP_CTRL);
     check_status(CAP_STATUS);
+  endtask
 
-    scheduler.clear_waiting(lane);
-    scheduler.add(directed_packet(lane, 4, 1'b0, 1'b0));
-    scheduler.add(directed_packet(lane, length, long_header));
+  // Sends traffic until the armed lane holds a packet and two more LTPs have passed, then reads
+  // the held words while later packets keep arriving.
+  task automatic read_capture_in_traffic(int traffic_ltps);
     reader_done = 1'b0;
     fork
       begin
@@ -614,6 +667,31 @@ module fpc_port_tb;
       end
     join
     if (!model.capture_held()) fail("bench: the armed lane held no packet");
+  endtask
+
+  // Arms a lane, then lets a bad and a good packet of that lane come.
+  task automatic capture_lane(int lane, int length, bit long_header, int traffic_ltps);
+    arm_quiet(lane);
+    scheduler.clear_waiting(lane);
+    scheduler.add(directed_packet(lane, 4, 1'b0, 1'b0));
+    scheduler.add(directed_packet(lane, length, long_header));
+    read_capture_in_traffic(traffic_ltps);
+  endtask
+
+  // The captured packet's head comes in pair position 1 behind a flit for the same SRAM, so its
+  // head and every other flit after it pass through that SRAM's write queue.
+  //   X0 X1 | I X2 | X3 T0 | T1 T2 | T3 T4 | T5 T6 | T7 I
+  task automatic capture_through_queue(int lane, int other_lane);
+    packet_c other = directed_packet(other_lane, 4, 1'b0);
+    packet_c target = directed_packet(lane, 8, 1'b1);
+    arm_quiet(lane);
+    scheduler.clear_waiting(lane);
+    push_flits(other, 0, 1);
+    push_idles(1);
+    push_flits(other, 2, 3);
+    push_flits(target, 0, 7);
+    push_idles(1);
+    read_capture_in_traffic(2);
   endtask
 
   // RUNS
@@ -657,7 +735,7 @@ module fpc_port_tb;
     quiesce();
     wait_drained();
     check_counters();
-    lane_mask = 16'h0fff;
+    lane_mask = 16'h3fff;
     send_ltps(40);
     long_percent = 0;
     send_ltps(10);
@@ -682,10 +760,65 @@ module fpc_port_tb;
     framing_sequences();
     wait_drained();
     check_counters();
+
+    // misframed LTPs between good ones
+    drive_misframed(1);
+    send_ltps(1);
+    drive_misframed(4);
+    drive_misframed(7);
+    send_ltps(2);
+    drive_quiet(24);
+    check_counters();
     bad_crc_percent = 15;
     scheduler.preempt_percent = 10;
     scheduler.idle_percent = 5;
     send_ltps(80);
+  endtask
+
+  // LINK CASES
+  // Each case of the protocol model's list is checked twice: the model against the outcome written
+  // for the case, and then the port's counters against the model.
+  bit [31:0] case_start [NUM_COUNTERS];
+
+  // Numbers a new LTP for the link without sending it yet.
+  function automatic void queue_ltp(bit corrupt = 1'b0);
+    refill();
+    link.send(scheduler, corrupt);
+  endfunction
+
+  function automatic void start_case();
+    case_start = model.counters;
+  endfunction
+
+  task automatic end_case(string name, int released, int crc_errors, int replays, int gaps);
+    int wanted [4] = '{released, crc_errors, replays, gaps};
+    int actual;
+    drive_quiet(24);
+    for (int index = 0; index < 4; index++) begin
+      actual = model.counters[LTP_GOOD + index] - case_start[LTP_GOOD + index];
+      if (actual != wanted[index])
+        fail($sformatf("bench: case %s gives %s %0d in the model, the case says %0d", name,
+                       COUNTER_NAMES[LTP_GOOD + index], actual, wanted[index]));
+    end
+    check_counters();
+  endtask
+
+  // A soft reset of the minimum length, with the wire quiet and no event in flight.
+  task automatic quiet_soft_reset();
+    realtime asserted_at;
+    rx_cycle();
+    idle_bus();
+    cfg_port_reset = 1'b1;
+    asserted_at = $realtime;
+    reset_takes = SOFT_RESET_TAKES;
+    reset_edges = 0;
+    while ($realtime - asserted_at < 100ns) begin
+      rx_cycle();
+      idle_bus();
+    end
+    reset_edges = -1;
+    cfg_port_reset = 1'b0;
+    drive_quiet(8);
   endtask
 
   // Link CRC errors with go-back-N replays, near the sequence wrap.
@@ -698,10 +831,26 @@ module fpc_port_tb;
     scheduler.idle_percent = 5;
     send_ltps(8);
 
+    // link_behind_counted: 0 rx, 1, 0, 1
+    start_case();
+    start = link.next_seq;
+    repeat (2) queue_ltp();
+    link.replay_from(start);
+    send_queued();
+    end_case("link_behind_counted", 2, 0, 2, 0);
+
+    // link_behind_counted_two_errors: 0 rx, 1, 0 rx, 1, 0, 1
+    start_case();
+    start = link.next_seq;
+    repeat (2) queue_ltp();
+    repeat (2) link.replay_from(start);
+    send_queued();
+    end_case("link_behind_counted_two_errors", 2, 0, 4, 0);
+
     // error seen by the link and the tap, replayed from the bad LTP
     start = link.next_seq;
-    link.send(scheduler, 1'b1);
-    repeat (5) link.send(scheduler);
+    queue_ltp(1'b1);
+    repeat (5) queue_ltp();
     link.replay_from(start);
     send_queued();
     send_ltps(4);
@@ -713,18 +862,18 @@ module fpc_port_tb;
 
     // error seen only by the tap, repaired by an unrelated replay from two LTPs back
     start = link.next_seq;
-    link.send(scheduler, 1'b1);
-    repeat (4) link.send(scheduler);
+    queue_ltp(1'b1);
+    repeat (4) queue_ltp();
     link.replay_from(start - 8'd2);
     send_queued();
     send_ltps(3);
 
     // the replayed LTP is hit again, so the replay repeats
     start = link.next_seq;
-    link.send(scheduler, 1'b1);
-    repeat (3) link.send(scheduler);
+    queue_ltp(1'b1);
+    repeat (3) queue_ltp();
     link.resend(start, 1'b1);
-    link.send(scheduler);
+    queue_ltp();
     link.replay_from(start);
     send_queued();
     send_ltps(3);
@@ -742,32 +891,113 @@ module fpc_port_tb;
 
     // error on LTP 255, replayed across the wrap
     while (link.next_seq != 8'd255) send_ltps(1);
-    link.send(scheduler, 1'b1);
-    repeat (3) link.send(scheduler);
+    queue_ltp(1'b1);
+    repeat (3) queue_ltp();
     link.replay_from(8'd255);
     send_queued();
     send_ltps(6);
+
+    // link_reset_during_replay: 0, 1 both, soft reset, 2, 1, 2. The port comes out of the reset in
+    // the middle of LTP 2, which only frames it, so the replayed 1 is the first release and sets the
+    // expected number.
+    quiesce();
+    wait_drained();
+    start = link.next_seq;
+    queue_ltp();
+    queue_ltp(1'b1);
+    queue_ltp();
+    start_case();
+    repeat (2) drive_ltp(link.pop());
+    end_case("link_reset_during_replay, before the reset", 1, 1, 0, 0);
+    wait_drained();
+    quiet_soft_reset();
+    start_case();
+    drive_ltp(link.pop(), 5);
+    link.replay_from(start + 8'd1);
+    send_queued();
+    end_case("link_reset_during_replay, after the reset", 2, 0, 0, 0);
+    send_ltps(6);
   endtask
 
-  // Error seen only at the tap: 64 good LTPs ahead are dropped, the 65th resynchronises.
+  // Runs of good LTPs ahead of the expected one, on both sides of the 64 that start a resync.
   task automatic run_gap();
+    bit [7:0] start;
     ready_percent = 85;
     scheduler.preempt_percent = 10;
     scheduler.idle_percent = 5;
     max_length = 20;
     send_ltps(14);
+
+    // error seen only at the tap: 64 good LTPs ahead are dropped and the 65th resynchronises
+    // across the sequence wrap. Every packet is closed before the 65th, whose flits start new ones.
     if (model.expected() != 8'd250) fail("bench: the gap does not start at LTP 250");
-    link.send(scheduler, 1'b1);
+    start_case();
+    queue_ltp(1'b1);
     for (int index = 0; index < AHEAD_LIMIT; index++) begin
       if (index == 30) scheduler.starts_enabled = 1'b0;
-      link.send(scheduler);
+      queue_ltp();
     end
     send_queued();
     if (!scheduler.all_closed()) fail("bench: packets still open at the resynchronisation");
     scheduler.starts_enabled = 1'b1;
-    if (model.counters[LTP_GAP] != 0) fail("bench: the model resynchronised early");
     send_ltps(1);
-    if (model.counters[LTP_GAP] != 1) fail("bench: the model did not resynchronise");
+    end_case("tap error", 1, 1, 0, 1);
+    send_ltps(12);
+
+    // link_window_holds: 0, 1 both, 2 to 65, then 1 to 65. The 65th is the expected one, which
+    // ends the wait with no gap and leaves the open packets whole.
+    start_case();
+    start = link.next_seq;
+    queue_ltp();
+    queue_ltp(1'b1);
+    repeat (AHEAD_LIMIT) queue_ltp();
+    link.replay_from(start + 8'd1);
+    send_queued();
+    end_case("link_window_holds", 66, 1, 0, 0);
+
+    // link_window_exceeded: 0, 1 both, 2 to 66, then 1 to 66
+    start_case();
+    start = link.next_seq;
+    queue_ltp();
+    queue_ltp(1'b1);
+    for (int index = 0; index < AHEAD_LIMIT; index++) begin
+      if (index == 30) scheduler.starts_enabled = 1'b0;
+      queue_ltp();
+    end
+    if (!scheduler.all_closed()) fail("bench: packets still open at the resynchronisation");
+    scheduler.starts_enabled = 1'b1;
+    queue_ltp();
+    link.replay_from(start + 8'd1);
+    send_queued();
+    end_case("link_window_exceeded", 2, 1, 66, 1);
+
+    // a replay after 40 ahead starts the run again, so 40 more do not resynchronise
+    start_case();
+    start = link.next_seq;
+    queue_ltp(1'b1);
+    repeat (40) queue_ltp();
+    link.resend(start - 8'd1);
+    repeat (40) queue_ltp();
+    link.replay_from(start);
+    send_queued();
+    end_case("replay inside the run", 81, 1, 1, 0);
+
+    // a bad LTP inside the run neither counts nor ends it, so the 65th good one resynchronises
+    start_case();
+    start = link.next_seq;
+    queue_ltp(1'b1);
+    repeat (32) queue_ltp();
+    link.resend(start + 8'd20, 1'b1);
+    for (int index = 0; index < AHEAD_LIMIT - 32; index++) begin
+      if (index == 4) scheduler.starts_enabled = 1'b0;
+      queue_ltp();
+    end
+    if (!scheduler.all_closed()) fail("bench: packets still open at the resynchronisation");
+    scheduler.starts_enabled = 1'b1;
+    queue_ltp();
+    link.replay_from(start);
+    send_queued();
+    end_case("bad LTP inside the run", 1, 2, 66, 1);
     send_ltps(12);
   endtask
 
@@ -795,7 +1025,7 @@ module fpc_port_tb;
     ready_percent = 75;
     min_length = 8;
     max_length = 30;
-    lane_mask = 16'h0fff;
+    lane_mask = 16'h3fff;
     send_ltps(30);
   endtask
 
@@ -814,9 +1044,25 @@ module fpc_port_tb;
     capture_lane(7, 5, 1'b0, 24);
     send_ltps(10);
     check_capture_words();
+
+    // An arm while lane 7 is held waits for the release. Lane 3 then holds the slot that it took
+    // at the first capture, and must move again to the slot that lane 7 gave back.
+    status_write(CAP_CTRL, 32'h100 | 3);
+    send_ltps(6);
+    check_status(CAP_STATUS);
+    check_capture_words();
+    quiesce();
+    wait_drained();
     status_write(CAP_CTRL, 32'h200 | 7);
     check_status(CAP_STATUS);
-    check_status(CAP_CTRL);
+    read_capture_in_traffic(12);
+    status_write(CAP_CTRL, 32'h200 | 3);
+    check_status(CAP_STATUS);
+
+    // writes through the queue into a slot of the upper half, beside traffic on the lower lanes
+    capture_through_queue(13, 2);
+    status_write(CAP_CTRL, 32'h200 | 13);
+    check_status(CAP_STATUS);
     send_ltps(6);
   endtask
 
@@ -844,7 +1090,12 @@ module fpc_port_tb;
     scheduler.preempt_percent = 10;
     scheduler.idle_percent = 5;
     send_ltps(12);
+
+    // events wait at the output, so the reset must withdraw one
+    ready_percent = 0;
+    send_ltps(1);
     reset_in_traffic(1, 1 + $urandom() % 6);
+    ready_percent = 80;
     send_ltps(12);
     quiesce();
     wait_drained();

@@ -337,6 +337,7 @@ package fpc_ref_port_pkg;
     protected bit held;
     protected bit [3:0] ctrl_lane;
     protected bit [3:0] capture_lane;
+    protected bit [3:0] held_lane;
     protected bit [7:0] held_length;
     protected bit held_long;
     protected bit [63:0] held_flits [CAPTURE_FLITS];
@@ -363,6 +364,7 @@ package fpc_ref_port_pkg;
       held = 0;
       ctrl_lane = 0;
       capture_lane = 0;
+      held_lane = 0;
       held_length = 0;
       held_long = 0;
       cap_index = 0;
@@ -437,6 +439,16 @@ package fpc_ref_port_pkg;
       for (int index = 0; index < LTP_FLITS; index++) take_flit(ltp.flits[index]);
     endfunction
 
+    // An sd_ltp_end before the eighth pair ends a misframed LTP, which counts as a bad one.
+    function void take_misframed();
+      if (!enabled) return;
+      if (!framed) begin
+        framed = 1;
+        return;
+      end
+      counters[LTP_CRC_ERR]++;
+    endfunction
+
     // FLITS
 
     protected function void frame_error();
@@ -451,15 +463,12 @@ package fpc_ref_port_pkg;
         current_lane = -1;
         return;
       end
-      if (lane_open[lane]) begin
-        frame_error();
-        lane_open[lane] = 0;
-      end
       current_lane = lane;
-      if (length < 3) begin
-        frame_error();
-        return;
-      end
+
+      // a head that ends an open packet and is also too short counts once
+      if (lane_open[lane] || length < 3) frame_error();
+      lane_open[lane] = 0;
+      if (length < 3) return;
       lane_open[lane] = 1;
       lane_damaged[lane] = 0;
       lane_length[lane] = length;
@@ -542,6 +551,7 @@ package fpc_ref_port_pkg;
       if (armed && !held && capture_lane == 4'(lane)) begin
         armed = 0;
         held = 1;
+        held_lane = 4'(lane);
         held_length = 8'(lane_length[lane]);
         held_long = lane_long[lane];
         for (int index = 0; index < CAPTURE_FLITS; index++) held_flits[index] = lane_flits[lane][index];
@@ -570,7 +580,7 @@ package fpc_ref_port_pkg;
       if (address < NUM_COUNTERS) return counters[address];
       case (address)
         CAP_CTRL: return {28'd0, ctrl_lane};
-        CAP_STATUS: return {15'd0, held_long, held_length, capture_lane, 2'd0, held, armed};
+        CAP_STATUS: return {15'd0, held_long, held_length, held ? held_lane : capture_lane, 2'd0, held, armed};
         CAP_INDEX: return {27'd0, cap_index};
         CAP_DATA: begin
           if (!held || flit_index >= held_length) return 32'd0;
@@ -583,7 +593,10 @@ package fpc_ref_port_pkg;
     // Bits of a status word that the interface defines in the present state.
     function bit [31:0] status_mask(int address);
       if (address != CAP_STATUS) return 32'hffff_ffff;
-      if (held) return 32'hffff_fffe;
+      // Whether an arm made while a packet is held shows before the release, and which lane
+      // the word then gives, is left open.
+      if (held && armed) return 32'hffff_ff0e;
+      if (held) return 32'hffff_ffff;
       return 32'hfffe_0003;
     endfunction
   endclass
