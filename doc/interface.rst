@@ -528,8 +528,8 @@ At each tick, an entry that was already marked is freed and counted in
 ``AGED_OUT``, and every other valid entry is marked. An entry that is stored is
 unmarked. Software sets the tick period longer than the largest latency to be
 measured. An entry survives at least one and at most two tick periods.
-``AGED_OUT`` is counted by a sweep after the tick and can lag it by up to 256
-cycles. In a cycle with a tick, an acknowledgment is matched before the tick
+``AGED_OUT`` is counted at the tick from counts of live and marked entries,
+and can lag it by up to 256 cycles (about 3 in this design). In a cycle with a tick, an acknowledgment is matched before the tick
 acts, and a message is stored after it, unmarked.
 
 Latency record
@@ -578,9 +578,10 @@ Crossbar
 
 Each input takes its port's event into an input register, stamps it with
 the core time, and moves it to the per-bank queue of its bank when that queue
-has room. Each queue holds 4 events. While the event in the input register
-waits for a full queue, the port's later events wait behind it in the event
-FIFO, so a busy bank holds back its own events and, once its queue is full,
+has room. Each queue holds 4 events. A skid register behind the input
+register lets ``ev_ready`` be a flop. While the event in the input register
+waits for a full queue, the port's next event waits in the skid register and
+later ones in the event FIFO, so a busy bank holds back its own events and, once its queue is full,
 that port's. Each bank
 takes one event a cycle from its eight queues in round-robin order. Events
 from one port to one bank keep their order.

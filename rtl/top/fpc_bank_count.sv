@@ -2,10 +2,26 @@
 module fpc_bank_count (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic [9:0][1:0] increment,    // counter n adds increment[n], from flops
+  input  logic [8:0]      event_flags,  // counters 0 to 8 add one for their flag
+  input  logic [9:0]      aged_count,   // counter 9 adds this count
   input  logic [3:0]      count_addr,
   output logic [31:0]     count_data    // two cycles after count_addr
 );
+
+  // STEPS
+  // The steps are registered here, beside the counters.
+  logic [8:0] event_step;
+  logic [9:0] aged_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_step <= '0;
+      aged_step <= '0;
+    end else begin
+      event_step <= event_flags;
+      aged_step <= aged_count;
+    end
+  end
 
   // COUNTERS
   // Each counter is split at bit 16. The low half's carry is held in a flop
@@ -17,9 +33,10 @@ module fpc_bank_count (
   logic [9:0][16:0] low_sum;
 
   always_comb begin
-    for (int index = 0; index < 10; index++) begin
-      low_sum[index] = {1'b0, low[index]} + {15'd0, increment[index]};
+    for (int index = 0; index < 9; index++) begin
+      low_sum[index] = {1'b0, low[index]} + {16'd0, event_step[index]};
     end
+    low_sum[9] = {1'b0, low[9]} + {7'd0, aged_step};
   end
 
   always_ff @(posedge clk) begin

@@ -18,21 +18,26 @@ module fpc_bank_table (
   input  logic [7:0] update_set,
   input  logic       update_way,
   input  logic       update_store,    // 1 stores a message, 0 frees a matched entry
-  input  logic       update_aged,     // the stored entry was aged out and not yet counted
+  input  logic       update_live,     // the freed entry is still valid as the free lands
+  input  logic       update_marked,   // and is marked
 
-  output logic [1:0] aged_count       // entries aged out, counted for AGED_OUT
+  output logic [9:0] aged_count       // entries aged out, counted for AGED_OUT
 );
 
   // Each entry is free (valid 0, mark 0), live (1, 0), marked (1, 1) or
-  // aged out and still to be counted (0, 1).
+  // aged out (0, 1) until the next tick or store.
   logic [255:0][1:0] entry_valid;
   logic [255:0][1:0] entry_mark;
 
   // TICK
   // A tick comes when the count's low (age_shift + 10) bits are all ones.
+  // Each group of 16 sets has its own copy of the tick, to keep the fanout
+  // of one flop off the 1,024 flags.
   logic [40:0] age_count;
   logic [40:0] age_mask;
   logic [5:0]  age_bit;
+  logic        tick_next;
+  logic [15:0] group_tick;
 
   assign age_bit = {1'b0, age_shift} + 6'd9;
 
@@ -42,13 +47,17 @@ module fpc_bank_table (
     end
   end
 
+  assign tick_next = &(age_count | ~age_mask);
+
   always_ff @(posedge clk) begin
     if (!rst_n || !age_enable) begin
       age_count <= '0;
       age_tick <= 1'b0;
+      group_tick <= '0;
     end else begin
       age_count <= age_count + 41'd1;
-      age_tick <= &(age_count | ~age_mask);
+      age_tick <= tick_next;
+      group_tick <= {16{tick_next}};
     end
   end
 
@@ -63,8 +72,8 @@ module fpc_bank_table (
           entry_mark[set][way] <= 1'b0;
         end else if (update_valid && update_set == 8'(set) && update_way == 1'(way)) begin
           entry_valid[set][way] <= update_store;
-          entry_mark[set][way] <= update_store & age_tick;
-        end else if (age_tick) begin
+          entry_mark[set][way] <= update_store & group_tick[set / 16];
+        end else if (group_tick[set / 16]) begin
           entry_valid[set][way] <= entry_valid[set][way] & ~entry_mark[set][way];
           entry_mark[set][way] <= entry_valid[set][way];
         end
@@ -75,51 +84,54 @@ module fpc_bank_table (
   assign read_valid = entry_valid[read_set];
   assign read_mark = entry_mark[read_set];
 
-  // AGED-OUT COUNT
-  // A sweep after each tick counts the entries that the tick freed, one set a
-  // cycle. Ticks are at least 1024 cycles apart, so the sweep of 256 cycles is
-  // over before the next tick clears the marks it counts. A message stored
-  // into such an entry ahead of the sweep counts it instead. The sweep skips
-  // an entry that is updated in the same cycle, since a tick can leave a
-  // matched entry aged out for the cycle before its free.
-  logic       sweep_active;
-  logic [7:0] sweep_set;
-  logic [1:0] sweep_hit;
-  logic       store_hit;
+  // ENTRY COUNTS
+  // The live and marked entries are counted as the flags change, so that a
+  // tick frees the marked count at once. The count of the tick is taken one
+  // cycle later, less a matched entry that the tick aged out the cycle
+  // before its free landed, because its acknowledgment came first.
+  logic [9:0] live_count;               // valid and not marked
+  logic [9:0] marked_count;             // valid and marked
+  logic [9:0] live_left;
+  logic [9:0] marked_left;
+  logic       free_live;
+  logic       free_marked;
+  logic       free_aged;
+  logic       store;
+  logic [9:0] tick_aged;
+
+  assign store = update_valid & update_store;
+  assign free_live = update_valid & ~update_store & update_live & ~update_marked;
+  assign free_marked = update_valid & ~update_store & update_live & update_marked;
+  assign free_aged = update_valid & ~update_store & ~update_live;
+  assign live_left = live_count - {9'd0, free_live};
+  assign marked_left = marked_count - {9'd0, free_marked};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_active <= 1'b0;
-      sweep_set <= '0;
-    end else if (age_tick) begin
-      sweep_active <= 1'b1;
-      sweep_set <= '0;
-    end else if (sweep_active) begin
-      sweep_active <= sweep_set != 8'd255;
-      sweep_set <= sweep_set + 8'd1;
-    end
-  end
-
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      sweep_hit[way] = sweep_active
-                     & ~entry_valid[sweep_set][way]
-                     & entry_mark[sweep_set][way]
-                     & ~(update_valid & update_set == sweep_set & update_way == 1'(way));
-    end
-  end
-
-  assign store_hit = update_valid & update_store & update_aged & sweep_active & (update_set >= sweep_set);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      live_count <= '0;
+      marked_count <= '0;
+      tick_aged <= '0;
       aged_count <= '0;
     end else begin
-      aged_count <= {1'b0, sweep_hit[0]} + {1'b0, sweep_hit[1]} + {1'b0, store_hit};
+      if (age_tick) begin
+        live_count <= '0;
+        marked_count <= live_left + {9'd0, store};
+        tick_aged <= marked_left;
+      end else begin
+        live_count <= live_left + {9'd0, store};
+        marked_count <= marked_left;
+        tick_aged <= '0;
+      end
+      aged_count <= tick_aged - {9'd0, free_aged};
     end
   end
 
   // CHECKS
-  tick_after_sweep : assert property (@(posedge clk) disable iff (!rst_n) age_tick |-> !sweep_active);
+  live_counted : assert property (@(posedge clk) disable iff (!rst_n)
+    live_count == 10'($countones(entry_valid & ~entry_mark)));
+  marked_counted : assert property (@(posedge clk) disable iff (!rst_n)
+    marked_count == 10'($countones(entry_valid & entry_mark)));
+  aged_after_tick : assert property (@(posedge clk) disable iff (!rst_n)
+    free_aged |-> tick_aged != '0);
 
 endmodule

@@ -367,7 +367,7 @@ module fpc_top
   assign rec3_valid = rec_valid[3];
 
   fpc_bank u_bank0 (
-    .clk (core_clock), .rst_n (core_rst_n),
+    .clk (core_clock), .rst_n (core_rst_n), .scan_en (scan_en),
     .ev_valid (bank_valid[0]), .ev_ready (bank_ready[0]), .ev_opcode (bank_opcode[0]),
     .ev_context (bank_context[0]), .ev_tag (bank_tag[0]), .ev_seq (bank_seq[0]),
     .ev_lane (bank_lane[0]), .ev_port (bank_port[0]), .ev_time (bank_time[0]),
@@ -377,7 +377,7 @@ module fpc_top
   );
 
   fpc_bank u_bank1 (
-    .clk (core_clock), .rst_n (core_rst_n),
+    .clk (core_clock), .rst_n (core_rst_n), .scan_en (scan_en),
     .ev_valid (bank_valid[1]), .ev_ready (bank_ready[1]), .ev_opcode (bank_opcode[1]),
     .ev_context (bank_context[1]), .ev_tag (bank_tag[1]), .ev_seq (bank_seq[1]),
     .ev_lane (bank_lane[1]), .ev_port (bank_port[1]), .ev_time (bank_time[1]),
@@ -387,7 +387,7 @@ module fpc_top
   );
 
   fpc_bank u_bank2 (
-    .clk (core_clock), .rst_n (core_rst_n),
+    .clk (core_clock), .rst_n (core_rst_n), .scan_en (scan_en),
     .ev_valid (bank_valid[2]), .ev_ready (bank_ready[2]), .ev_opcode (bank_opcode[2]),
     .ev_context (bank_context[2]), .ev_tag (bank_tag[2]), .ev_seq (bank_seq[2]),
     .ev_lane (bank_lane[2]), .ev_port (bank_port[2]), .ev_time (bank_time[2]),
@@ -397,7 +397,7 @@ module fpc_top
   );
 
   fpc_bank u_bank3 (
-    .clk (core_clock), .rst_n (core_rst_n),
+    .clk (core_clock), .rst_n (core_rst_n), .scan_en (scan_en),
     .ev_valid (bank_valid[3]), .ev_ready (bank_ready[3]), .ev_opcode (bank_opcode[3]),
     .ev_context (bank_context[3]), .ev_tag (bank_tag[3]), .ev_seq (bank_seq[3]),
     .ev_lane (bank_lane[3]), .ev_port (bank_port[3]), .ev_time (bank_time[3]),
