@@ -7,3 +7,6 @@ fpc_port_r04,2026-12-24,fpc_port,route,,,,0,717,5824,"chain order fixed (HPWL 36
 fpc_port_r05,2026-12-24,fpc_port,finish,39.4,0.0,14.2,0,0,5790,"register file LEF copy with supply bars cut back from the pins; routed and streamed"
 fpc_port_r06,2026-12-24,fpc_port,signoff,39.1,0.0,13.8,0,0,5790,"slack passes in all modes at SS/TT/FF; clock slew 68.5 ps at TT on 82 pins; scan_out without port buffers"
 fpc_port_r07,2026-12-24,fpc_port,finish,40.8,0.0,11.0,0,0,5791,"buffers on scan_out[0] and scan_out[1]; not yet signed off"
+top_r01,2026-12-24,fpc_top,place,-5178.3,-15528702.6,,,,,"inclusive region for the bank registers; their unnamed logic spread over the die; region dropped"
+top_r02,2026-12-24,fpc_top,place,-177.5,-15234.6,-7.5,,,,"each bank's four SRAMs together; rows kept south of the keep-out; core_clk group (all groups -343.8)"
+fpc_port_r08,2026-12-24,fpc_port,signoff,43.0,0.0,13.8,0,0,5816,"own leaf buffer for each register file; clock slew 28.7 ps at TT; timing, layout and logic groups pass"
