@@ -37,7 +37,7 @@ function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/ci_function_$*
 
 # FLOW
-flow: fpc_port-placed-def fpc_top-placed-def
+flow: fpc_port-placed-def fpc_top-placed-def fpc_port-finish fpc_top-finish
 
 # EARLY SIGN-OFF on each placed level
 early: early-fpc_port early-fpc_top
@@ -60,7 +60,7 @@ equivalence: flow
 
 # ROUTED LEVELS
 # Router violations and the flow's last slack; a miss passes only where signoff/pending lists it.
-ROUTED_LEVELS ?= fpc_port
+ROUTED_LEVELS ?= fpc_port fpc_top
 
 route-check: $(addsuffix -finish,$(ROUTED_LEVELS))
 	for level in $(ROUTED_LEVELS); do \
