@@ -40,5 +40,5 @@ core_clk TNS (ps)       -98,240         -15,528,703
 =====================  ==============  ================
 
 The figures without a region are from the placement before this change, on an earlier
-netlist. The gap is far larger than the netlist's share of it. The regions were removed. The banks are now kept beside their SRAMs by moving the SRAMs
-(r02).
+netlist. The gap is far larger than the netlist's share of it. The regions were removed.
+The banks are now kept beside their SRAMs by moving the SRAMs (r02).

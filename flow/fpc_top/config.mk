@@ -1,5 +1,6 @@
 FPC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-PORT_VIEWS = $(FPC_ROOT)/build/fpc_port/views
+# The partition's views stand beside this level's work folder, in the same build folder.
+PORT_VIEWS = $(abspath $(WORK_HOME)/../fpc_port/views)
 
 # DESIGN
 # The partitions are read as hardened blocks, so their RTL stays out of the top's netlist.
@@ -14,8 +15,11 @@ export FPC_FLOW_SDC = $(SDC_FILE)
 
 # LIBRARIES AND CORNERS
 # The bank SRAMs and the partition's abstract and timing views. The SRAMs have one view,
-# which serves both corners.
-SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# which serves both corners. The register files are read from the run-time LEF copy that
+# the partition uses, with the M4 supply bars cut back from the pins.
+export FPC_MACRO_LEF_SOURCE = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export FPC_MACRO_LEF = $(WORK_HOME)/macros/fakeregfile_128x64.lef
+SRAM_LEFS = $(FPC_MACRO_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
@@ -25,6 +29,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PORT_VIEWS)/fpc_port_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_VIEWS)/fpc_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_VIEWS)/fpc_port_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The partition's routed layout is merged into the top's GDS.
+export ADDITIONAL_GDS = $(abspath $(WORK_HOME)/../fpc_port/results/asap7/fpc_port/base/6_final.gds)
 export LAYER_PARASITICS_FILE = $(FPC_ROOT)/flow/scripts/rc.tcl
 
 # Same cell bars as the partition, so that every flop has a scan twin.
@@ -32,14 +38,17 @@ export FPC_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 export FPC_SYNTH_DONT_USE_CELLS = $(FPC_DONT_USE_CELLS) SDF*
 
 # FLOORPLAN
-# The die is 432 x 270 um (1.6:1). Its width is set by the south row: u_port4 and the
-# keep-out in the west quarter, then three partitions of 79.056 um with 4.32 um channels,
-# which need 0.59 of the width once the keep-out (0.158 of the width at 1.6:1) is taken off.
-# That leaves 47,400 um2 for the top, and the first synthesis (9,900 um2 of cells, 12,200
-# placed with scan flops and port buffers, and 7,900 um2 of SRAMs) fills 43% of it.
+# The die is 464 x 290 um (1.6:1). Its height is set by the middle band between the two
+# partition rows, which carries every horizontal top route past the partitions: about 2,600
+# tracks at the crossbar by global routing, against 42 tracks an um of band on M2, M4 and M6,
+# so 62.66 um. At 432 x 270 the 42.66 um band overflowed by up to 42% there. The width
+# follows at 1.6:1 and holds the south row: u_port4 and the keep-out in the west quarter,
+# then three partitions of 79.056 um with 4.32 um channels packed against the east edge.
+# The top then has 64,000 um2 besides the partitions, for 14,000 um2 of placed cells and
+# 7,900 um2 of SRAMs.
 # The core is inset by two rows, so that six rows lie under each partition row's edge.
-export DIE_AREA = 0 0 432 270
-export CORE_AREA = 1.08 0.54 430.92 269.46
+export DIE_AREA = 0 0 464 290
+export CORE_AREA = 1.08 0.54 462.92 289.46
 export FPC_KEEPOUT_SHARE = 0.2
 export FPC_ROW_MARGIN = 2.16
 export FPC_CHANNEL = 4.32
@@ -71,9 +80,11 @@ export FPC_TOP_CHAIN_ROOTS = u_core_clk_mux.u_mux u_core_clk_mux.u_mux u_core_cl
 export FPC_SYNC_FIRST_STAGES = *.stage1*
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(FPC_ROOT)/flow/fpc_top/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FPC_ROOT)/flow/fpc_top/global_place.tcl
+export FPC_PORT_BUFFERS_TCL = $(FPC_ROOT)/flow/fpc_top/port_buffers.tcl
+export FPC_CLOCK_ROOTS = core_clk:u_core_clk_mux pclk:u_pclk_mux
 export FPC_PORT_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
@@ -86,7 +97,8 @@ export TNS_END_PERCENT = 100
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_skew 50
 export FPC_SRAM_MASTERS = ^fake(ram|regfile)_
-export FPC_SRAM_COUNT = 16
+# Clock pins of the 16 bank SRAMs: the register files have a read and a write clock.
+export FPC_SRAM_CLOCK_PINS = 24
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FPC_ROOT)/flow/fpc_top/sram_clocks.tcl
 export POST_CTS_TCL = $(FPC_ROOT)/flow/scripts/post_cts.tcl
@@ -94,3 +106,8 @@ export POST_CTS_TCL = $(FPC_ROOT)/flow/scripts/post_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FPC_ROOT)/flow/fpc_top/global_route.tcl
+export FPC_ROUTE_LAYER_ADJUSTMENT = 0.10
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FPC_ROOT)/flow/fpc_top/final_report.tcl

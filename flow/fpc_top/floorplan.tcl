@@ -29,12 +29,11 @@ puts "PLL keep-out [format {%.3f %.3f %.3f %.3f} {*}$keepout], side $side um"
 
 # ROWS AROUND THE KEEP-OUT
 # Rows under the keep-out are cut away, so that neither taps nor fill land there. The
-# row above goes too, because its rail lies on the keep-out's edge, where the M1
-# blockage trims it. So do the rows south of the keep-out: that pocket is reached only
-# past the keep-out's sides, and logic placed there overfilled the channel beside it.
-set core [$block getCoreArea]
+# rows just above and below go too, because their rails lie on the keep-out's edges,
+# where the M1 blockage trims them. The pocket south of the keep-out keeps its rows for
+# the logic of the two banks whose SRAMs stand there.
 set x0 [expr {round($keepout_x0 * $dbu)}]
-set y0 [$core yMin]
+set y0 [expr {round(($keepout_y0 - $row_height) * $dbu)}]
 set x1 [expr {round($keepout_x1 * $dbu)}]
 set y1 [expr {round(($keepout_y1 + $row_height) * $dbu)}]
 set site_dbu [$site getWidth]
@@ -60,7 +59,7 @@ foreach row [$block getRows] {
   }
   incr cut
 }
-puts "cut $cut rows at and south of the keep-out"
+puts "cut $cut rows at the keep-out"
 
 # SCAN FLOPS
 source $::env(FPC_SCAN_SWAP_TCL)

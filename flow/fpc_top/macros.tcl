@@ -76,10 +76,12 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # BANK SRAMS
-# The 256x64 ways fill the north-row gap above the keep-out in two rows of four columns.
-# Columns pair up across a channel that their pins face, so that each pair's logic sits
-# between them. The 128x64 sequence tables stand in the strip west of the keep-out, four
-# pairs high from the south row's edge, also facing across their channel.
+# Each bank's two 256x64 ways and two 128x64 sequence tables stand together, because one
+# pipeline stage reads all four and its compare, forward and write-back loop must stay
+# within one core cycle. Banks 0 and 1 take the west and east halves of the north-row gap
+# above the keep-out, ways at the top and tables under them. Banks 2 and 3 take the pocket
+# south of the keep-out, with their ways in its two halves and their tables stacked in the
+# strip west of the keep-out. Every pair faces across the channel that holds its logic.
 set ways {}
 set tables {}
 foreach inst [$block getInsts] {
@@ -111,60 +113,28 @@ proc place_pair {insts x_west x_east y} {
 
 set gap_x0 [expr {[lindex $column_x 0] + $port_width + $halo}]
 set gap_x1 [expr {[lindex $column_x 1] - $halo}]
-lassign [size_of [lindex $ways 0]] way_width way_height
 set half [expr {($gap_x1 - $gap_x0) / 2}]
-set top_y [expr {$die_height - $margin - $way_height}]
-set second_y [expr {$top_y - $way_height - $grid_y}]
-place_pair [lrange $ways 0 1] $gap_x0 [expr {$gap_x0 + $half}] $top_y
-place_pair [lrange $ways 2 3] [expr {$gap_x0 + $half}] $gap_x1 $top_y
-place_pair [lrange $ways 4 5] $gap_x0 [expr {$gap_x0 + $half}] $second_y
-place_pair [lrange $ways 6 7] [expr {$gap_x0 + $half}] $gap_x1 $second_y
-
+lassign [size_of [lindex $ways 0]] way_width way_height
 lassign [size_of [lindex $tables 0]] table_width table_height
-set strip_x0 [expr {[lindex $column_x 0] + $port_width + $halo}]
+
+set way_y [expr {$die_height - $margin - $way_height}]
+set table_y [expr {[snap_down $way_y $grid_y] - $grid_y - $table_height}]
+place_pair [lrange $ways 0 1] $gap_x0 [expr {$gap_x0 + $half}] $way_y
+place_pair [lrange $tables 0 1] $gap_x0 [expr {$gap_x0 + $half}] $table_y
+place_pair [lrange $ways 2 3] [expr {$gap_x0 + $half}] $gap_x1 $way_y
+place_pair [lrange $tables 2 3] [expr {$gap_x0 + $half}] $gap_x1 $table_y
+
+set pocket_y [expr {$margin + $grid_y}]
+if {$pocket_y + $way_height + $grid_y > $keepout_y0} {
+  utl::error FLW 44 "the ways do not fit under the keep-out at [format %.2f $keepout_y0] um"
+}
+place_pair [lrange $ways 4 5] $gap_x0 [expr {$gap_x0 + $half}] $pocket_y
+place_pair [lrange $ways 6 7] [expr {$gap_x0 + $half}] $gap_x1 $pocket_y
+
 set table_pitch [expr {$grid_y * ceil(($table_height + 0.5) / $grid_y)}]
-set y [expr {$margin + $grid_y}]
-for {set pair 0} {$pair < 4} {incr pair} {
-  place_pair [lrange $tables [expr {2 * $pair}] [expr {2 * $pair + 1}]] $strip_x0 $keepout_x0 $y
-  set y [expr {$y + $table_pitch}]
-}
-
-# LOGIC REGIONS
-# Inclusive regions keep the named cells of a unit in place while every other cell, clock
-# and repair buffers too, may still go anywhere. Each holds the cells of matching names.
-proc logic_region {name pattern boxes} {
-  upvar dbu dbu block block
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  }
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK" || ![string match $pattern [$inst getName]]} { continue }
-    $group addInst $inst
-    incr count
-  }
-  puts "region $name: $count cells in [llength $boxes] boxes"
-}
-
-set band_y0 [expr {$south_y + $port_height}]
-set band_y1 $north_y
-set column_gap_x0 [expr {[lindex $column_x 0] + $port_width}]
-set column_gap_x1 [lindex $column_x 1]
-
-# The banks' registers stay in the column between partition columns 0 and 1, beside their
-# SRAMs, and in the band up to the crossbar at the die's centre. Left free, the record
-# ports on the east edge drew a bank's pipeline over 100 um away from its SRAMs.
-logic_region bank_logic u_bank* [list \
-  [list $column_gap_x0 0 $column_gap_x1 $die_height] \
-  [list $column_gap_x1 $band_y0 [expr {$die_width / 2}] $band_y1]]
-
-# The APB completer sits at the band's east end, beside its pins.
-logic_region apb_logic u_apb.* [list [list [lindex $column_x 3] $band_y0 $die_width $band_y1]]
+set y [expr {$pocket_y + $way_height + $grid_y}]
+place_pair [lrange $tables 4 5] $gap_x0 $keepout_x0 $y
+place_pair [lrange $tables 6 7] $gap_x0 $keepout_x0 [expr {$y + $table_pitch}]
 
 # PINS follow the partitions' SerDes pins.
 source $::env(FPC_PINS_TCL)

@@ -6,14 +6,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 and the M5 and M6 straps feed the top's own rows. The M6 pitch of
-# 8.1 um puts one pair of straps in each row strip between a partition row and the die
-# edge, 267.3 um apart. M7 joins M6 to the M8 and M9 mesh and crosses the partitions,
+# 8 um puts one pair of straps in each row strip between a partition row and the die
+# edge, 288 um apart. M7 joins M6 to the M8 and M9 mesh and crosses the partitions,
 # where it lands on their M6 supply pins.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.1 -offset 0.474
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.0 -offset 0.474
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0

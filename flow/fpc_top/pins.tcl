@@ -83,7 +83,10 @@ foreach group {rec0_ rec1_ {apb_ pclk} rec2_ rec3_} {
   }
 }
 set step [expr {($band_y1 - $band_y0) / [llength $east]}]
-if {$step < 0.096} {
+# Each layer takes every second pin, so one pitch of the coarser layer (M6) is the
+# closest step that keeps a free track between pins on one layer.
+set coarse_pitch [expr {[[$tech findLayer M6] getPitch] / double($dbu)}]
+if {$step < $coarse_pitch} {
   utl::error FLW 51 "[llength $east] east pins do not fit [format %.1f [expr {$band_y1 - $band_y0}]] um"
 }
 set y [expr {$band_y0 + $step / 2}]

@@ -58,6 +58,3 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SerDes port buffers in the row strips: $moved moved, $added added"
-
-# SCAN CHAINS
-source $::env(FPC_SCAN_STITCH_TCL)

@@ -83,8 +83,37 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY LOCATION
-# The flops of one root run down and up columns from west to east, and that order is cut
-# into as many chains as the root has, of equal length.
+# The flops of one root are cut by height into as many bands as the root has chains. Each
+# chain runs east through the lower half of its band and back west through the upper
+# half, down and up narrow columns, so that it starts and ends near the west edge, where
+# its scan_in and scan_out pins stand.
+proc serpentine {insts x0 column_width direction} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {int(($x - $x0) / $column_width)}]
+    set along [expr {$column % 2 == 0 ? $y : -$y}]
+    lappend keyed [list [expr {$direction * $column}] $along $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc by_height {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [$inst getLocation] 1] $inst]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_area [expr {$core_width * [$core dy] / double($dbu)}]
@@ -92,27 +121,23 @@ set chains {}
 foreach root $root_names {
   set count [llength $members($root)]
   set share [llength [lsearch -all -exact $roots $root]]
-  if {$count < $share} {
+  if {$count < 2 * $share} {
     utl::error FLW 83 "$root clocks $count scan flops, too few for $share chains"
   }
+  # Columns about three flop pitches wide keep each link short.
   set flop_pitch [expr {sqrt($core_area / $count)}]
   set columns [expr {max(2, 2 * round($core_width / (6 * $flop_pitch)))}]
   set column_width [expr {[$core dx] / double($columns)}]
-  set keyed {}
-  foreach inst $members($root) {
-    lassign [$inst getLocation] x y
-    set column [expr {min($columns - 1, int(($x - [$core xMin]) / $column_width))}]
-    set along [expr {$column % 2 == 0 ? -$y : $y}]
-    lappend keyed [list $column $along $inst]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
-  }
+  set sorted [by_height $members($root)]
   set start 0
   for {set part 0} {$part < $share} {incr part} {
     set end [expr {($part + 1) * $count / $share}]
-    lappend chains [list $root [lrange $ordered $start [expr {$end - 1}]] $columns]
+    set band [lrange $sorted $start [expr {$end - 1}]]
+    set middle [expr {[llength $band] / 2}]
+    set ordered [concat \
+      [serpentine [lrange $band 0 [expr {$middle - 1}]] [$core xMin] $column_width 1] \
+      [serpentine [lrange $band $middle end] [$core xMin] $column_width -1]]
+    lappend chains [list $root $ordered $columns]
     set start $end
   }
 }
@@ -123,7 +148,7 @@ puts $chain_file "# chain position instance cell (every scan flop gives QN = !SI
 set chain $first_chain
 foreach root $roots {
   set index [lsearch -index 0 -exact $chains $root]
-  lassign [lindex $chains $index] - ordered columns
+  lassign [lindex $chains $index] chain_root ordered columns
   set chains [lreplace $chains $index $index]
 
   # no chain ends on a first stage

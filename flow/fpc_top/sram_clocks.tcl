@@ -29,6 +29,6 @@ foreach inst [$block getInsts] {
     puts "[get_full_name $pin] leaves [$net getName] ([llength $siblings] flops beside it)"
   }
 }
-if {[llength $::sram_clock_pins] != $::env(FPC_SRAM_COUNT)} {
-  utl::error FLW 91 "[llength $::sram_clock_pins] SRAM clock pins found, expected $::env(FPC_SRAM_COUNT)"
+if {[llength $::sram_clock_pins] != $::env(FPC_SRAM_CLOCK_PINS)} {
+  utl::error FLW 91 "[llength $::sram_clock_pins] SRAM clock pins found, expected $::env(FPC_SRAM_CLOCK_PINS)"
 }

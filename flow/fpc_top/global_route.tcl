@@ -1,0 +1,6 @@
+# LAYER ADJUSTMENT
+# Placement and the tree step see a quarter of every layer held back, which keeps the
+# crossbar spread out. Global routing holds back only a tenth: every route past the
+# partitions shares the middle band, and at a quarter its crossbar area stayed over capacity.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(FPC_ROUTE_LAYER_ADJUSTMENT)
