@@ -63,9 +63,11 @@ Top
 ~~~
 
 - ``fpc_xbar`` registers each port's event at the partition edge, stamps it
-  with the core time and sorts it into one of four per-bank queues at that
-  input. Each bank takes one event a cycle from its eight queues in
-  round-robin order. A full queue holds back only its own bank's events.
+  with the core time and sorts it into one of four per-bank queues of 4 at
+  that input. A skid register behind the input register keeps ``ev_ready`` a
+  flop. Each bank takes one event a cycle from its eight queues in
+  round-robin order. A full queue holds back its bank's events, and once its
+  input register is held, that port's.
 - ``fpc_bank`` (four) checks message sequences against a table of expected
   values in two 128x64 two-port SRAMs, holds outstanding messages in two
   256x64 SRAMs used as two ways of 256 sets, pairs acknowledgments and drives
@@ -217,28 +219,36 @@ after global placement. Clock gates take ``scan_en`` on their test enable.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.6:1. The first estimate is 466 x 292 um.
-Partitions are about 79 x 108 um, with their narrow edge on the SerDes side,
-and sit in two rows of four about 2 um in from the north and south die edges.
-That strip holds a buffer for each SerDes port, in pin order. The north row
-is mirrored (MX), with ``u_portk`` above ``u_port(k+4)``. Channels between
-partitions are no wider than 12 um.
+The die is 464 x 290 um (1.6:1). Partitions are 79.056 x 111.51 um, with
+their narrow edge on the SerDes side, and sit in two rows of four 2.16 um in
+from the north and south die edges. That strip holds a buffer for each SerDes
+port, in pin order. The north row is mirrored (MX), with ``u_portk`` above
+``u_port(k+4)``. Channels between partitions in columns 1 to 3 are 4.32 um.
+The top floorplan note (FPC top floorplan) derives every size.
+
+The middle band between the rows is 62.66 um high. Over a partition the top
+has only M7, which runs north and south, so every west-to-east route of the
+top passes through the band. Global routing of a first die of 432 x 270 um,
+whose band was 42.66 um, did not converge at the crossbar, and the band sets
+the die's height.
 
 The core PLL's keep-out is a square of side 0.2 times the square root of the
-die area (73 um at the first estimate), with a hard placement blockage and
-routing blockages on M1 to M7. Its west edge is a quarter of the die width in
-from the west edge, and its north edge lies on the middle band. ``u_port4``
-is west of it and ``u_port5`` to ``u_port7`` east of it. core_clk enters at
-the middle of its north edge.
+die area (73.44 um), with a hard placement blockage and routing blockages on
+M1 to M7. Its west edge is a quarter of the die width in from the west edge,
+and its north edge lies on the die's centre line, the south edge of the band.
+``u_port4`` is west of it and ``u_port5`` to ``u_port7`` east of it. core_clk
+enters at the middle of its north edge.
 
-The middle band holds the crossbar at its centre, the four banks along its
-length and the APB completer at the east end. The gap in the north row above
-the keep-out and the strip beside the keep-out hold the rest of the top logic
-and the bank SRAMs. The core_clk trunk runs along the band's centre line from
-the keep-out, west to column 0 and east to column 3, and taps every
-partition's core_clk pin and the banks. Its tracks are reserved before the
-crossbar buses, which share the band and are registered at each partition
-edge.
+The band holds the crossbar at its centre and the APB completer at the east
+end. Each bank's four SRAMs sit together: banks 0 and 1 in the gap in the north
+row above the keep-out, banks 2 and 3 in the pocket south of the keep-out and
+the strip west of it, with their pins towards the bank's logic. A bank's
+logic is placed beside its SRAMs, because the way RAM read, compare and the
+next write enable form one core cycle.
+
+The core_clk tree is built by the tree builder from the test mux beside the
+pin. Its first levels run along the band's centre line, west to column 0 and
+east to column 3, and tap every partition's core_clk pin and the banks.
 
 Partitions route on M1 to M6 with supply pins on M6. The top routes signals on
 M1 to M7, and only on M7 over the partitions. M8 and M9 carry the top's
@@ -247,8 +257,9 @@ shared out as 2% at the top and 1% in each partition.
 
 Inside a partition the SerDes pins are on the outer edge in the SerDes
 neighbour's order, and the event, status, configuration, clock and test pins
-on the inner edge. The two SRAMs sit mid-partition with their pin edge (left,
-M4) towards the logic.
+on the inner edge. The two SRAMs stand in one column against the partition's
+east edge, centred in height, with their pin edge (left, M4) towards the
+logic.
 
 Targets
 -------
