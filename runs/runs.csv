@@ -12,3 +12,4 @@ top_r02,2026-12-24,fpc_top,place,-177.5,-15234.6,-7.5,,,,"each bank's four SRAMs
 fpc_port_r08,2026-12-24,fpc_port,signoff,43.0,0.0,13.8,0,0,5816,"own leaf buffer for each register file; clock slew 28.7 ps at TT; timing, layout and logic groups pass"
 top_r03,2026-12-24,fpc_top,grt,,,,16,,,"die 464 x 290 for a 62.66 um band; 10% layer adjustment at global route; density 0.50"
 top_r04,2026-12-24,fpc_top,finish,-63.8,-5807.4,0.0,15,0,94313,"routed and streamed with the partition GDS; records miss at SS; area includes partitions and SRAMs"
+fpc_port_r09,2026-12-24,fpc_port,signoff,43.0,0.0,13.8,0,0,5816,"whole sign-off of r08 with --record: SIGNOFF PASS, 27 checks passed"
