@@ -8,8 +8,10 @@
 // messages come from one port at a time, an acknowledgment follows its
 // message by a guard time, messages that fill a set come from one port or
 // apart by the guard, and acknowledgments in an ageing run avoid the window
-// in which an entry may or may not have aged. The model counts every event
-// that breaks these rules in "ambiguous", and the bench fails on it.
+// in which an entry may or may not have aged. The model counts the events
+// that it can see breaking these rules in "ambiguous", and the bench fails on
+// them. The directed cases in which a bank sees events a cycle or two apart
+// are laid out so that every order open to the crossbar gives one outcome.
 package fpc_ref_bank_pkg;
 
   // COUNTER INDICES
@@ -59,6 +61,7 @@ package fpc_ref_bank_pkg;
     int unsigned port;
     longint      stamp_min;
     longint      stamp_max;
+    bit          isolated;                  // alone on an idle crossbar, tail in a known place
   } bank_event_t;
 
   function automatic bit [3:0] event_opcode(bit [159:0] data);
@@ -95,6 +98,8 @@ package fpc_ref_bank_pkg;
     longint    send_max;
     longint    ack_min;
     longint    ack_max;
+    bit        send_isolated;
+    bit        ack_isolated;
   } record_t;
 
   function automatic string record_text(record_t record);
@@ -132,6 +137,7 @@ package fpc_ref_bank_pkg;
     bit [2:0]  opcode;
     longint    stamp_min;
     longint    stamp_max;
+    bit        isolated;
   } entry_t;
 
   class fpc_bank_model;
@@ -243,6 +249,7 @@ package fpc_ref_bank_pkg;
         table_entry[set][way].opcode = opcode[2:0];
         table_entry[set][way].stamp_min = bank_event.stamp_min;
         table_entry[set][way].stamp_max = bank_event.stamp_max;
+        table_entry[set][way].isolated = bank_event.isolated;
         return;
       end
 
@@ -268,6 +275,8 @@ package fpc_ref_bank_pkg;
           record.send_max = entry.stamp_max;
           record.ack_min = bank_event.stamp_min;
           record.ack_max = bank_event.stamp_max;
+          record.send_isolated = entry.isolated;
+          record.ack_isolated = bank_event.isolated;
           records.push_back(record);
           counters[CNT_RECORDS]++;
           return;

@@ -22,6 +22,12 @@ module fpc_top_tb;
   localparam int STAMP_MIN = 4;
   localparam int STAMP_MAX = 36;
 
+  // A lone 3-flit packet at the start of an LTP on an idle crossbar reaches
+  // the stamp after a fixed port latency. The stamp then sits at one offset
+  // from the LTP end, plus one cycle where the receive edge falls between
+  // core edges. A wider spread means a wrong stamp or time.
+  localparam int ISOLATED_SPREAD = 1;
+
   // DUT SIGNALS
   logic [129:0] sd_flit [PORTS];
   logic         sd_vld [PORTS];
@@ -181,6 +187,8 @@ module fpc_top_tb;
   int        link_mode [PORTS];             // 0 idle, else LTPs back to back with idle flits between packets
   bit        port_blind [PORTS];            // the port takes nothing now, so the model sees nothing
   bit        port_rate [PORTS];             // the clock that the bench drives flits on
+  bit        isolated_send;                 // events released now are lone packets on an idle crossbar
+  bit        corrupt_next [PORTS];          // the next LTP goes out with a bad CRC-14
   bit        rx_stop [PORTS];
   bit        feed_banks = 1'b1;
 
@@ -360,17 +368,20 @@ module fpc_top_tb;
   endfunction
 
   function automatic void send_message(int port, bit [9:0] context_id, bit [15:0] tag,
-                                       int length = 3, bit long_header = 1'b1, bit good = 1'b1);
+                                       int length = 3, bit long_header = 1'b1, bit good = 1'b1, int lane = -1);
     bit [15:0] seq;
     if (!next_seq.exists(context_id)) next_seq[context_id] = 16'($urandom());
     seq = next_seq[context_id];
     next_seq[context_id]++;
-    send_message_seq(port, context_id, tag, seq, length, long_header, good);
+    send_message_seq(port, context_id, tag, seq, length, long_header, good, lane);
   endfunction
 
+  // Packets of one lane leave in the order they were added.
   function automatic void send_message_seq(int port, bit [9:0] context_id, bit [15:0] tag, bit [15:0] seq,
-                                           int length = 3, bit long_header = 1'b1, bit good = 1'b1);
-    scheduler[port].add(packet_c::build(lane_of(context_id), length, long_header, {1'b0, 3'($urandom())},
+                                           int length = 3, bit long_header = 1'b1, bit good = 1'b1,
+                                           int lane = -1);
+    if (lane < 0) lane = lane_of(context_id);
+    scheduler[port].add(packet_c::build(lane, length, long_header, {1'b0, 3'($urandom())},
                                         context_id, tag, seq, good));
   endfunction
 
@@ -412,6 +423,7 @@ module fpc_top_tb;
       bank_event.port = port;
       bank_event.stamp_min = core_now + (port_rate[port] ? 2 : 1) * STAMP_MIN;
       bank_event.stamp_max = core_now + (port_rate[port] ? 2 : 1) * STAMP_MAX;
+      bank_event.isolated = isolated_send && !port_rate[port];
       if (verbose) $display("%0.1f ns: port %0d event 0x%040h", $realtime, port, bank_event.data);
       if (!feed_banks) continue;
       banks.take(bank_event);
@@ -447,7 +459,8 @@ module fpc_top_tb;
           active = link_mode[p] != 0;
           if (active) begin
             ltp.flits = scheduler[p].next_ltp_flits();
-            ltp.crc = ltp_crc14(ltp.flits);
+            ltp.crc = ltp_crc14(ltp.flits) ^ {13'd0, corrupt_next[p]};
+            corrupt_next[p] = 1'b0;
             ltp.seq = ltp_seq[p];
             ltp_seq[p]++;
           end
@@ -535,6 +548,12 @@ module fpc_top_tb;
   longint    send_offset_max = -(1 << 30);
   longint    ack_offset_min = 1 << 30;
   longint    ack_offset_max = -(1 << 30);
+  longint    isolated_min = 1 << 30;        // stamp minus the core count at the LTP end
+  longint    isolated_max = -(1 << 30);
+  int        isolated_count;
+  bit        note_close;                    // directed events meant to reach a bank a cycle apart
+  longint    close_min = 1 << 30;
+  longint    close_max = -(1 << 30);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_record
     always @(posedge core_clk) begin
@@ -581,10 +600,16 @@ module fpc_top_tb;
         send_offset_max = send - record.send_min > send_offset_max ? send - record.send_min : send_offset_max;
         ack_offset_min = ack_time - record.ack_min < ack_offset_min ? ack_time - record.ack_min : ack_offset_min;
         ack_offset_max = ack_time - record.ack_min > ack_offset_max ? ack_time - record.ack_min : ack_offset_max;
+        if (record.send_isolated) note_isolated(send - record.send_min + STAMP_MIN);
+        if (record.ack_isolated) note_isolated(ack_time - record.ack_min + STAMP_MIN);
         break;
       end
     end
     if (verbose) $display("%0.1f ns: bank %0d record 0x%032h", $realtime, b, word);
+    if (note_close) begin
+      if (longint'(word[127:96]) < close_min) close_min = longint'(word[127:96]);
+      if (longint'(word[127:96]) > close_max) close_max = longint'(word[127:96]);
+    end
     reason = banks.bank[b].accept_record(word);
     if (reason != "") begin
       fail($sformatf("bank %0d record 0x%032h: %s", b, word, reason));
@@ -597,6 +622,12 @@ module fpc_top_tb;
       if (latency < latency_min) latency_min = latency;
     end
   endtask
+
+  function automatic void note_isolated(longint offset);
+    isolated_count++;
+    if (offset < isolated_min) isolated_min = offset;
+    if (offset > isolated_max) isolated_max = offset;
+  endfunction
 
   // COUNTER CHECKS
   // Records that never came out were dropped, so REC_DROP equals what the
@@ -737,17 +768,19 @@ module fpc_top_tb;
     enable_ports(8'hff);
     start_traffic(8'hff);
 
-    // isolated pairs, one per bank, for the latency
+    // lone pairs from every port, over every bank, for the latency and the stamps
     measure_latency = 1'b1;
-    for (int b = 0; b < BANKS; b++) begin
-      int port = (b * 3) % PORTS;
-      context_id = context_for(b, 40 + b);
+    isolated_send = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      int b = (port * 3) % BANKS;
+      context_id = context_for(b, 40 + port);
       tag = spread_tag(context_id);
       send_message(port, context_id, tag);
-      wait_quiet(100);
-      send_ack(port ^ 4, context_id, tag);
       wait_quiet(60);
+      send_ack(port ^ 4, context_id, tag);
+      wait_quiet(30);
     end
+    isolated_send = 1'b0;
     measure_latency = 1'b0;
     $display("record latency after the acknowledgment's stamp: %0d to %0d cycles", latency_min, latency_max);
     if (latency_max > LATENCY_LIMIT) fail($sformatf("record latency up to %0d cycles", latency_max));
@@ -789,6 +822,76 @@ module fpc_top_tb;
     send_ack(7, context_id, 16'h005b);
     wait_quiet();
     check_all_banks();
+
+    bank_hazards();
+    check_all_banks();
+  endtask
+
+  // Starts the next LTP of the lead port, then that of the lag port on its
+  // first receive edge after it. Ports p and p + 4 have one clock phase
+  // apart, so port p starts 0.83 ns (1.12 core cycles) after port p + 4.
+  // Lone LTPs of equal layout then reach the stamp one or two cycles apart,
+  // never in one cycle.
+  task automatic launch_pair(int lead, int lag);
+    @(posedge rx_hi[lead]);
+    #(0.2);
+    link_mode[lead] = 1;
+    @(posedge rx_hi[lead]);
+    #(0.2);
+    link_mode[lag] = 1;
+  endtask
+
+  task automatic hold_links(int first, int second);
+    wait_quiet(20);
+    link_mode[first] = 0;
+    link_mode[second] = 0;
+    #(10 * RX_HI_NS);
+  endtask
+
+  // Events one or two cycles apart at a bank. Messages go from port b + 4 at
+  // LTP pairs 1, 2 and 4, and the partner port b sends 1.12 cycles behind
+  // them, so two events of the two ports can meet in one cycle. Where they
+  // can, the outcome does not depend on their order.
+  task automatic bank_hazards();
+    for (int b = 0; b < BANKS; b++) begin
+      int        message_port = 4 + b;
+      int        ack_port = b;
+      bit [9:0]  context_id = context_for(b, 200 + b);
+      bit [15:0] tag = spread_tag(context_id);
+      bit [9:0]  context_two = context_for(b, 210 + b);
+      bit [9:0]  context_three = context_for(b, 220 + b);
+      bit [7:0]  set = 8'(8'h40 + 8'(b) * 8'h11);
+      bit [15:0] tag_x = tag_for_set(context_two, set, 8'h21);
+      bit [15:0] tag_y = tag_for_set(context_two, set, 8'h22);
+      bit [15:0] tag_z = tag_for_set(context_three, set, 8'h23);
+      bit [15:0] tag_w = spread_tag(context_two);
+      bit [15:0] seq = 16'($urandom());
+
+      // message, acknowledgment, message, acknowledgment of one key
+      hold_links(message_port, ack_port);
+      note_close = 1'b1;
+      send_message(message_port, context_id, tag);
+      send_message(message_port, context_id, tag);
+      send_ack(ack_port, context_id, tag, 3, 1'b1, 1'b1, 5);
+      send_ack(ack_port, context_id, tag, 3, 1'b1, 1'b1, 5);
+      launch_pair(message_port, ack_port);
+
+      // one sequence twice into both ways of a set, a jump from the other
+      // port beside them, then another context into the full set
+      hold_links(message_port, ack_port);
+      note_close = 1'b0;
+      send_message_seq(message_port, context_two, tag_x, seq);
+      send_message_seq(message_port, context_two, tag_y, seq);
+      send_message(message_port, context_three, tag_z, 3, 1'b1, 1'b1, lane_of(context_two));
+      send_message_seq(ack_port, context_two, tag_w, seq + 16'd3);
+      launch_pair(message_port, ack_port);
+      wait_quiet(40);
+      send_ack(ack_port, context_two, tag_x);
+      send_ack(ack_port, context_two, tag_y);
+      send_ack(ack_port, context_three, tag_z);
+      send_ack(message_port, context_two, tag_w);
+    end
+    wait_quiet(60);
   endtask
 
   task automatic run_table();
@@ -1146,11 +1249,12 @@ module fpc_top_tb;
     apb_write(bank_address(2, CNT_EVENTS), 32'h55);
     apb_expect(bank_address(2, CNT_EVENTS), 32'h0, "EVENTS after a write");
 
-    // unmapped addresses
+    // unmapped addresses, bank counters 10 to 15 among them
+    for (int n = NUM_BANK_COUNTERS; n < 16; n++) unmapped.push_back(bank_address(n % BANKS, n));
     foreach (unmapped[i]) begin
       apb_read(unmapped[i], value, 1'b1);
       if (value != 0) fail($sformatf("unmapped 0x%03h reads 0x%08h", unmapped[i], value));
-      apb_write(unmapped[i], 32'hdead_beef, 1'b1);
+      if (i % 2 == 0) apb_write(unmapped[i], 32'hdead_beef, 1'b1);
     end
 
     // traffic, then every status word of two ports and the counters of all
@@ -1162,21 +1266,34 @@ module fpc_top_tb;
       generate_on[p] = 1'b1;
     end
     wait_quiet();
+
+    // on idle LTPs of every port: a bad CRC, a replay, then a jump ahead that ends in a resync
+    for (int p = 0; p < PORTS; p++) corrupt_next[p] = 1'b1;
+    #(3 * 8 * RX_HI_NS);
+    for (int p = 0; p < PORTS; p++) ltp_seq[p]--;
+    #(3 * 8 * RX_HI_NS);
+    for (int p = 0; p < PORTS; p++) ltp_seq[p] += 8'(9 + p);
+    #((AHEAD_LIMIT + 4) * 8 * RX_HI_NS);
+
     for (int p = 0; p < PORTS; p++) begin
-      int words [$] = p % 7 == 0 ? '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17, 18, 19, 10, 63} : '{0, 5, 9};
+      int words [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17, 18, 19};
+      if (p % 7 == 0) words = '{words, 10, 63};
       foreach (words[i]) check_port_word(p, words[i]);
     end
     apb_write(port_address(1, FLIT_PAIRS), 32'h77);
     check_port_word(1, FLIT_PAIRS);
 
-    // capture of a frozen lane
+    // capture of a frozen lane, then one on every other port
     capture_test(2, 3);
+    capture_others(2);
 
     // a port in reset or disabled answers at once with an error
     apb_write(12'h00c, 32'h0000_0004);
     apb_transfer(1'b0, port_address(2, PKT_GOOD), 32'd0, value, error, waits);
     if (!error || waits > 4) fail($sformatf("port in reset: pslverr %0b after %0d waits", error, waits));
     apb_write(12'h00c, 32'h0);
+    port_model[2].reset();
+    port_model[2].set_enable(1'b1);
     write_port_en(8'hf7);
     port_model[3].set_enable(1'b0);
     apb_transfer(1'b0, port_address(3, PKT_GOOD), 32'd0, value, error, waits);
@@ -1197,7 +1314,100 @@ module fpc_top_tb;
     rx_stop[5] = 1'b0;
     #500;
     check_port_word(5, PKT_GOOD);
+
+    abandoned_reads();
     check_all_banks();
+  endtask
+
+  // apb_presetn while a status read waits. The read is abandoned, and the
+  // first accesses after the reset return their own data. The links are
+  // silent, so the ports count nothing while the reset disables them.
+  task automatic abandoned_reads();
+    bit [31:0] value;
+    bit        error;
+    int        waits;
+
+    for (int p = 0; p < PORTS; p++) link_mode[p] = 0;
+    #(10 * RX_HI_NS);
+    enable_ports(8'hff);
+    for (int p = 0; p < PORTS; p++) link_mode[p] = 0;
+    #(10 * RX_HI_NS);
+
+    // a running port, reset one to four pclk cycles into the wait
+    for (int delay = 1; delay <= 4; delay++) begin
+      int port = delay + 1;
+      abandon_read(port_address(port, FLIT_PAIRS), delay);
+      first_access_after(bank_address(port % BANKS, CNT_EVENTS),
+                         32'(banks.bank[port % BANKS].counters[CNT_EVENTS]), "EVENTS after an abandoned read");
+      enable_ports(8'hff);
+      for (int p = 0; p < PORTS; p++) link_mode[p] = 0;
+      check_port_word(port, PKT_GOOD);
+    end
+
+    // a stopped port, reset long before its timeout
+    rx_stop[5] = 1'b1;
+    #20;
+    abandon_read(port_address(5, EV_SENT), 30);
+    first_access_after(12'h000, 32'h4650_4301, "ID after an abandoned read");
+    apb_expect(bank_address(1, CNT_MESSAGES), 32'(banks.bank[1].counters[CNT_MESSAGES]), "MESSAGES after an abandoned read");
+    enable_ports(8'hff);
+    for (int p = 0; p < PORTS; p++) link_mode[p] = 0;
+    check_port_word(6, PKT_GOOD);
+    apb_transfer(1'b0, port_address(5, PKT_GOOD), 32'd0, value, error, waits);
+    if (!error) fail("read of a stopped port after an abandoned read completed without error");
+    rx_stop[5] = 1'b0;
+    #500;
+    check_port_word(5, PKT_GOOD);
+    check_port_word(5, EV_SENT);
+    for (int p = 0; p < PORTS; p++) link_mode[p] = 1;
+  endtask
+
+  // Starts a read and asserts apb_presetn for 4 pclk cycles after the given
+  // number of wait states, dropping the transfer as a requester's reset does.
+  task automatic abandon_read(bit [11:0] address, int delay);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (delay) begin
+      @(posedge pclk);
+      if (apb_pready !== 1'b0) fail($sformatf("read of 0x%03h completed before the reset", address));
+    end
+    @(negedge pclk);
+    apb_presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      probe_rate[p] = 1'b0;
+      port_model[p].set_enable(1'b0);
+    end
+    repeat (4) @(negedge pclk);
+    apb_presetn = 1'b1;
+  endtask
+
+  // One capture on every other port, read back in one word.
+  task automatic capture_others(int skipped);
+    bit [9:0] context_id = context_for(1, 161);
+    for (int port = 0; port < PORTS; port++) begin
+      int lane = (3 * port + 1) % NUM_VL;
+      if (port == skipped) continue;
+      apb_write(port_address(port, CAP_CTRL), 32'h100 | lane);
+      port_model[port].status_write(CAP_CTRL, 32'h100 | lane);
+      send_message(port, context_id, spread_tag(context_id), 9, 1'b1, 1'b1, lane);
+    end
+    wait_quiet(60);
+    for (int port = 0; port < PORTS; port++) begin
+      int lane = (3 * port + 1) % NUM_VL;
+      if (port == skipped) continue;
+      apb_write(port_address(port, CAP_INDEX), 13);
+      port_model[port].status_write(CAP_INDEX, 13);
+      check_port_word(port, CAP_DATA);
+      apb_write(port_address(port, CAP_CTRL), 32'h200 | lane);
+      port_model[port].status_write(CAP_CTRL, 32'h200 | lane);
+    end
   endtask
 
   task automatic capture_test(int port, int lane);
@@ -1411,6 +1621,13 @@ module fpc_top_tb;
     end
     $display("time offsets of send %0d..%0d and acknowledgment %0d..%0d cycles",
              send_offset_min, send_offset_max, ack_offset_min, ack_offset_max);
+    if (isolated_count != 0) begin
+      $display("lone events: %0d stamps at %0d to %0d cycles after their LTP end", isolated_count,
+               isolated_min, isolated_max);
+      if (isolated_max - isolated_min > ISOLATED_SPREAD)
+        fail($sformatf("lone events stamped %0d to %0d cycles after their LTP end", isolated_min, isolated_max));
+    end
+    if (close_max >= 0) $display("directed records: latency %0d to %0d cycles", close_min, close_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;

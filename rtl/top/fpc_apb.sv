@@ -292,11 +292,15 @@ module fpc_apb
     end
   end
 
+  // Each port's fields are written under a constant index, since some
+  // readers of the RTL mis-simulate a part-select write at a variable base.
   always_ff @(posedge core_clk) begin
-    if (issue_now) begin
-      st_addr[6*cmd_port +: 6] <= cmd_addr[5:0];
-      st_write[cmd_port] <= cmd_write;
-      st_wdata[32*cmd_port +: 32] <= cmd_wdata;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (issue_now && cmd_port == 3'(port)) begin
+        st_addr[6*port +: 6] <= cmd_addr[5:0];
+        st_write[port] <= cmd_write;
+        st_wdata[32*port +: 32] <= cmd_wdata;
+      end
     end
   end
 
