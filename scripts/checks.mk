@@ -129,4 +129,66 @@ endef
 
 $(foreach level,$(CHECK_LEVELS),$(eval $(call clock_rules,$(level))))
 
+# FLAT TIMING
+# Both levels' final netlists, with the partition's SPEF read under each of its instances, in
+# every mode at SS and FF. A second session in each mode and corner times the same top with the
+# partition's Liberty view, as the top's own sign-off does, and the flat run is compared with it
+# pin by pin. A sign-off run's netlist and parasitics are read where that run exists, else the
+# flow's final ones.
+FLAT_DIR ?= $(BUILD_DIR)/flat
+FLAT_MODES ?= func100 func50 shift
+FLAT_CORNERS ?= SS FF
+FLAT_THREADS ?= 4
+FLAT_UNANNOTATED_MAX ?= 10
+FLAT_fpc_port_RUN ?= $(BUILD_DIR)/signoff/fpc_port
+FLAT_fpc_top_RUN ?= $(BUILD_DIR)/signoff/fpc_top
+
+flat_from_run = $(wildcard $(FLAT_$(1)_RUN)/layout/final.v)
+flat_netlist = $(if $(call flat_from_run,$(1)),$(FLAT_$(1)_RUN)/layout/final.v,$(call check_results,$(1))/6_final.v)
+flat_spef = $(if $(call flat_from_run,$(1)),$(FLAT_$(1)_RUN)/parasitics/$(2).spef,$(call check_results,$(1))/6_final.spef)
+flat_role = $(if $(filter SS,$(1)),slow,fast)
+
+# The kit's clock gates pass no rising edge in the timer while their enable or test enable is
+# held at 1, which would leave the shift mode's registers untimed. Each corner's sequential
+# Liberty is copied without that condition on the CLK to GCLK fall arc.
+FLAT_SEQ = $(FLAT_DIR)/lib/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib
+flat_libs = $(filter-out %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_RVT_$(1)_nldm_220123.lib %_SEQ_SLVT_$(1)_nldm_220123.lib,$(call kit_libs,$(1))) \
+  $(foreach vt,LVT RVT SLVT,$(call FLAT_SEQ,$(1),$(vt))) \
+  $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
+
+$(FLAT_DIR)/lib/%.lib: $(KIT_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational_fall;/ { previous = $$0; next } { print; previous = $$0 }' $< > $@.part
+	test "$$(diff $< $@.part | grep -c '^<')" -gt 0
+	mv $@.part $@
+
+# $(1) flat or view, $(2) mode, $(3) corner
+flat_env = FPC_MODE=$(2) FPC_CORNER=$(3) FPC_LIBS='$(call flat_libs,$(3))' \
+  FPC_TOP_NETLIST=$(call flat_netlist,fpc_top) FPC_TOP_SPEF=$(call flat_spef,fpc_top,$(3)) \
+  $(if $(filter view,$(1)),FPC_PORT_VIEW=$(PORT_VIEWS)/fpc_port_$(call flat_role,$(3)).lib, \
+    FPC_PORT_NETLIST=$(call flat_netlist,fpc_port) FPC_PORT_SPEF=$(call flat_spef,fpc_port,$(3)) \
+    FPC_VIEW_CSV=$(FLAT_DIR)/view_$(2)_$(3).csv) \
+  FPC_SDC=$(FPC_ROOT)/constraints/fpc_top_$(2).sdc FPC_PORT_SDC=$(FPC_ROOT)/constraints/fpc_port_$(2).sdc \
+  FPC_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FPC_CSV=$(FLAT_DIR)/$(1)_$(2)_$(3).csv
+
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),view_$(mode)_$(corner) flat_$(mode)_$(corner)))
+
+# Every session runs, and the target fails afterwards if any log lacks its PASS line.
+.PHONY: flat-timing
+flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
+	@cd $(FLAT_DIR) && { \
+	  grep -h -E '^(FLAT|FIGURE)' $(addsuffix .log,$(FLAT_SESSIONS)); \
+	} > summary.txt
+	@cd $(FLAT_DIR) && { \
+	  echo "run,mode,corner,section,check,direction,pin,clock,slack_ps,view_slack_ps,difference_ps,startpoint,endpoint"; \
+	  for session in $(FLAT_SESSIONS); do if [ -s $$session.csv ]; then tail -n +2 $$session.csv; fi; done; \
+	} > flat_timing.csv
+	@grep -E '^(FLAT (FAIL|PASS)|FLAT (setup|hold) |FLAT difference)' $(FLAT_DIR)/summary.txt | head -120
+	@failed=0; for session in $(FLAT_SESSIONS); do \
+	  grep -q '^FLAT PASS' $(FLAT_DIR)/$$session.log || { echo "FLAT FAIL $$session (log $(FLAT_DIR)/$$session.log)"; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FLAT FAIL $$failed of $(words $(FLAT_SESSIONS)) sessions" | tee -a $(FLAT_DIR)/summary.txt; exit 1; fi; \
+	echo "FLAT PASS $(words $(FLAT_SESSIONS)) sessions" | tee -a $(FLAT_DIR)/summary.txt
+
 include $(FPC_ROOT)/tools/checks_tools.mk
+include $(FPC_ROOT)/tools/flat_tools.mk
