@@ -67,5 +67,15 @@ route-check: $(addsuffix -finish,$(ROUTED_LEVELS))
 	  $(PYTHON) scripts/check_route.py $$level $(BUILD_DIR)/$$level/logs/asap7/$$level/base || exit 1; \
 	done
 
+# SIGN-OFF
+# Every level from its committed files to GDS, the whole sign-off run of each
+# level (the partition first, since the top's levels check reads its
+# report), then the project's own checks. Outside CI: it takes about an hour.
+signoff: flow fpc_port-final-def fpc_top-final-def
+	$(SIGNOFF) run signoff/fpc_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/fpc_port
+	$(MAKE) --no-print-directory checks-fpc_port
+	$(SIGNOFF) run signoff/fpc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/fpc_top
+	$(MAKE) --no-print-directory checks-fpc_top flat-timing equivalence
+
 clean:
 	rm -rf $(BUILD_DIR)/fpc_port $(BUILD_DIR)/fpc_top $(BUILD_DIR)/signoff
