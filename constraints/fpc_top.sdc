@@ -97,23 +97,29 @@ set_output_delay {*}$outside -max 5000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # SCAN CHAINS
-# Chains 2p and 2p+1 run through port p, on its core_clk and receive trees. Chains 16 to 18 run
-# on the top's core_clk tree and chain 19 on the pclk tree. The tester takes 10% of the period
-# on each side, and the nets across the die take the partition's 60%.
-set chain_clocks [dict create 16 $core_clock 17 $core_clock 18 $core_clock 19 $apb_clock]
-foreach port $ports {
-  dict set chain_clocks [expr {2 * $port}] $core_clock
-  dict set chain_clocks [expr {2 * $port + 1}] [dict get $receive_clocks $port]
-}
-dict for {chain clocks} $chain_clocks {
-  foreach clock $clocks {
-    set share [expr {[dict get $period [regsub {_[0-7]$} $clock {}]] * 10 / 100.0}]
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -add_delay -max $share [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside -add_delay -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -add_delay -max $share [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -add_delay -min 0 [get_ports "scan_out\[$chain\]"]
-  }
+# The tester drives scan_in and samples scan_out on scan_clk in every mode, and takes 10% of
+# its period on each side. In shift every chain runs on scan_clk.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set scan_share [expr {[dict get $period scan_clk] * 10 / 100.0}]
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max $scan_share $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_share $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+if {$fpc_mode in {func100 func50}} {
+  set chain_clocks [get_clocks [concat core_clk pclk {*}[dict values $receive_clocks]]]
+  # In the functional modes the chains' flops run on core_clk, pclk and the receive clocks, and
+  # the tester neither drives scan_in nor samples scan_out. Each scan port is therefore a
+  # crossing to or from scan_clk, bounded to one scan_clk period.
+  set_max_delay -ignore_clock_latency -from $scan_inputs -to $chain_clocks [dict get $period scan_clk]
+  # Same bound from the chains' last flops to scan_out.
+  set_max_delay -ignore_clock_latency -from $chain_clocks -to $scan_outputs [dict get $period scan_clk]
+  # The tester holds scan_in still outside shift, so no hold relation exists.
+  set_false_path -hold -from $scan_inputs -to $chain_clocks
+  # Nothing samples scan_out outside shift.
+  set_false_path -hold -from $chain_clocks -to $scan_outputs
 }
 
 # ASYNCHRONOUS INPUTS
@@ -122,24 +128,35 @@ dict for {chain clocks} $chain_clocks {
 set_input_delay -clock $core_clock 0 [get_ports rst_n]
 set_input_delay -clock $apb_clock 0 [get_ports apb_presetn]
 set resets [get_ports {rst_n apb_presetn}]
-# Both resets are asserted at any time and released through each domain's synchroniser.
-set_max_delay -ignore_clock_latency -from $resets 740.7
-# The reset synchronisers take the resets at any time, so no removal relation exists.
-set_false_path -hold -from $resets
-
 set partition_resets [get_pins u_port*/rst_n]
-# The partitions synchronise rst_n inside, so their reset pins are bounded like the port.
-set_max_delay -ignore_clock_latency -to $partition_resets 740.7
-# No removal relation exists at the partitions' reset pins.
-set_false_path -hold -to $partition_resets
+if {$fpc_mode eq "shift"} {
+  # Scan mode bypasses the reset synchronisers, so the tester drives every register's reset
+  # from the pins on scan_clk. They are bounded to one scan_clk period less the tester's share.
+  set_max_delay -ignore_clock_latency -from $resets [expr {[dict get $period scan_clk] - $scan_share}]
+  # The tester changes the resets only while scan_clk is stopped, so no removal relation exists.
+  set_false_path -hold -from $resets
+  # The partitions take rst_n on scan_clk in shift alike.
+  set_max_delay -ignore_clock_latency -to $partition_resets [expr {[dict get $period scan_clk] - $scan_share}]
+  # Same for the partitions' reset pins.
+  set_false_path -hold -to $partition_resets
+} else {
+  # Both resets are asserted at any time and released through each domain's synchroniser.
+  set_max_delay -ignore_clock_latency -from $resets 740.7
+  # The reset synchronisers take the resets at any time, so no removal relation exists.
+  set_false_path -hold -from $resets
+  # The partitions synchronise rst_n inside, so their reset pins are bounded like the port.
+  set_max_delay -ignore_clock_latency -to $partition_resets 740.7
+  # No removal relation exists at the partitions' reset pins.
+  set_false_path -hold -to $partition_resets
+}
 
 # CROSSINGS
 # In shift every register runs on scan_clk, so none of these crossings exists there.
 if {$fpc_mode ne "shift"} {
   set static_pins [get_pins {u_port*/cfg_en u_port*/cfg_rate u_port*/cfg_port_reset}]
-  # Each port's configuration comes from pclk registers and is synchronised inside the
-  # partition, so it is bounded to one core_clk period.
-  set_max_delay -ignore_clock_latency -to $static_pins 740.7
+  # Each port's configuration comes from pclk registers and is synchronised into the
+  # partition's receive domain, so it is bounded to one period of the faster receive clock.
+  set_max_delay -ignore_clock_latency -to $static_pins [dict get $period rx_hi]
   # No hold relation exists at those synchronisers.
   set_false_path -hold -to $static_pins
 

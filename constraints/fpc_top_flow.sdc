@@ -19,3 +19,14 @@ set_input_delay -clock core_clk 0 $test_controls
 set_max_delay -from $test_controls 2500
 # They have no hold relation to any clock.
 set_false_path -hold -from $test_controls
+# The test muxes' select is held for the whole of each mode, so scan_mode has no timed path
+# through them. Without this the bound above runs down both clock trees to the SRAM clock
+# pins, which have no check, and the repair would size the trees for it.
+set_false_path -from [get_ports scan_mode] -through [get_pins {u_core_clk_mux.u_mux/Y u_pclk_mux.u_mux/Y}]
+
+# SHIFT RELATION OF THE APB INPUTS
+# Shift times the APB inputs against scan_clk at the registers of the pclk tree. The same
+# delays on scan_clk here let hold repair see that relation, which the pclk one does not show.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -add_delay -max 5000 $apb_inputs
+set_input_delay {*}$outside -add_delay -min 0 $apb_inputs

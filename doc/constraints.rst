@@ -120,8 +120,8 @@ minimum delays not listed are 0.
      -
    * - Top
      - ``scan_in``, ``scan_out``
-     - The chain's clock
-     - 10% of its period
+     - scan_clk, in every mode
+     - 10% of its period (1000 ps)
      -
    * - Partition
      - ``sd_*``
@@ -161,6 +161,15 @@ partition edge. The scan nets run across the die from the west edge, so the
 top takes 60% of the chain's period at the partition pins and the tester 10%
 at the top's ports. Chains 2p and 2p+1 run through port p, chains 16 to 18 on
 the top's core_clk tree and chain 19 on its pclk tree.
+
+The tester drives ``scan_in`` and samples ``scan_out`` on scan_clk, so the
+top's scan ports are timed against scan_clk in every mode. In shift that is
+an ordinary path. In the functional modes the chains' flops run on core_clk,
+pclk and the receive clocks, and the tester neither drives nor samples the
+scan ports. Each of them is then a crossing to or from scan_clk (see below).
+Timing ``scan_out[2p+1]`` against the receive clock with the tester's 10%,
+as we did before, asked for a path that the tester never uses and missed by
+236 ps at SS.
 
 Exceptions
 ----------
@@ -204,14 +213,29 @@ latency, and are false for hold.
      - From ``rst_n`` and ``apb_presetn``, to ``u_port*/rst_n``
      - 740.7 ps
      - Asynchronous resets, released through synchronisers
+   * - Top, shift
+     - From ``rst_n`` and ``apb_presetn``, to ``u_port*/rst_n``
+     - 9000 ps
+     - Scan mode bypasses the synchronisers, and the tester drives the
+       resets on scan_clk. One scan_clk period less the tester's 10%.
    * - Top
      - To ``u_port*/cfg_*``
-     - 740.7 ps
-     - Configuration from pclk registers, synchronised in the partition
+     - 1280 ps
+     - Configuration from pclk registers, synchronised in the partition's
+       receive domain, so one period of the faster receive clock bounds it
+   * - Top, functional modes
+     - From ``scan_in*`` to core_clk, pclk and the live receive clocks, and
+       from those clocks to ``scan_out*``
+     - 10000 ps
+     - Tester pins on scan_clk, unused outside shift. One scan_clk period
+       keeps every scan port constrained.
 
 The top's crossings exist only in the functional modes. In shift every
 register runs on scan_clk, so those paths are timed as ordinary paths there,
-and no false path inside one clock is needed.
+and no false path inside one clock is needed. The one exception is the
+removal relation of the two resets in shift, which is false because the test
+program must change ``rst_n`` and ``apb_presetn`` only while scan_clk is
+stopped. Integration must keep that rule.
 
 The asynchronous inputs also carry an input delay of 0 on a clock of their
 domain. It only gives the timer a launch, so that no endpoint is left
@@ -226,7 +250,16 @@ The three legs of the receive mux are then made physically exclusive, and at
 the top scan_clk is exclusive with every functional clock and each port's two
 receive clocks with each other. The groups also drop the bound between the
 two select synchronisers, which the sign-off modes keep. The test controls
-are bounded to a quarter of a scan_clk period (2500 ps).
+are bounded to a quarter of a scan_clk period (2500 ps). That bound would run
+from ``scan_mode`` through the test muxes down both clock trees to the SRAM
+clock pins, which have no check, so the path through the muxes' outputs is
+false. The select is held for the whole of each mode.
+
+Shift times the APB inputs against scan_clk at the registers of the pclk
+tree, whose latency there differs from pclk's own. The top's flow file
+therefore also gives the APB inputs their shift delays on scan_clk, so that
+hold repair sees that relation. Before this the shift mode missed hold by up
+to 20 ps at FF on 33 APB inputs.
 
 The flow reads its file again after the clock tree is built, with
 ``clock_tree_built`` set, so that the port budgets follow the tree's mean

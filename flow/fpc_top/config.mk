@@ -58,6 +58,10 @@ export FPC_SERDES_PINS = $(FPC_ROOT)/flow/serdes_pins.tcl
 export POST_FLOORPLAN_TCL = $(FPC_ROOT)/flow/fpc_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FPC_ROOT)/flow/fpc_top/macros.tcl
 export FPC_PINS_TCL = $(FPC_ROOT)/flow/fpc_top/pins.tcl
+export FPC_REGIONS_TCL = $(FPC_ROOT)/flow/fpc_top/regions.tcl
+# Each bank's record output register takes a strip this deep at the east edge, about 40% full.
+export FPC_RECORD_REGION_DEPTH = 16
+export FPC_STATUS_REGION_SIDE = 10
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 0.27
 # The macro placer's default halo of 10 um would keep cells out of the row strips and the

@@ -138,3 +138,6 @@ place_pair [lrange $tables 6 7] $gap_x0 $keepout_x0 [expr {$y + $table_pitch}]
 
 # PINS follow the partitions' SerDes pins.
 source $::env(FPC_PINS_TCL)
+
+# REGIONS for registers that must stand by their pins
+source $::env(FPC_REGIONS_TCL)
