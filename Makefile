@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 PLATFORM_LEF := /opt/orfs/flow/platforms/asap7/lef
 
-.PHONY: all ci test signoff lock function flow early floorplan-check route-check equivalence clean
+.PHONY: all ci test signoff lock function flow early floorplan-check route-check equivalence power-sources clean
 
 all: ci
 
@@ -71,11 +71,16 @@ route-check: $(addsuffix -finish,$(ROUTED_LEVELS))
 # Every level from its committed files to GDS, the whole sign-off run of each
 # level (the partition first, since the top's levels check reads its
 # report), then the project's own checks. Outside CI: it takes about an hour.
-signoff: flow fpc_port-final-def fpc_top-final-def
+signoff: flow fpc_port-final-def fpc_top-final-def power-sources
 	$(SIGNOFF) run signoff/fpc_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/fpc_port
 	$(MAKE) --no-print-directory checks-fpc_port
 	$(SIGNOFF) run signoff/fpc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/fpc_top
 	$(MAKE) --no-print-directory checks-fpc_top flat-timing equivalence
+
+# The top's bump feed points, written from its routed DEF; the committed copy must match.
+power-sources: fpc_top-final-def
+	$(PYTHON) scripts/power_sources.py $(BUILD_DIR)/fpc_top/results/asap7/fpc_top/base/6_final.def signoff/fpc_top.toml
+	git diff --exit-code signoff/fpc_top.toml
 
 clean:
 	rm -rf $(BUILD_DIR)/fpc_port $(BUILD_DIR)/fpc_top $(BUILD_DIR)/signoff
