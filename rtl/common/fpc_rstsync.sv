@@ -19,7 +19,22 @@ module fpc_rstsync (
     end
   end
 
-  // The reset pin drives the domain directly during scan, so test patterns control it.
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // The reset pin drives the domain directly during scan, so test patterns control it. The
+  // bypass is built from kit cells so that synthesis cannot merge the raw reset into the
+  // domain's reset logic, where case analysis on scan_mode would no longer block it.
+  logic func_select;
+
+  INVx2_ASAP7_75t_L u_inv (
+    .A (scan_mode),
+    .Y (func_select)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1 (stage2),
+    .A2 (func_select),
+    .B1 (rst_in_n),
+    .B2 (scan_mode),
+    .Y  (rst_out_n)
+  );
 
 endmodule
