@@ -176,12 +176,12 @@ if {!$view} {
     }
 
     # In shift the top bounds no configuration pin, because its registers and the partition's
-    # run on scan_clk. The clock mux's select synchronisers stay on the receive clocks, so they
-    # keep the partition's own bound.
+    # run on scan_clk. The clock mux's select synchronisers stay on the receive clocks, so the
+    # whole crossing takes the functional modes' bound of one rx_hi period.
     if {$mode eq "shift"} {
       set configuration [get_pins "$instance/cfg_en $instance/cfg_rate $instance/cfg_port_reset"]
       set select_clocks [get_clocks "rx_hi_$port rx_lo_$port"]
-      set_max_delay -ignore_clock_latency -through $configuration -to $select_clocks 740.7
+      set_max_delay -ignore_clock_latency -through $configuration -to $select_clocks 1280
       set_false_path -hold -through $configuration -to $select_clocks
     }
 
