@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 PLATFORM_LEF := /opt/orfs/flow/platforms/asap7/lef
 
-.PHONY: all ci test signoff lock function flow early floorplan-check route-check equivalence power-sources clean
+.PHONY: all ci test signoff lock function layout-checks flow early floorplan-check route-check equivalence power-sources clean
 
 all: ci
 
@@ -17,10 +17,23 @@ include $(FPC_ROOT)/tools/eqcheck.mk
 include $(FPC_ROOT)/scripts/checks.mk
 
 # CI
-# The landing checks: lock, design and bench at both levels, the flow at full
-# size as far as it goes, the early sign-off on each placed level, and the
-# floorplan and scan targets.
-ci: lock function flow early floorplan-check route-check equivalence
+# The landing checks: lock, design, bench, coverage and mutants at both levels,
+# the flow at full size through detailed routing, the early sign-off on each
+# placed level, the floorplan and scan targets, the routed levels and the
+# equivalence proofs. The function checks run beside the layout, since the
+# top's mutants alone take most of an hour.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
+ci: lock
+	@mkdir -p $(BUILD_DIR)
+	@rm -f $(BUILD_DIR)/ci_function.rc
+	( $(MAKE) --no-print-directory function FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) > $(BUILD_DIR)/ci_function.log 2>&1; \
+	  echo $$? > $(BUILD_DIR)/ci_function.rc ) & \
+	$(MAKE) --no-print-directory layout-checks; status=$$?; wait; \
+	cat $(BUILD_DIR)/ci_function.log; \
+	test $$status -eq 0 && test "$$(cat $(BUILD_DIR)/ci_function.rc)" = 0
+
+layout-checks: flow early floorplan-check route-check equivalence
 
 test: ci
 
