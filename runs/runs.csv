@@ -14,3 +14,4 @@ top_r03,2026-12-24,fpc_top,grt,,,,16,,,"die 464 x 290 for a 62.66 um band; 10% l
 top_r04,2026-12-24,fpc_top,finish,-63.8,-5807.4,0.0,15,0,94313,"routed and streamed with the partition GDS; records miss at SS; area includes partitions and SRAMs"
 fpc_port_r09,2026-12-24,fpc_port,signoff,43.0,0.0,13.8,0,0,5816,"whole sign-off of r08 with --record: SIGNOFF PASS, 27 checks passed"
 top_r05,2026-12-24,fpc_top,finish,18.7,0.0,6.7,28,0,94373,"scan ports on scan_clk in every mode; record and status registers in regions by their pins; shift hold repaired; sign-off timing groups: SS setup +25.2, hold +6.7 (shift FF)"
+fpc_port_r10,2026-12-24,fpc_port,signoff,30.6,0.0,14.2,0,0,5201,"reset synchronisers' scan bypass from kit cells; whole sign-off: SIGNOFF PASS, 27 checks passed"
