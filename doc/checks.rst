@@ -152,6 +152,20 @@ script writes one CSV line a level (``measure.csv``) for the run table in
 ``runs/``. We saw it fail on a copy of the partition DEF in which every third
 RVT cell was renamed to SLVT (33.5%).
 
+Bump feed points
+----------------
+
+Sign-off's static drop at the top is fed from the bumps, not from every strap.
+``scripts/power_sources.py`` reads the M9 straps of VDD and VSS from the top's
+routed DEF and writes the ``[power]`` feed points into ``signoff/fpc_top.toml``
+between two marker lines. A bump stands on every second strap of each rail,
+VDD and VSS on alternate straps (43.2 um apart on each rail), in rows 45 um
+apart, and feeds its strap at three points 7 um apart under its 16 um pad.
+``make power-sources`` rewrites the section and fails if the committed copy
+differs. The script stops on a DEF with fewer than four straps of a rail, an
+M9 stripe line it cannot read, or a settings file without exactly one pair of
+markers. We saw it stop on the partition's DEF, which has no M9.
+
 What the checks leave out
 -------------------------
 
