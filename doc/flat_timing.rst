@@ -65,8 +65,8 @@ reference pins from the flat netlist's registers. Three things change in the fla
   receive clock to core_clk (740.7 ps), and rx_hi to rx_lo both ways (1280 ps), each with
   its hold false path. The top already bounds core_clk to the live receive clock. In shift
   both trees carry scan_clk, so the core side of the crossings is timed as one clock, and
-  only the paths from the configuration pins to the mux's select synchronisers keep the
-  partition's bound of 740.7 ps.
+  only the paths from the configuration pins to the mux's select synchronisers keep a bound,
+  one rx_hi period as in the functional modes.
 
 The view session reads the top's mode file unchanged.
 
@@ -135,12 +135,14 @@ constraints that the two levels set at their boundary:
 - Bounded crossings into a partition are budgeted twice. The top bounds the path to the pin
   and the partition bounds the path from it, each with the whole bound. Flat, one bound
   covers both parts. The status request (``st_write``, ``st_addr``) from core_clk into a
-  port's receive domain loses about 215 ps against the view, and at ``u_port4``, the port
-  farthest from the APB slave, it misses its 740.7 ps by 103.8 ps at SS. Both levels pass
-  this path on their own. The configuration pins ``cfg_en`` and ``cfg_rate`` lose up to
-  260 ps in the functional modes but keep their 1280 ps bound. In shift the select
-  synchronisers keep only the partition's 740.7 ps, which the whole path from
-  ``u_apb.port_rate[0]`` misses by 71.4 ps.
+  port's receive domain loses about 215 ps against the view, and the configuration pins
+  ``cfg_en`` and ``cfg_rate`` about 240 ps. On r06 both keep positive slack flat (+263.8 ps
+  and +379.1 ps at SS). On r05 the status request into ``u_port4`` missed by 103.8 ps, which
+  neither level saw on its own.
+- In shift the partition's mode file clocks its ``core_clk`` pin as core_clk and its receive
+  tree as scan_clk, with hold false between them. Flat, both carry scan_clk, so the
+  receive-to-core paths inside every partition are timed as one clock only here. On r06 one
+  of them misses hold by 4.3 ps at FF.
 - The reset pin (``rst_n``) and ``cfg_port_reset`` pass flat with about 370 to 390 ps more
   slack than the view at SS, so the view is pessimistic at those pins.
 - Port budgets that count from the mean clock arrival take a different reference, because
