@@ -80,6 +80,8 @@ module fpc_port_tb;
   int reset_edges = -1;         // core edges since a reset was asserted, -1 outside one
   int reset_takes = 0;          // of those, the edges that may still take an event
   bit status_busy = 1'b0;
+  realtime status_acked_at = 0;  // when the last status access saw st_ack
+  realtime soft_released_at = 0; // end of the last quiet soft reset
   int ready_percent = 100;      // chance of ev_ready in each core cycle
   int gap_percent = 0;          // chance of an empty receive cycle before each pair
   bit rx_active = 1'b1;         // the model sees what is driven (port out of reset)
@@ -226,6 +228,7 @@ module fpc_port_tb;
       cycles++;
     end while (st_ack !== 1'b1 && cycles < STATUS_WAIT);
     if (cycles >= STATUS_WAIT) fail($sformatf("no st_ack for address %0d", address));
+    status_acked_at = $realtime;
     rdata = st_rdata;
     if (write) model.status_write(address, wdata);
     status_accesses++;
@@ -369,6 +372,13 @@ module fpc_port_tb;
     idle_bus();
   endtask
 
+  // A corrupted copy of the newest LTP, which the port counts as a CRC error and drops.
+  task automatic send_bad_copy();
+    if (link.pending() != 0) fail("bench: LTPs are queued ahead of the bad copy");
+    link.resend(link.next_seq - 8'd1, 1'b1);
+    drive_ltp(link.pop());
+  endtask
+
   task automatic send_queued();
     while (link.pending() != 0) drive_ltp(link.pop());
     rx_cycle();
@@ -431,6 +441,10 @@ module fpc_port_tb;
     realtime asserted_at;
     realtime rst_at;
     bit [31:0] value;
+    bit bad_next = 1'b0;
+
+    // a CRC error just before the reset, counted and then cleared
+    send_bad_copy();
 
     rx_active = 1'b0;
     if (link.pending() == 0) begin
@@ -455,14 +469,21 @@ module fpc_port_tb;
       sd_ltp_seq = ltp.seq;
     end
 
-    // traffic while in reset, which the port must not take
+    // traffic while in reset, which the port must not take, with every other LTP bad
     while ($realtime - asserted_at < 80ns) begin
       if (kind == 2 && rst_n) begin
         rst_n = 1'b0;
         rst_at = $realtime;
       end
-      send_ltps(1);
+      bad_next = !bad_next;
+      if (bad_next) begin
+        send_bad_copy();
+      end else begin
+        send_ltps(1);
+      end
     end
+    rx_cycle();
+    idle_bus();
     wait_until(asserted_at + 100ns);
     if (kind == 2) begin
       cfg_port_reset = 1'b0;
@@ -478,11 +499,46 @@ module fpc_port_tb;
     status_write(CAP_INDEX, 32'h15);
     check_status(CAP_INDEX);
     check_status(LTP_GOOD);
+    check_status(LTP_CRC_ERR);
     check_status(CAP_STATUS);
     hold_exempt = 1'b0;
     drive_quiet(8);
     rx_active = 1'b1;
     send_idle_ltp();
+
+    // the cleared CRC error count starts again from exactly one
+    send_bad_copy();
+    drive_quiet(24);
+    value = model.counters[LTP_CRC_ERR];
+    if (value != 32'd1) fail($sformatf("bench: the model counts %0d CRC errors after the reset", value));
+    check_status(LTP_CRC_ERR);
+  endtask
+
+  // A status read whose request the selected receive clock has sampled on the given number of
+  // edges when a soft reset asserts. The request passes a synchroniser of at least two flops, so
+  // at one or two edges the port has not yet acted on it. The reset must discard it, and the read
+  // completes after the release with the cleared count. The port is quiet and FLIT_PAIRS is not 0.
+  task automatic status_read_across_reset(int edges);
+    bit [31:0] value;
+    realtime released_at;
+    if (model.counters[FLIT_PAIRS] == 0) fail("bench: FLIT_PAIRS is 0 before the reset");
+    fork
+      status_access(FLIT_PAIRS, 1'b0, 32'd0, value);
+      begin
+        @(posedge st_req);
+        repeat (edges) begin
+          if (cfg_rate) @(posedge rx_lo);
+          else @(posedge rx_hi);
+        end
+        quiet_soft_reset();
+        released_at = soft_released_at;
+      end
+    join
+    if (status_acked_at < released_at)
+      fail($sformatf("status read acknowledged at %0.3f ns, before the soft reset ended at %0.3f ns",
+                     status_acked_at / 1ns, released_at / 1ns));
+    if (value !== 32'd0)
+      fail($sformatf("FLIT_PAIRS is %0d after a soft reset %0d receive edges into its read", value, edges));
   endtask
 
   // DIRECTED SEQUENCES
@@ -818,6 +874,7 @@ module fpc_port_tb;
     end
     reset_edges = -1;
     cfg_port_reset = 1'b0;
+    soft_released_at = $realtime;
     drive_quiet(8);
   endtask
 
@@ -1077,6 +1134,15 @@ module fpc_port_tb;
     quiesce();
     wait_drained();
     check_counters();
+
+    // status reads that a soft reset overtakes
+    for (int edges = 1; edges <= 2; edges++) begin
+      status_read_across_reset(edges);
+      send_idle_ltp();
+      send_ltps(2);
+      quiesce();
+      wait_drained();
+    end
     ready_percent = 10;
     send_ltps(8);
     reset_in_traffic(0, $urandom() % 8);
