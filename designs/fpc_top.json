@@ -156,7 +156,10 @@
       "+test=hotbank",
       "+test=errors",
       "+test=apb",
-      "+test=resets"
+      "+test=resets",
+      "+test=ageing",
+      "+test=capture",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

@@ -177,7 +177,7 @@ module fpc_top_tb;
   bit        verbose;
   real       core_ns = 0.7407;
   int        errors;
-  longint    core_now;                      // core_clk rising edges since rst_n was released
+  longint    core_now;                      // core tree rising edges since rst_n was released
   bit        checking;                      // outputs are judged only after a reset has acted
 
   fpc_banks_model banks;
@@ -247,13 +247,20 @@ module fpc_top_tb;
     forever #(PCLK_NS / 2.0) scan_clk = ~scan_clk;
   end
 
-  always @(posedge core_clk or negedge rst_n) begin
+  // In scan mode scan_clk drives the core and APB trees, so the bench counts
+  // and drives on scan_clk there while the functional clocks keep running.
+  logic core_tree;
+  logic apb_clock;
+  assign core_tree = scan_mode ? scan_clk : core_clk;
+  assign apb_clock = scan_mode ? scan_clk : pclk;
+
+  always @(posedge core_tree or negedge rst_n) begin
     if (!rst_n) core_now <= 0;
     else core_now <= core_now + 1;
   end
 
   task automatic core_cycles(int count);
-    repeat (count) @(posedge core_clk);
+    repeat (count) @(posedge core_tree);
   endtask
 
   // WATCHDOG
@@ -271,17 +278,17 @@ module fpc_top_tb;
 
   task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
                               output bit [31:0] read_data, output bit error, output int waits);
-    @(negedge pclk);
+    @(negedge apb_clock);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write_data;
-    @(negedge pclk);
+    @(negedge apb_clock);
     apb_penable = 1'b1;
     waits = 0;
     forever begin
-      @(posedge pclk);
+      @(posedge apb_clock);
       if (apb_pready === 1'b1) break;
       if (apb_pready !== 1'b0) fail($sformatf("apb_pready unknown at 0x%03h", address));
       waits++;
@@ -294,7 +301,7 @@ module fpc_top_tb;
     error = apb_pslverr;
     if ($isunknown(apb_pslverr)) fail($sformatf("apb_pslverr unknown at 0x%03h", address));
     if (!write && $isunknown(apb_prdata)) fail($sformatf("apb_prdata unknown at 0x%03h", address));
-    @(negedge pclk);
+    @(negedge apb_clock);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -410,7 +417,9 @@ module fpc_top_tb;
   } pending_ack_t;
 
   pending_ack_t ack_queue [PORTS][$];
+  pending_ack_t message_plan [PORTS][$];    // messages the generator sends before any of its own
   bit           auto_ack;
+  int           ack_delay = ACK_GUARD;      // core cycles from a message's release to its acknowledgment
   int           message_budget [PORTS];     // messages the generator still makes, -1 without end
   bit           generate_on [PORTS];
 
@@ -432,7 +441,7 @@ module fpc_top_tb;
         pending_ack_t ack;
         ack.context_id = event_context(bank_event.data);
         ack.tag = event_tag(bank_event.data);
-        ack.due = core_now + ACK_GUARD;
+        ack.due = core_now + ack_delay;
         ack_queue[port ^ 4].push_back(ack);
       end
     end
@@ -452,7 +461,8 @@ module fpc_top_tb;
       sd_ltp_crc[p] = '0;
       sd_ltp_seq[p] = '0;
       forever begin
-        if (port_rate[p]) @(posedge rx_lo[p]);
+        if (scan_mode) @(posedge scan_clk);
+        else if (port_rate[p]) @(posedge rx_lo[p]);
         else @(posedge rx_hi[p]);
         #(DRIVE_NS);
         if (pair == 0) begin
@@ -492,13 +502,17 @@ module fpc_top_tb;
     // Keeps the scheduler stocked: acknowledgments when due, else messages.
     initial begin
       pending_ack_t ack;
+      pending_ack_t planned;
       bit [9:0]     context_id;
       forever begin
-        @(posedge core_clk);
+        @(posedge core_tree);
         if (generate_on[p] && backlog(p) < 12) begin
           if (ack_queue[p].size() != 0 && ack_queue[p][0].due <= core_now) begin
             ack = ack_queue[p].pop_front();
             send_ack(p, ack.context_id, ack.tag);
+          end else if (message_plan[p].size() != 0) begin
+            planned = message_plan[p].pop_front();
+            send_message(p, planned.context_id, planned.tag);
           end else if (message_budget[p] != 0) begin
             context_id = context_for((p + int'(core_now)) % BANKS, 1 + p);
             send_message(p, context_id, spread_tag(context_id));
@@ -512,6 +526,7 @@ module fpc_top_tb;
   function automatic bit links_idle();
     for (int p = 0; p < PORTS; p++) begin
       if (has_traffic(p) || ack_queue[p].size() != 0) return 1'b0;
+      if (generate_on[p] && message_plan[p].size() != 0) return 1'b0;
       if (generate_on[p] && message_budget[p] != 0) return 1'b0;
     end
     return 1'b1;
@@ -554,9 +569,11 @@ module fpc_top_tb;
   bit        note_close;                    // directed events meant to reach a bank a cycle apart
   longint    close_min = 1 << 30;
   longint    close_max = -(1 << 30);
+  bit        burst_scoring;                 // records are scored by key alone, without the model
+  int        burst_ports [bit [25:0]];      // message port of each key that may pair
 
   for (genvar b = 0; b < BANKS; b++) begin : g_record
-    always @(posedge core_clk) begin
+    always @(posedge core_tree) begin
       #(0.1);
       case (ready_mode[b])
         0: rec_ready[b] = 1'b1;
@@ -565,7 +582,7 @@ module fpc_top_tb;
       endcase
     end
 
-    always @(negedge core_clk) begin
+    always @(negedge core_tree) begin
       if (!checking) begin
         prev_valid[b] <= 1'b0;
       end else begin
@@ -593,6 +610,10 @@ module fpc_top_tb;
       return;
     end
     if (bank_of(word[47:38]) != 2'(b)) fail($sformatf("record of context %0d on bank %0d", word[47:38], b));
+    if (burst_scoring) begin
+      take_burst_record(b, word);
+      return;
+    end
     foreach (banks.bank[b].records[i]) begin
       if (record_mismatch(word, banks.bank[b].records[i]) == "") begin
         record_t record = banks.bank[b].records[i];
@@ -621,6 +642,20 @@ module fpc_top_tb;
       if (latency > latency_max) latency_max = latency;
       if (latency < latency_min) latency_min = latency;
     end
+  endtask
+
+  // Which messages of an ageing burst pair depends on where the tick falls,
+  // so each key may pair once and the counters are checked by their sums.
+  task automatic take_burst_record(int b, bit [127:0] word);
+    bit [25:0] key = {word[47:38], word[63:48]};
+    if (!burst_ports.exists(key)) begin
+      fail($sformatf("bank %0d record 0x%032h: no such message outstanding", b, word));
+      return;
+    end
+    if (word[37:35] != 3'(burst_ports[key]) || word[34:32] != 3'(burst_ports[key] ^ 4) || word[4:0] != 5'd0)
+      fail($sformatf("bank %0d record 0x%032h: ports or reserved bits", b, word));
+    burst_ports.delete(key);
+    records_seen[b]++;
   endtask
 
   function automatic void note_isolated(longint offset);
@@ -678,6 +713,7 @@ module fpc_top_tb;
       port_model[p].set_enable(1'b0);
       scheduler[p] = new();
       ack_queue[p].delete();
+      message_plan[p].delete();
       generate_on[p] = 1'b0;
       message_budget[p] = 0;
     end
@@ -686,14 +722,14 @@ module fpc_top_tb;
 
   // rst_n for its minimum of 100 ns with every clock running.
   task automatic block_reset(real length_ns = 100.0, bit with_apb = 1'b1);
-    @(negedge core_clk);
+    @(negedge core_tree);
     checking = 1'b0;
     rst_n = 1'b0;
     if (with_apb) apb_presetn = 1'b0;
     clear_models();
     for (int p = 0; p < PORTS; p++) probe_rate[p] = 1'b0;
     #(length_ns);
-    @(negedge core_clk);
+    @(negedge core_tree);
     rst_n = 1'b1;
     apb_presetn = 1'b1;
   endtask
@@ -982,6 +1018,117 @@ module fpc_top_tb;
     check_all_banks();
   endtask
 
+  // Ageing with a tick every 1024 cycles. Every set and way of every bank
+  // holds a message across the first tick, acknowledged 800 cycles after its
+  // release, so that each is marked and still pairs. The burst's ticks then
+  // convert the live and marked counts that these frees left behind.
+  task automatic run_ageing();
+    longint start;
+
+    enable_ports(8'hff);
+    start_traffic(8'hff);
+    apb_write(12'h010, 32'h0000_0100);
+    banks.set_ageing(1024);
+    start = core_now;
+    while (core_now < start + 1024 - 740) core_cycles(1);
+
+    auto_ack = 1'b1;
+    ack_delay = 800;
+    for (int p = 0; p < PORTS; p++) begin
+      bit [9:0] context_id = context_for(p % BANKS, 230 + p);
+      for (int i = 0; i < NUM_SETS / 2; i++) begin
+        bit [7:0] set = 8'(2 * i + p / BANKS);
+        for (int way = 0; way < 2; way++) begin
+          pending_ack_t message;
+          message.context_id = context_id;
+          message.tag = tag_for_set(context_id, set, 8'(2 * i + way));
+          message_plan[p].push_back(message);
+        end
+      end
+      generate_on[p] = 1'b1;
+    end
+    wait_quiet();
+    auto_ack = 1'b0;
+    ack_delay = ACK_GUARD;
+    check_all_banks(1'b0);
+
+    ageing_burst();
+  endtask
+
+  // Three ports send more messages than one bank takes, across the first tick
+  // after the tick count restarts, so that a store lands in the tick's cycle.
+  // Every message is then acknowledged between the second and third ticks.
+  // Which ones pair depends on the tick's exact cycle, so the counters are
+  // checked by their sums: each stored message pairs or ages out exactly once.
+  task automatic ageing_burst();
+    int        burst = 150;
+    bit [31:0] first_count [BANKS][NUM_BANK_COUNTERS];
+    bit [31:0] last_count [BANKS][NUM_BANK_COUNTERS];
+    bit [15:0] burst_tags [PORTS][$];
+    bit [9:0]  burst_context [PORTS];
+    longint    start;
+
+    for (int b = 0; b < BANKS; b++) begin
+      records_seen[b] = 0;
+      for (int n = 0; n < NUM_BANK_COUNTERS; n++) first_count[b][n] = 32'(banks.bank[b].counters[n]);
+      first_count[b][CNT_REC_DROP] = 32'(banks.bank[b].records.size());
+    end
+    feed_banks = 1'b0;
+    burst_scoring = 1'b1;
+    apb_write(12'h010, 32'h0000_000a);
+    apb_write(12'h010, 32'h0000_0100);
+    start = core_now;
+
+    // messages to banks 0 and 2
+    while (core_now < start + 1024 - 300) core_cycles(1);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p % 4 == 3) continue;
+      burst_context[p] = context_for(p < 4 ? 0 : 2, 240 + p);
+      for (int i = 0; i < burst; i++) begin
+        bit [15:0] tag = spread_tag(burst_context[p]);
+        send_message(p, burst_context[p], tag);
+        burst_tags[p].push_back(tag);
+        burst_ports[{burst_context[p], tag}] = p;
+      end
+    end
+
+    // acknowledgments from the partner ports, below one a cycle at each bank
+    while (core_now < start + 2048 + 60) core_cycles(1);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p % 4 == 3) continue;
+      scheduler[p ^ 4].idle_percent = 25;
+      foreach (burst_tags[p][i]) send_ack(p ^ 4, burst_context[p], burst_tags[p][i]);
+    end
+    wait_quiet(0);
+    if (core_now > start + 3072 - 20) fail("burst acknowledgments ran into the third tick");
+    while (core_now < start + 3072 + 300) core_cycles(8);
+
+    for (int b = 0; b < BANKS; b += 2) begin
+      longint delta [NUM_BANK_COUNTERS];
+      for (int n = 0; n < NUM_BANK_COUNTERS; n++) begin
+        if (n == CNT_GAPS) continue;
+        apb_read(bank_address(b, n), last_count[b][n]);
+        delta[n] = longint'(last_count[b][n] - first_count[b][n]);
+      end
+      $display("bank %0d burst: %0d messages, %0d records, %0d aged out, %0d unmatched", b,
+               delta[CNT_MESSAGES], delta[CNT_RECORDS], delta[CNT_AGED_OUT], delta[CNT_UNMATCHED]);
+      if (delta[CNT_ACKS] != 3 * burst) fail($sformatf("bank %0d took %0d of %0d acknowledgments", b, delta[CNT_ACKS], 3 * burst));
+      if (delta[CNT_EVENTS] != delta[CNT_MESSAGES] + delta[CNT_ACKS]) fail($sformatf("bank %0d EVENTS is not MESSAGES plus ACKS", b));
+      if (delta[CNT_MESSAGES] - delta[CNT_TABLE_FULL] != delta[CNT_RECORDS] + delta[CNT_AGED_OUT])
+        fail($sformatf("bank %0d: %0d messages stored, but %0d records and %0d aged out", b,
+                       delta[CNT_MESSAGES] - delta[CNT_TABLE_FULL], delta[CNT_RECORDS], delta[CNT_AGED_OUT]));
+      if (delta[CNT_ACKS] != delta[CNT_RECORDS] + delta[CNT_UNMATCHED]) fail($sformatf("bank %0d ACKS is not RECORDS plus UNMATCHED", b));
+      if (delta[CNT_RECORDS] != records_seen[b] || delta[CNT_REC_DROP] != 0)
+        fail($sformatf("bank %0d counted %0d records and %0d dropped, %0d came out", b, delta[CNT_RECORDS],
+                       delta[CNT_REC_DROP], records_seen[b]));
+      if (delta[CNT_TABLE_FULL] != 0 || delta[CNT_DUPLICATES] != 0) fail($sformatf("bank %0d: TABLE_FULL or DUPLICATES in the burst", b));
+      if (delta[CNT_RECORDS] == 0 || delta[CNT_AGED_OUT] == 0) fail($sformatf("bank %0d: the tick did not split the burst", b));
+    end
+    burst_scoring = 1'b0;
+    feed_banks = 1'b1;
+    apb_write(12'h010, 32'h0000_000a);
+  endtask
+
   task automatic run_backpressure();
     bit [9:0] context_id;
     bit [15:0] tag;
@@ -1117,6 +1264,22 @@ module fpc_top_tb;
     start_traffic(8'hff, 1);
     for (int p = 0; p < PORTS; p++) generate_on[p] = 1'b1;
     wait_quiet();
+
+    // a disable while a packet is open on every lane, on silent links
+    for (int p = 0; p < PORTS; p++) begin
+      scheduler[p].preempt_percent = 100;
+      scheduler[p].idle_percent = 0;
+      for (int lane = 0; lane < NUM_VL; lane++)
+        send_ack(p, context_for(lane % BANKS, 190), 16'($urandom()), 24, 1'b1, 1'b1, lane);
+    end
+    #(3 * 8 * RX_LO_NS);
+    for (int p = 0; p < PORTS; p++) link_mode[p] = 0;
+    #100;
+    for (int p = 0; p < PORTS; p++) port_model[p].set_enable(1'b0);
+    write_port_en(8'h00);
+    enable_ports(8'hff);
+    wait_quiet();
+
     for (int p = 0; p < PORTS; p++) begin
       check_port_word(p, PKT_GOOD);
       check_port_word(p, PKT_CRC_ERR);
@@ -1283,9 +1446,8 @@ module fpc_top_tb;
     apb_write(port_address(1, FLIT_PAIRS), 32'h77);
     check_port_word(1, FLIT_PAIRS);
 
-    // capture of a frozen lane, then one on every other port
+    // capture of a frozen lane
     capture_test(2, 3);
-    capture_others(2);
 
     // a port in reset or disabled answers at once with an error
     apb_write(12'h00c, 32'h0000_0004);
@@ -1388,28 +1550,6 @@ module fpc_top_tb;
     apb_presetn = 1'b1;
   endtask
 
-  // One capture on every other port, read back in one word.
-  task automatic capture_others(int skipped);
-    bit [9:0] context_id = context_for(1, 161);
-    for (int port = 0; port < PORTS; port++) begin
-      int lane = (3 * port + 1) % NUM_VL;
-      if (port == skipped) continue;
-      apb_write(port_address(port, CAP_CTRL), 32'h100 | lane);
-      port_model[port].status_write(CAP_CTRL, 32'h100 | lane);
-      send_message(port, context_id, spread_tag(context_id), 9, 1'b1, 1'b1, lane);
-    end
-    wait_quiet(60);
-    for (int port = 0; port < PORTS; port++) begin
-      int lane = (3 * port + 1) % NUM_VL;
-      if (port == skipped) continue;
-      apb_write(port_address(port, CAP_INDEX), 13);
-      port_model[port].status_write(CAP_INDEX, 13);
-      check_port_word(port, CAP_DATA);
-      apb_write(port_address(port, CAP_CTRL), 32'h200 | lane);
-      port_model[port].status_write(CAP_CTRL, 32'h200 | lane);
-    end
-  endtask
-
   task automatic capture_test(int port, int lane);
     bit [9:0] context_id = context_for(lane % BANKS, 160);
     packet_c packet;
@@ -1438,6 +1578,104 @@ module fpc_top_tb;
     port_model[port].status_write(CAP_CTRL, 32'h200 | lane);
     check_port_word(port, CAP_STATUS);
     check_port_word(port, CAP_DATA);
+  endtask
+
+  // Scan mode with scan_en low. scan_clk must clock the core, APB and receive
+  // logic alone, so core_clk, pclk and the receive clocks keep running. The
+  // bench drives flits and APB and counts core time on scan_clk.
+  task automatic run_scan();
+    @(negedge core_tree);
+    checking = 1'b0;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    clear_models();
+    #20;
+    scan_mode = 1'b1;
+    #100;
+    @(negedge scan_clk);
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    core_cycles(4);
+    checking = 1'b1;
+
+    apb_expect(12'h000, 32'h4650_4301, "ID in scan mode");
+    enable_ports(8'hff);
+    #200;
+    auto_ack = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      message_budget[p] = 3;
+      generate_on[p] = 1'b1;
+    end
+
+    // An LTP at scan_clk is 80 ns long, so its messages' acknowledgments may
+    // be queued only after the links first look idle.
+    wait_quiet(20);
+    wait_quiet(20);
+    for (int p = 0; p < PORTS; p += 3) check_port_word(p, PKT_GOOD);
+    check_all_banks(1'b0);
+  endtask
+
+  // Captures on every port with preemption. Each port captures a lane of
+  // the upper half, then the lane eight below it, which moves into the upper
+  // slot that the first capture released. Packets on every lane follow each
+  // captured one. The ports are then reset and capture the same lanes again.
+  task automatic run_capture();
+    int low_lane [PORTS] = '{2, 5, 0, 3, 5, 1, 2, 4};
+
+    enable_ports(8'hff);
+    start_traffic(8'hff);
+    for (int p = 0; p < PORTS; p++) begin
+      scheduler[p].preempt_percent = 30;
+      scheduler[p].idle_percent = 10;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      capture_round(low_lane, 8, 1'b0);
+      capture_round(low_lane, 0, 1'b1);
+      if (pass == 0) reset_ports();
+    end
+  endtask
+
+  // Flits 0 and 1 of a captured packet lie in different SRAMs, so reading
+  // one half of each shows a packet that a later one overwrote. CAP_INDEX
+  // is 0 after a reset, and each pass starts after one.
+  task automatic capture_round(int low_lane [PORTS], int offset, bit read_back);
+    int lane [PORTS];
+
+    for (int p = 0; p < PORTS; p++) begin
+      lane[p] = low_lane[p] + offset;
+      apb_write(port_address(p, CAP_CTRL), 32'h100 | lane[p]);
+      port_model[p].status_write(CAP_CTRL, 32'h100 | lane[p]);
+      send_ack(p, context_for(p % BANKS, 180), 16'($urandom()), 16 + p % 3, 1'b1, 1'b1, lane[p]);
+      for (int other = 0; other < NUM_VL; other++)
+        send_ack(p, context_for(other % BANKS, 181), 16'($urandom()), 16, other % 2, 1'b1, other);
+    end
+    wait_quiet(60);
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (read_back) begin
+        check_port_word(p, CAP_DATA);
+        apb_write(port_address(p, CAP_INDEX), 3);
+        port_model[p].status_write(CAP_INDEX, 3);
+        check_port_word(p, CAP_DATA);
+      end
+      apb_write(port_address(p, CAP_CTRL), 32'h200 | lane[p]);
+      port_model[p].status_write(CAP_CTRL, 32'h200 | lane[p]);
+    end
+  endtask
+
+  // PORT_RESET of every port on silent links.
+  task automatic reset_ports();
+    for (int p = 0; p < PORTS; p++) link_mode[p] = 0;
+    #(10 * RX_HI_NS);
+    apb_write(12'h00c, 32'hff);
+    #50;
+    apb_write(12'h00c, 32'h00);
+    for (int p = 0; p < PORTS; p++) begin
+      port_model[p].reset();
+      port_model[p].set_enable(1'b1);
+      link_mode[p] = 1;
+    end
+    #100;
   endtask
 
   task automatic run_resets();
@@ -1607,6 +1845,9 @@ module fpc_top_tb;
       "muxswitch":    run_muxswitch();
       "pairing":      run_pairing();
       "table":        run_table();
+      "ageing":       run_ageing();
+      "scan":         run_scan();
+      "capture":      run_capture();
       "backpressure": run_backpressure();
       "hotbank":      run_hotbank();
       "errors":       run_errors();
