@@ -158,13 +158,15 @@ Bump feed points
 Sign-off's static drop at the top is fed from the bumps, not from every strap.
 ``scripts/power_sources.py`` reads the M9 straps of VDD and VSS from the top's
 routed DEF and writes the ``[power]`` feed points into ``signoff/fpc_top.toml``
-between two marker lines. A bump stands on every second strap of each rail,
-VDD and VSS on alternate straps (43.2 um apart on each rail), in rows 45 um
-apart, and feeds its strap at three points 7 um apart under its 16 um pad.
+between two marker lines. Each rail's bumps stand 43.2 um apart on its straps,
+with the VDD and VSS bumps 21.6 um apart, in rows 45 um apart, and each bump
+feeds its strap at three points 7 um apart under its 16 um pad. The strap
+pitch must divide the bump pitch into an even number of steps.
 ``make power-sources`` rewrites the section and fails if the committed copy
 differs. The script stops on a DEF with fewer than four straps of a rail, an
 M9 stripe line it cannot read, or a settings file without exactly one pair of
-markers. We saw it stop on the partition's DEF, which has no M9.
+markers, and on a strap pitch that does not fit the bump pitch. We saw it stop
+on the partition's DEF, which has no M9.
 
 What the checks leave out
 -------------------------

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Write the top's bump pattern into the [power] section of its sign-off settings.
 
-Reads the M9 straps of VDD and VSS from a routed DEF. A bump sits on every second strap of
-each rail, VDD and VSS on alternate straps, in rows ROW_PITCH apart, and feeds its strap at
-three points under its pad. The lines between the two markers in the settings file are
+Reads the M9 straps of VDD and VSS from a routed DEF. Each rail's bumps stand BUMP_PITCH
+apart on its straps, VDD and VSS bumps half that pitch apart, in rows ROW_PITCH apart, and
+each bump feeds its strap at three points under its pad. The lines between the two markers in the settings file are
 replaced; everything else is left as it is.
 
 usage: power_sources.py DEF SETTINGS
@@ -12,6 +12,7 @@ usage: power_sources.py DEF SETTINGS
 import re
 import sys
 
+BUMP_PITCH = 43.2     # um between one rail's bumps in a row
 ROW_PITCH = 45.0      # um between bump rows
 FIRST_ROW = 22.5      # um, centre of the first row above the die's lower edge
 PAD_POINTS = (-7.0, 0.0, 7.0)   # um, feed points along the strap under a 16 um pad
@@ -61,15 +62,20 @@ def straps(def_path):
 
 
 def points(shapes, first):
-    """Feed points on every second strap from index first, in rows up the strap."""
+    """Feed points on every step-th strap from index first, in rows up the strap."""
     shapes = sorted(set(shapes))
+    strap_pitch = shapes[1][0] - shapes[0][0]
+    step = round(BUMP_PITCH / strap_pitch)
+    if step < 2 or step % 2 or abs(step * strap_pitch - BUMP_PITCH) > 0.01:
+        sys.exit(f"power_sources: straps {strap_pitch} um apart do not divide the bump pitch evenly")
+    first *= step // 2
     result = []
     y_low = max(s[1] for s in shapes)
     y_high = min(s[2] for s in shapes)
     row = FIRST_ROW
     while row + max(PAD_POINTS) <= y_high:
         if row + min(PAD_POINTS) >= y_low:
-            for x, _, _ in shapes[first::2]:
+            for x, _, _ in shapes[first::step]:
                 result.extend(["M9", round(x, 3), round(row + d, 3)] for d in PAD_POINTS)
         row += ROW_PITCH
     return result
