@@ -1811,6 +1811,9 @@ module fpc_top_tb;
 
   // MAIN
   initial begin
+    // The design's assertions wait for the first reset, because a random
+    // start can leave a synchronised reset released until its first clock edge.
+    $assertoff(0, dut);
     banks = new();
     for (int p = 0; p < PORTS; p++) begin
       port_model[p] = new();
@@ -1829,14 +1832,22 @@ module fpc_top_tb;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    checking = 1'b0;
+    mux_measure = 1'b0;
     rst_n = 1'b0;
     apb_presetn = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
 
-    #20;
+    // rst_n is released for under a core cycle once apb_presetn has cleared
+    // PORT_RESET, so that it falls again in block_reset. A reset that is low
+    // from time zero gives the simulator no falling edge, and a receive reset
+    // synchroniser whose clock the mux holds off then keeps its random start.
+    repeat (4) @(posedge pclk);
+    rst_n = 1'b1;
     block_reset();
     core_cycles(4);
+    $asserton(0, dut);
     checking = 1'b1;
     core_cycles(20);
 
