@@ -23,11 +23,12 @@ include $(FPC_ROOT)/scripts/checks.mk
 # equivalence proofs. The function checks run beside the layout, since the
 # top's mutants alone take most of an hour.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_JOBS ?= 6
 
 ci: lock
 	@mkdir -p $(BUILD_DIR)
 	@rm -f $(BUILD_DIR)/ci_function.rc
-	( $(MAKE) --no-print-directory function FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) > $(BUILD_DIR)/ci_function.log 2>&1; \
+	( $(MAKE) --no-print-directory function FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(BUILD_DIR)/ci_function.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/ci_function.rc ) & \
 	$(MAKE) --no-print-directory layout-checks; status=$$?; wait; \
 	cat $(BUILD_DIR)/ci_function.log; \
