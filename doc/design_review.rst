@@ -74,21 +74,28 @@ passed yet, and the row says why.
      - Case 0 on the idle leg's gated clock in each functional mode
      - ``signoff run --early`` at both levels in every mode, check_setup
        clean
-     - open
+     - passes: both levels' early runs of r10 and r06 pass ``constrained``,
+       ``exceptions`` and ``sdc`` in func100, func50 and shift
+       (``runs/top_r06_signoff.rst``)
    * - R8
      - Receive insertion spends most of the 380 ps before the flops
      - Major
      - Three ICGs and one OR3, then an LVT tree on M5; SerDes input hold
        repaired at SS and FF
-     - Our clock script on the routed layouts, both rates
-     - open
+     - Our clock script on the routed layouts, both rates; sign-off
+       ``slack`` at SS and FF on the SerDes inputs
+     - passes: receive insertion 282.9 ps (rx_hi) and 286.2 ps (rx_lo),
+       skew 18.9 ps, at SS; core_clk insertion 391.5 ps and skew 71.9 ps
+       across the levels (``runs/top_r06_signoff.rst``)
    * - R9
      - Partition rows on the die edge leave no room for the top's SerDes
        port buffers
      - Major
      - Rows about 2 um in from the die edge, port buffers in that strip
-     - Top sign-off, check ``electrical``
-     - open
+     - Top sign-off, checks ``electrical`` and ``slack`` on the SerDes
+       ports
+     - passes: 19 of 19 electrical items and every slack item of the top's
+       whole run of r06 (``runs/top_r06_signoff.rst``)
    * - R10
      - ``st_addr[7:0]`` cannot address 384 flit words
      - Minor
@@ -113,7 +120,9 @@ passed yet, and the row says why.
      - Major
      - Age flag per entry; a tick frees and counts entries marked at the
        previous tick
-     - Top bench ``test=table`` (``AGED_OUT`` and reuse of the set)
+     - Top bench ``test=table`` (``AGED_OUT`` and reuse of the set) and
+       ``test=ageing`` (every set and way held across a tick, and a burst
+       of stores across a tick)
      - passes
    * - R13
      - A status read of a port in reset or without a receive clock hangs
@@ -142,7 +151,8 @@ passed yet, and the row says why.
      - 16 slots per SRAM, lanes own slots; a captured packet keeps its slot
        until released, and the lane moves to a spare slot
      - Port bench ``test=capture`` with traffic on the captured lane during
-       the read
+       the read; top bench ``test=capture`` (every port, lanes moved through
+       the spare slots, before and after a port reset)
      - passes
    * - R16
      - It is not stated whether an offered record is held until ready

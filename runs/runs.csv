@@ -15,3 +15,4 @@ top_r04,2026-12-24,fpc_top,finish,-63.8,-5807.4,0.0,15,0,94313,"routed and strea
 fpc_port_r09,2026-12-24,fpc_port,signoff,43.0,0.0,13.8,0,0,5816,"whole sign-off of r08 with --record: SIGNOFF PASS, 27 checks passed"
 top_r05,2026-12-24,fpc_top,finish,18.7,0.0,6.7,28,0,94373,"scan ports on scan_clk in every mode; record and status registers in regions by their pins; shift hold repaired; sign-off timing groups: SS setup +25.2, hold +6.7 (shift FF)"
 fpc_port_r10,2026-12-24,fpc_port,signoff,30.6,0.0,14.2,0,0,5201,"reset synchronisers' scan bypass from kit cells; whole sign-off: SIGNOFF PASS, 27 checks passed"
+top_r06,2026-12-24,fpc_top,signoff,13.2,0.0,5.6,0,0,94458,"reset bypass from kit cells; whole sign-off: 27 checks pass, mutants 25 of 30 and IR drop 6.0% listed as pending"

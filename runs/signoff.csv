@@ -15,3 +15,20 @@ fpc_port,setup_slack_ns,0.030643
 fpc_port,synth_cells,28326
 fpc_port,timed_endpoints,38966
 fpc_port,wire_length_um,184895
+fpc_top,bench_event_drops,0
+fpc_top,bench_event_rate_meps,4172.2
+fpc_top,bench_mux_pulse_ps,640
+fpc_top,bench_mux_switch_cycles,3.11
+fpc_top,cell_area_um2,15873.3
+fpc_top,core_area_um2,133416
+fpc_top,die_area_um2,134560
+fpc_top,excepted_endpoints,18434
+fpc_top,exceptions,32
+fpc_top,hold_slack_ns,0.005638
+fpc_top,max_delays_ns,21.0207
+fpc_top,period_ns,0.7407
+fpc_top,power_mw,389.848
+fpc_top,setup_slack_ns,0.01324
+fpc_top,synth_cells,69124
+fpc_top,timed_endpoints,128534
+fpc_top,wire_length_um,964025
