@@ -6,19 +6,27 @@ kit = "asap7"
 cells = 72000                  # ceiling: twice the 36,000-cell estimate
 
 [limits]
-ir_drop_pct = 1.0              # static drop per rail inside the partition; the top takes 2.0, and the two add up to 3
+ir_drop_pct = 0.5              # static drop per rail inside the partition; the top takes 2.5, and the two add up to 3
 
 [routing]
 top_layer = "M6"               # partitions route on M1 to M6
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeregfile_128x64 = 3.0   # 128x64 two-port macro
+# No macro power is added: the kit's Liberty already charges each 128x64 two-port macro about
+# 7.3 mW at 1.35 GHz on its two clocks, more than the 3 mW that the specification assumes.
 
-# Clocks. Names are the partition's SDC clock names (= its ports).
+# Clocks. Names are the partition's SDC clock names or its ports.
+# In shift the top drives the core_clk pin with scan_clk through its clock-root test mux, so
+# both trees of the partition run on one 100 MHz scan clock there.
 [[timing.clock]]
 name = ["core_clk"]
-modes = ["func100", "func50", "shift"]
+modes = ["shift"]
+period_ns = 10.0               # scan_clk at the core_clk pin
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func100", "func50"]
 period_ns = 0.7407             # 1.35 GHz
 uncertainty_ns = [0.008, 0.020]
 

@@ -2,18 +2,22 @@
 # The specification's limits for this level.
 kind = "block"
 kit = "asap7"
-cells = 70000                  # ceiling: twice the 35,000-cell estimate of the top's own cells
+cells = 110000                 # ceiling on the top's own cells: about 69,000 at the first full pass, with the
+                               # outstanding tables' age flags and the context valid flops; twice that
+                               # is past the 110,000 cells that one sign-off level fits on this machine
 
 [limits]
-ir_drop_pct = 2.0              # static drop per rail to the partitions' pins; each partition takes 1.0, and the two add up to 3
+ir_drop_pct = 2.5              # static drop per rail to the partitions' pins; each partition takes 0.5, and the two add up to 3
 
 [routing]
 top_layer = "M7"               # the top's signals: M1 to M7, M7 only over partitions
 top_supply_layer = "M9"        # M8 and M9 carry supply
 
+# Macro power is added to what the kit's Liberty charges. The Liberty already gives each 128x64
+# two-port macro about 7.3 mW at 1.35 GHz, more than the 3 mW assumed, so nothing is added there.
+# It gives each 256x64 macro about 3.6 mW on its clock, so 0.4 mW brings it to the 4 mW assumed.
 [power]
-macro_mw.fakeregfile_128x64 = 3.0   # 128x64 two-port macro
-macro_mw.fakeram_256x64 = 4.0       # 256x64 macro
+macro_mw.fakeram_256x64 = 0.4
 
 # Clocks. Names are SDC clock names (= top ports).
 [[timing.clock]]
@@ -65,6 +69,12 @@ name = ["apb_*"]               # APB, pclk
 modes = ["func100", "func50"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Outline: partitions at the starting 62% utilization give 79.1 x 118.4 um each, and a die of
+# 2 x 118.4 um plus the 67 um of band and edge strips, 303.8 um high at 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 147700                   # 486.1 x 303.8 um
 
 # Throughput: every port at 100G with 3-flit packets (workload run).
 [[goal]]
