@@ -11,7 +11,7 @@ PLATFORM_LEF := /opt/orfs/flow/platforms/asap7/lef
 all: ci
 
 include $(FPC_ROOT)/tools/tools.mk
-include $(FPC_ROOT)/tools/eqcheck.mk
+include $(FPC_ROOT)/tools/equivalence.mk
 -include $(FPC_ROOT)/model/model.mk
 -include $(FPC_ROOT)/flow/fpc_top/top.mk
 include $(FPC_ROOT)/scripts/checks.mk
@@ -70,7 +70,7 @@ floorplan-check: fpc_port-placed-def fpc_top-placed-def
 
 # EQUIVALENCE of each level's last netlist with its RTL
 equivalence: flow
-	$(MAKE) --no-print-directory fpc_port-eqcheck fpc_top-eqcheck
+	$(MAKE) --no-print-directory fpc_port-equivalence fpc_top-equivalence
 
 # ROUTED LEVELS
 # Router violations and the flow's last slack; a miss passes only where signoff/pending lists it.
