@@ -9,15 +9,30 @@ switch $fpc_mode {
   flow    { set receive_clocks {rx_hi rx_lo scan_clk} }
   default { error "fpc_port.sdc: unknown mode $fpc_mode" }
 }
-set period [dict create core_clk 740.7 rx_hi 1280 rx_lo 2560 scan_clk 10000]
+# In shift the top's clock-root test mux drives the core_clk pin with scan_clk, so the core
+# side runs at scan_clk's 10 ns there, on the same edges as the receive tree.
+if {$fpc_mode eq "shift"} {
+  set core_period 10000
+  set core_setup_uncertainty 300
+} else {
+  set core_period 740.7
+  set core_setup_uncertainty 20
+}
+set period [dict create core_clk $core_period rx_hi 1280 rx_lo 2560 scan_clk 10000]
 
 # CLOCKS
-create_clock -name core_clk -period 740.7 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_hi -period 1280 [get_ports rx_hi]
 create_clock -name rx_lo -period 2560 [get_ports rx_lo]
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# In shift the top's one scan_clk drives both pins. The sign-off modes name the core_clk pin's
+# clock core_clk; the flow, which times every mode in one session, adds scan_clk to that pin.
+if {$fpc_mode eq "flow"} {
+  create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk core_clk}]
+} else {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+}
 
-set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 40 [get_clocks rx_hi]
 set_clock_uncertainty -setup 75 [get_clocks rx_lo]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
@@ -99,16 +114,28 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] 740.7
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
-# Event FIFO pointers, the status handshake and the data that they qualify cross between
-# core_clk and the receive tree through two-flop synchronisers. One core_clk period keeps the
-# Gray pointer bits within a cycle of each other.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $receive_clocks] 740.7
-# Same crossings, receive tree to core_clk.
-set_max_delay -ignore_clock_latency -from [get_clocks $receive_clocks] -to [get_clocks core_clk] 740.7
-# Hold is meaningless across these synchronised crossings.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $receive_clocks]
-# Same, receive tree to core_clk.
-set_false_path -hold -from [get_clocks $receive_clocks] -to [get_clocks core_clk]
+# In shift both trees run on the top's one scan_clk, so every path between them is timed as
+# a single clock, for setup and hold, and no crossing exception applies.
+if {$fpc_mode ne "shift"} {
+  # Event FIFO pointers, the status handshake and the data that they qualify cross between
+  # core_clk and the receive tree through two-flop synchronisers. One core_clk period keeps the
+  # Gray pointer bits within a cycle of each other.
+  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $receive_clocks] 740.7
+  # Same crossings, receive tree to core_clk.
+  set_max_delay -ignore_clock_latency -from [get_clocks $receive_clocks] -to [get_clocks core_clk] 740.7
+  # Hold is meaningless across these synchronised crossings.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $receive_clocks]
+  # Same, receive tree to core_clk.
+  set_false_path -hold -from [get_clocks $receive_clocks] -to [get_clocks core_clk]
+
+  # The status address, write flag and write data are held while st_req is high, and the
+  # receive side reads them only after st_req has passed its two-flop synchroniser, at least
+  # two receive periods later. One receive period bounds them in place of the core_clk period.
+  set held_inputs [get_ports {st_addr[*] st_write st_wdata[*]}]
+  foreach clock [lsearch -all -inline -not -exact $receive_clocks scan_clk] {
+    set_max_delay -ignore_clock_latency -from $held_inputs -to [get_clocks $clock] [dict get $period $clock]
+  }
+}
 
 # Each mux gate's enable is synchronised on its own clock's falling edge and waits for the other
 # gate to close, so the two receive clocks meet only at these synchronisers.

@@ -1,6 +1,22 @@
 set fpc_mode flow
 source [file join [file dirname [info script]] fpc_port.sdc]
 
+# SHIFT ON THE CORE_CLK PIN
+# The common file puts scan_clk on the core_clk pin too in this mode, so paths between the
+# core side and the receive tree are one clock here, and their hold is repaired for shift.
+# core_clk and scan_clk never run on the core_clk pin at once.
+set_false_path -from [get_clocks core_clk] -to [get_clocks scan_clk]
+# Same, scan_clk to core_clk.
+set_false_path -from [get_clocks scan_clk] -to [get_clocks core_clk]
+
+# The events and status ports keep their core_clk budgets on scan_clk too, so that hold into
+# the receive tree's status registers is repaired for shift.
+set outside [lreplace [at_mean_arrival core_clk] 1 1 scan_clk]
+set_input_delay {*}$outside -add_delay -max 296 $core_inputs
+set_input_delay {*}$outside -add_delay -min 0 $core_inputs
+set_output_delay {*}$outside -add_delay -max 296 $core_outputs
+set_output_delay {*}$outside -add_delay -min 0 $core_outputs
+
 # RECEIVE TREE
 # Only one of the three mux legs is open at a time, so paths between them on the shared tree are
 # not real. The groups also drop the bound between the two select synchronisers, which the
