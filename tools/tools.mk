@@ -16,7 +16,9 @@ FLOW_OVERRIDES ?=
 # at all is decided by the content of its inputs (below), not by file dates.
 flow_results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 flow_reports = $(BUILD_DIR)/$(1)/reports/asap7/$(1)/base
-flow_base = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One stage at a time, also under a parallel make of the project: the stock makefile's
+# goals (do-finish do-gds) would otherwise run side by side.
+flow_base = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FPC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) $(FLOW_OVERRIDES)
 flow_make = $(call flow_base,$(1)) \
