@@ -24,13 +24,15 @@ include $(FPC_ROOT)/scripts/checks.mk
 # top's mutants alone take most of an hour.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_JOBS ?= 6
+# The early sign-off of a level starts as soon as it is placed, beside the rest of the flow.
+CI_LAYOUT_JOBS ?= 3
 
 ci: lock
 	@mkdir -p $(BUILD_DIR)
 	@rm -f $(BUILD_DIR)/ci_function.rc
 	( $(MAKE) --no-print-directory function FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(BUILD_DIR)/ci_function.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/ci_function.rc ) & \
-	$(MAKE) --no-print-directory layout-checks; status=$$?; wait; \
+	$(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) layout-checks; status=$$?; wait; \
 	cat $(BUILD_DIR)/ci_function.log; \
 	test $$status -eq 0 && test "$$(cat $(BUILD_DIR)/ci_function.rc)" = 0
 
