@@ -152,7 +152,34 @@ $(1)-timing:
 	FPC_STAGE=$$(or $$(STAGE),3_place) $$(call flow_make,$(1)) run \
 	  RUN_SCRIPT=$(FPC_ROOT)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing
 
+# A SCRIPT of our own on a saved stage, with the flow's libraries, corners and hooks:
+# make fpc_top-run SCRIPT=scripts/placed_timing_trial.tcl FPC_STAGE=3_place ...
+.PHONY: $(1)-run
+$(1)-run:
+	@test -s "$$(SCRIPT)" || { echo "no SCRIPT=file given"; exit 1; }
+	$$(call flow_make,$(1)) run RUN_SCRIPT=$$(abspath $$(SCRIPT)) RUN_LOG_NAME_STEM=$$(basename $$(notdir $$(SCRIPT)))
+
+# CELL GROWTH by stage and cause: make fpc_top-cell-growth [LAYOUT_DIR=a copied flow folder]
+# Only reads the layout folder, so a frozen copy serves. The lists go to build/LEVEL/cells.
+.PHONY: $(1)-cell-growth
+$(1)-cell-growth:
+	@mkdir -p $(BUILD_DIR)/$(1)/cells
+	@set -e; for stage in $(CELL_STAGES); do \
+	  database=$$(or $$(LAYOUT_DIR),$(BUILD_DIR)/$(1))/results/asap7/$(1)/base/$$$$stage.odb; \
+	  test -s $$$$database || { echo "CELL GROWTH FAIL: no $$$$database"; exit 1; }; \
+	  FPC_DB=$$$$database FPC_CELLS=$(BUILD_DIR)/$(1)/cells/$$$$stage.tsv \
+	    $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(FPC_ROOT)/scripts/cell_list.tcl \
+	    > $(BUILD_DIR)/$(1)/cells/$$$$stage.log 2>&1; \
+	  tail -1 $(BUILD_DIR)/$(1)/cells/$$$$stage.log; \
+	done
+	python3 $(FPC_ROOT)/scripts/cell_growth.py $(BUILD_DIR)/$(1)/cells > $(BUILD_DIR)/$(1)/cells/cell_growth.txt
+	cat $(BUILD_DIR)/$(1)/cells/cell_growth.txt
+
 endef
+
+# Saved stages that the cell growth compares, in flow order
+CELL_STAGES = 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_2_place_iop 3_3_place_gp \
+  3_4_place_resized 3_place 4_cts 5_1_grt 6_final
 
 $(foreach level,$(FPC_LEVELS),$(eval $(call level_rules,$(level))))
 
