@@ -16,3 +16,4 @@ fpc_port_r09,2026-12-24,fpc_port,signoff,43.0,0.0,13.8,0,0,5816,"whole sign-off 
 top_r05,2026-12-24,fpc_top,finish,18.7,0.0,6.7,28,0,94373,"scan ports on scan_clk in every mode; record and status registers in regions by their pins; shift hold repaired; sign-off timing groups: SS setup +25.2, hold +6.7 (shift FF)"
 fpc_port_r10,2026-12-24,fpc_port,signoff,30.6,0.0,14.2,0,0,5201,"reset synchronisers' scan bypass from kit cells; whole sign-off: SIGNOFF PASS, 27 checks passed"
 top_r06,2026-12-24,fpc_top,signoff,13.2,0.0,5.6,0,0,94458,"reset bypass from kit cells; whole sign-off: 27 checks pass, mutants 25 of 30 and IR drop 6.0% listed as pending"
+top_r06_route_trial,2026-12-24,fpc_top,signoff,43.2,0.0,5.7,,0,93156,"r06 placement and tree routed again with the route repair's noise cure off: 90 buffers at global route in place of 18,262, 95,549 cells; sign-off slack and electrical only (runs/top_cell_growth.rst)"
