@@ -13,9 +13,9 @@ eqcheck_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE
   $(call flow_var,$(1),ADDITIONAL_LIBS)
 
 # EQUIVALENCE of the level's last netlist (routed, clock tree, placed or synthesized) with its RTL
-define eqcheck_rules
-.PHONY: $(1)-eqcheck
-$(1)-eqcheck:
+define equivalence_rules
+.PHONY: $(1)-equivalence
+$(1)-equivalence:
 	@FPC_LEVEL=$(1) FPC_LEVEL_BUILD=$(BUILD_DIR)/$(1) FPC_RESULTS=$(call flow_results,$(1)) \
 	  FPC_CLOCKS='$$($(1)_EQCHECK_CLOCKS)' FPC_LIBS='$$(call eqcheck_libs,$(1))' \
 	  FPC_SOURCES='$$(call flow_var,$(1),VERILOG_FILES)' \
@@ -24,4 +24,4 @@ $(1)-eqcheck:
 	  bash $(FPC_ROOT)/tools/eqcheck/prove.sh
 endef
 
-$(foreach level,$(FPC_LEVELS),$(eval $(call eqcheck_rules,$(level))))
+$(foreach level,$(FPC_LEVELS),$(eval $(call equivalence_rules,$(level))))
