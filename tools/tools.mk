@@ -55,6 +55,7 @@ level_sdc = $(sort $(call flow_var,$(1),SDC_FILE) $(wildcard $(dir $(call flow_v
 flow_hooks = $(FPC_ROOT)/flow/$(1)/config.mk $(FPC_ROOT)/flow/serdes_pins.tcl \
   $(filter-out %/partition_views.tcl,$(wildcard $(FPC_ROOT)/flow/$(1)/*.tcl)) \
   $(if $(filter fpc_top,$(1)),$(wildcard $(BUILD_DIR)/fpc_port/views/fpc_port*.lef $(BUILD_DIR)/fpc_port/views/fpc_port*.lib)) \
+  $(FPC_ROOT)/tools/route_settings.tcl \
   $(FPC_ROOT)/flow/scripts/macro_lef.py $(filter-out %/write_def.tcl %/save_image.tcl %/report_timing.tcl %/partition_views.tcl,$(wildcard $(FPC_ROOT)/flow/scripts/*.tcl))
 
 define level_rules
