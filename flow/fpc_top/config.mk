@@ -91,6 +91,9 @@ export FPC_PORT_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export PLACE_DENSITY = 0.50
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
+# The placed view of the timing report (make fpc_top-timing) takes the clock arrivals that
+# the tree will give the SRAMs and the partitions, and repairs a copy of the placement first.
+export FPC_PRETREE_SDC = $(FPC_ROOT)/constraints/fpc_top_pretree.sdc
 
 # CLOCK TREE
 # core_clk enters at the keep-out's north edge, on the band's centre line. Its trunk runs
