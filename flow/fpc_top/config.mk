@@ -114,6 +114,9 @@ export POST_CTS_TCL = $(FPC_ROOT)/flow/scripts/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FPC_ROOT)/flow/fpc_top/global_route.tcl
+# Repair at global route buffered 14,204 nets against neighbour noise, which no limit asks
+# for, and added 18,262 cells (runs/top_cell_growth.rst). The hook turns that off.
+export FPC_TOOL_ROUTE_TCL = $(FPC_ROOT)/tools/route_settings.tcl
 export FPC_ROUTE_LAYER_ADJUSTMENT = 0.10
 
 # FINISH

@@ -1,6 +1,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(FPC_STAGE).odb $::env(FPC_STAGE).sdc
+set placed [expr {$::env(FPC_STAGE) eq "3_place" && [info exists ::env(FPC_PRETREE_SDC)]}]
+if {$placed} {
+  source $::env(FPC_PRETREE_SDC)
+}
 estimate_parasitics -placement
+
+# The flow's first setup repair comes after the tree, so the placed view repairs this
+# session's copy first. It is never written back.
+if {$placed} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 set report [open $::env(REPORTS_DIR)/$::env(FPC_STAGE)_timing.rpt w]
 puts $report "stage $::env(FPC_STAGE), placement parasitics"
