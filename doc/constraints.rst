@@ -82,8 +82,10 @@ SerDes pins against both receive clock pins and the scan clock pin. The top
 therefore holds the partition's idle clock pins instead of the OR3 inputs.
 In shift the test muxes ``u_core_clk_mux`` and ``u_pclk_mux`` put scan_clk on
 the core_clk and pclk trees, and every interface is timed against scan_clk.
-At the partition the core_clk port stands for scan_clk in shift, so that tree
-keeps its 740.7 ps period there.
+The partition's core_clk pin then carries scan_clk, so the partition's shift
+mode times core_clk at scan_clk's 10 ns with 300 ps of setup uncertainty. Both
+of its trees run on the same edges there, and paths between them are timed for
+setup and hold like paths inside one clock.
 
 Neither ``rst_n`` nor ``scan_en`` keeps one value in every mode, so the reset
 paths and both values of the scan enable are timed.
@@ -185,11 +187,17 @@ latency, and are false for hold.
      - Exception
      - Bound
      - Reason
-   * - Partition
+   * - Partition, functional modes
      - core_clk to and from the receive tree's clock
      - 740.7 ps
      - Event FIFO Gray pointers and open handshake, status request and
        acknowledge, and the words that they qualify
+   * - Partition, functional modes
+     - From ``st_addr``, ``st_write`` and ``st_wdata`` to the receive clock
+     - 1280 ps (``func100``), 2560 ps (``func50``)
+     - Held by the top while ``st_req`` is high and read only after
+       ``st_req`` has passed its two-flop synchroniser, two receive periods
+       later at the earliest
    * - Partition
      - rx_hi to and from rx_lo
      - 1280 ps
@@ -230,6 +238,10 @@ latency, and are false for hold.
      - Tester pins on scan_clk, unused outside shift. One scan_clk period
        keeps every scan port constrained.
 
+The partition's crossings between core_clk and the receive tree also exist
+only in the functional modes. In shift the top drives both of its trees with
+scan_clk, so no exception stands between them there.
+
 The top's crossings exist only in the functional modes. In shift every
 register runs on scan_clk, so those paths are timed as ordinary paths there,
 and no false path inside one clock is needed. The one exception is the
@@ -260,6 +272,13 @@ tree, whose latency there differs from pclk's own. The top's flow file
 therefore also gives the APB inputs their shift delays on scan_clk, so that
 hold repair sees that relation. Before this the shift mode missed hold by up
 to 20 ps at FF on 33 APB inputs.
+
+The partition's flow file puts scan_clk on the core_clk pin as well as on
+the scan_clk pin, false between core_clk and scan_clk, and gives the event and
+status ports their budgets on scan_clk too. Hold between the core side and the
+receive tree in shift is then repaired in the flow. With the status inputs
+still bounded by one core period, that repair took back its buffers on the
+status read paths, and the partition missed hold by 48 ps in shift at SS.
 
 The flow reads its file again after the clock tree is built, with
 ``clock_tree_built`` set, so that the port budgets follow the tree's mean
