@@ -85,13 +85,37 @@ route-check: $(addsuffix -finish,$(ROUTED_LEVELS))
 
 # SIGN-OFF
 # Every level from its committed files to GDS, the whole sign-off run of each
-# level (the partition first, since the top's levels check reads its
-# report), then the project's own checks. Outside CI: it takes about an hour.
-signoff: flow fpc_port-final-def fpc_top-final-def power-sources
-	$(SIGNOFF) run signoff/fpc_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/fpc_port
-	$(MAKE) --no-print-directory checks-fpc_port
-	$(SIGNOFF) run signoff/fpc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/fpc_top
-	$(MAKE) --no-print-directory checks-fpc_top flat-timing equivalence
+# level, then the project's own checks. The partition's run goes beside the top's
+# layout; the top's run comes after it, since its levels check reads the
+# partition's report. A failed run does not stop the next one; the target fails
+# at the end. Outside CI: it takes about two and a half hours.
+SIGNOFF_PORT_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 12
+
+.PHONY: signoff-fpc_port signoff-fpc_top signoff-top-layout
+signoff-fpc_port: fpc_port-final-def
+	@mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/fpc_port.toml -j $(SIGNOFF_PORT_JOBS) --out $(BUILD_DIR)/signoff/fpc_port; \
+	  echo $$? > $(BUILD_DIR)/signoff/fpc_port.rc
+
+signoff-top-layout: flow fpc_top-final-def power-sources
+
+signoff-fpc_top:
+	$(SIGNOFF) run signoff/fpc_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD_DIR)/signoff/fpc_top; \
+	  echo $$? > $(BUILD_DIR)/signoff/fpc_top.rc
+
+signoff:
+	@mkdir -p $(BUILD_DIR)/signoff
+	@rm -f $(BUILD_DIR)/signoff/fpc_port.rc $(BUILD_DIR)/signoff/fpc_top.rc
+	$(MAKE) --no-print-directory -j 2 signoff-fpc_port signoff-top-layout
+	$(MAKE) --no-print-directory signoff-fpc_top
+	status=0; \
+	$(MAKE) --no-print-directory checks-fpc_port || status=1; \
+	$(MAKE) --no-print-directory checks-fpc_top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
+	echo "sign-off runs: fpc_port exit $$(cat $(BUILD_DIR)/signoff/fpc_port.rc), fpc_top exit $$(cat $(BUILD_DIR)/signoff/fpc_top.rc); project checks exit $$status"; \
+	test "$$(cat $(BUILD_DIR)/signoff/fpc_port.rc)" = 0 && test "$$(cat $(BUILD_DIR)/signoff/fpc_top.rc)" = 0 && test $$status = 0
 
 # The top's bump feed points, written from its routed DEF; the committed copy must match.
 power-sources: fpc_top-final-def
