@@ -189,12 +189,33 @@ Status handshake
 ~~~~~~~~~~~~~~~~
 
 The top raises ``st_req`` with ``st_addr``, ``st_write`` and ``st_wdata``
-stable. The port synchronises the request into its receive domain, performs
-the access, and raises ``st_ack`` (through a synchroniser into core_clk) with
-``st_rdata`` stable. The top then drops ``st_req``, and the port drops
-``st_ack``. A new request may start once ``st_ack`` is 0. A request never
-completes while the receive clock is stopped or the port is in reset. The top
-covers that case with a timeout, see `APB access rules`_.
+stable. The top then drops ``st_req`` once ``st_ack`` is 1, and the port drops
+``st_ack``. A new request may start once ``st_ack`` is 0. Each direction
+passes a two-flop synchroniser:
+
+- ``st_req`` is sampled by two flops on the receive clock. The port takes the
+  address and data on the third receive edge that sees ``st_req`` high, and
+  answers a counter or register access on that edge. A ``CAP_DATA`` read is
+  answered three receive edges later, after the flit buffer read.
+- The answer is sampled by two flops on core_clk, and ``st_ack`` is a flop
+  behind them. ``st_ack`` therefore rises on the third core_clk edge after
+  the answer, with ``st_rdata`` stable. It rises only for a request during
+  which the answer has been seen low, so that an answer left over from an
+  earlier request is never taken.
+
+A request never completes while the receive clock is stopped or the port is
+in reset. The top covers that case with a timeout, see `APB access rules`_.
+
+A soft reset discards a request that the port has not answered yet. If
+``st_req`` is still high when the reset ends, the port answers it then, from
+the cleared state. A request that the port answered before
+``cfg_port_reset`` rose can still complete during the reset, with the data
+taken before it. The answer is cleared on the first receive edge of the
+reset, so ``st_ack`` can be 1 after each of the first 4 core_clk edges that
+follow the rise of ``cfg_port_reset`` at 100G, and of the first 6 at 50G. It
+is 0 from the next edge until the reset ends. Such an ``st_ack`` can fall
+after one cycle, before the top has dropped ``st_req``. The port bench checks
+both cases in ``test=softreset`` (100G) and ``test=rateswitch`` (50G).
 
 Clock selection
 ---------------
@@ -403,7 +424,8 @@ Port status words
 -----------------
 
 Counters are 32 bits, count from 0 after a reset of the port's receive domain
-and wrap. Reads of a counter return a value taken in one receive cycle.
+and wrap. The reset values of the other words also apply after every reset of
+the receive domain, by ``rst_n`` or by the soft reset. Reads of a counter return a value taken in one receive cycle.
 Writes to a read-only word are ignored.
 
 .. list-table::
@@ -457,7 +479,7 @@ Writes to a read-only word are ignored.
      - ``CAP_CTRL``
      - W
      - Bits 3:0 lane, bit 8 arm, bit 9 release. Reads return the last lane
-       written.
+       written, 0 after a reset.
    * - 17
      - ``CAP_STATUS``
      - R
@@ -466,7 +488,8 @@ Writes to a read-only word are ignored.
    * - 18
      - ``CAP_INDEX``
      - RW
-     - Bits 4:0: flit ``index[4:1]``, half ``index[0]`` (0 selects bits 31:0)
+     - Bits 4:0: flit ``index[4:1]``, half ``index[0]`` (0 selects bits 31:0).
+       Reset 0.
    * - 19
      - ``CAP_DATA``
      - R
@@ -734,3 +757,18 @@ In shift mode (``scan_mode`` 1, ``scan_en`` 1) each chain shifts one bit per
 scan_clk cycle from ``scan_in`` to ``scan_out``. Every scan flop drives its
 successor from its inverted output, so a bit leaves a chain of odd length
 inverted. The chain order and lengths are written by the layout flow.
+
+The functional clocks (core_clk, pclk, ``rx_hi_<p>`` and ``rx_lo_<p>``) may
+run or be stopped while ``scan_mode`` is 1, in shift and in capture. No scan
+flop sees them, because the test muxes select scan_clk and ``scan_mode``
+holds both receive gates closed. The clock mux synchronisers still run on
+the receive clocks and follow ``cfg_rate``, which changes with the shifted
+``PORT_RATE`` flops. They can then both ask for their clock, which does no
+harm while the gates are held closed. The top bench runs its
+``test=scan`` with every functional clock running, and the scan shift check
+(FPC layout checks, Scan shift) runs with every functional clock stopped.
+
+The test muxes are plain AND-OR cells, not glitch-free muxes, so
+``scan_mode`` changes only while ``rst_n`` is 0. ``rst_n`` also clears the
+clock mux synchronisers, so the block starts from its reset state after
+scan.

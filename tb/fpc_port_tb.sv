@@ -5,6 +5,8 @@ module fpc_port_tb;
   localparam int STATUS_WAIT  = 4000;       // core cycles for each handshake phase
   localparam int DRAIN_WAIT   = 6000;       // core cycles for the expected events to leave
   localparam int SOFT_RESET_TAKES = 3;      // core edges after cfg_port_reset rises that may still take an event
+  localparam int SOFT_RESET_ACK_HI = 4;     // last core edge after cfg_port_reset that may leave st_ack at 1, 100G
+  localparam int SOFT_RESET_ACK_LO = 6;     // the same at 50G
   localparam int WATCHDOG_NS  = 60000;
 
   // CLOCKS AND RESET
@@ -79,6 +81,7 @@ module fpc_port_tb;
   bit hold_exempt = 1'b0;       // a reset may take back an offered event
   int reset_edges = -1;         // core edges since a reset was asserted, -1 outside one
   int reset_takes = 0;          // of those, the edges that may still take an event
+  int reset_acks = 0;           // and the last edge whose st_ack may still be 1
   bit status_busy = 1'b0;
   realtime status_acked_at = 0;  // when the last status access saw st_ack
   realtime soft_released_at = 0; // end of the last quiet soft reset
@@ -176,7 +179,8 @@ module fpc_port_tb;
   end
 
   // An event taken in the first edges of a reset is still an old one. After those the port must
-  // offer nothing and acknowledge nothing until the reset ends.
+  // offer nothing until the reset ends. st_ack is sampled here as the edge before left it, and may
+  // stay 1 a little longer than ev_valid, for a request that the port answered just before the reset.
   function automatic void reset_edge();
     reset_edges++;
     if (reset_edges <= reset_takes) begin
@@ -184,8 +188,13 @@ module fpc_port_tb;
       if (reset_edges == reset_takes) model.reset();
     end else begin
       if (ev_valid !== 1'b0) fail($sformatf("ev_valid is 1 at core edge %0d of a reset", reset_edges));
-      if (st_ack !== 1'b0) fail($sformatf("st_ack is 1 at core edge %0d of a reset", reset_edges));
     end
+    if (reset_edges > reset_acks + 1 && st_ack !== 1'b0)
+      fail($sformatf("st_ack is 1 after core edge %0d of a reset", reset_edges - 1));
+  endfunction
+
+  function automatic int soft_reset_acks();
+    return cfg_rate ? SOFT_RESET_ACK_LO : SOFT_RESET_ACK_HI;
   endfunction
 
   // STATUS HANDSHAKE CHECK
@@ -443,7 +452,8 @@ module fpc_port_tb;
     bit [31:0] value;
     bit bad_next = 1'b0;
 
-    // a CRC error just before the reset, counted and then cleared
+    // a capture index and a CRC error just before the reset, both cleared by it
+    status_write(CAP_INDEX, 32'h1f);
     send_bad_copy();
 
     rx_active = 1'b0;
@@ -458,6 +468,7 @@ module fpc_port_tb;
         hold_exempt = 1'b1;
         asserted_at = $realtime;
         reset_takes = kind == 1 ? 1 : SOFT_RESET_TAKES;
+        reset_acks = kind == 1 ? 0 : soft_reset_acks();
         reset_edges = 0;
         if (kind == 1) rst_n = 1'b0;
         else cfg_port_reset = 1'b1;
@@ -496,6 +507,7 @@ module fpc_port_tb;
     // first core cycle after the release
     status_access(FLIT_PAIRS, 1'b0, 32'd0, value);
     if (value !== 32'd0) fail($sformatf("FLIT_PAIRS is %0d in the first access after the reset", value));
+    check_status(CAP_INDEX);
     status_write(CAP_INDEX, 32'h15);
     check_status(CAP_INDEX);
     check_status(LTP_GOOD);
@@ -515,13 +527,15 @@ module fpc_port_tb;
   endtask
 
   // A status read whose request the selected receive clock has sampled on the given number of
-  // edges when a soft reset asserts. The request passes a synchroniser of at least two flops, so
-  // at one or two edges the port has not yet acted on it. The reset must discard it, and the read
-  // completes after the release with the cleared count. The port is quiet and FLIT_PAIRS is not 0.
+  // edges when a soft reset asserts. The request passes a two-flop synchroniser and is answered on
+  // the third edge. At one or two edges the reset must discard it, and the read completes after the
+  // release with the cleared count. From the third edge on, the read completes with the count from
+  // before the reset, inside the reset. The port is quiet and FLIT_PAIRS is not 0.
   task automatic status_read_across_reset(int edges);
     bit [31:0] value;
+    bit [31:0] count_before = model.counters[FLIT_PAIRS];
     realtime released_at;
-    if (model.counters[FLIT_PAIRS] == 0) fail("bench: FLIT_PAIRS is 0 before the reset");
+    if (count_before == 0) fail("bench: FLIT_PAIRS is 0 before the reset");
     fork
       status_access(FLIT_PAIRS, 1'b0, 32'd0, value);
       begin
@@ -534,11 +548,19 @@ module fpc_port_tb;
         released_at = soft_released_at;
       end
     join
-    if (status_acked_at < released_at)
-      fail($sformatf("status read acknowledged at %0.3f ns, before the soft reset ended at %0.3f ns",
-                     status_acked_at / 1ns, released_at / 1ns));
-    if (value !== 32'd0)
-      fail($sformatf("FLIT_PAIRS is %0d after a soft reset %0d receive edges into its read", value, edges));
+    if (edges < 3) begin
+      if (status_acked_at < released_at)
+        fail($sformatf("status read acknowledged at %0.3f ns, before the soft reset ended at %0.3f ns",
+                       status_acked_at / 1ns, released_at / 1ns));
+      if (value !== 32'd0)
+        fail($sformatf("FLIT_PAIRS is %0d after a soft reset %0d receive edges into its read", value, edges));
+    end else begin
+      if (status_acked_at > released_at)
+        fail($sformatf("status read answered before a soft reset acknowledged at %0.3f ns, after the release at %0.3f ns",
+                       status_acked_at / 1ns, released_at / 1ns));
+      if (value !== count_before)
+        fail($sformatf("FLIT_PAIRS is %0d in a read answered before a soft reset, expected %0d", value, count_before));
+    end
   endtask
 
   // DIRECTED SEQUENCES
@@ -867,6 +889,7 @@ module fpc_port_tb;
     cfg_port_reset = 1'b1;
     asserted_at = $realtime;
     reset_takes = SOFT_RESET_TAKES;
+    reset_acks = soft_reset_acks();
     reset_edges = 0;
     while ($realtime - asserted_at < 100ns) begin
       rx_cycle();
@@ -1135,8 +1158,8 @@ module fpc_port_tb;
     wait_drained();
     check_counters();
 
-    // status reads that a soft reset overtakes
-    for (int edges = 1; edges <= 2; edges++) begin
+    // status reads that a soft reset overtakes, or that it meets already answered
+    for (int edges = 1; edges <= 3; edges++) begin
       status_read_across_reset(edges);
       send_idle_ltp();
       send_ltps(2);
@@ -1198,6 +1221,13 @@ module fpc_port_tb;
     cfg_rate = 1'b1;
     #41ns;
     send_ltps(8);
+
+    // at 50G the acknowledge of a read answered before a soft reset may come later into the reset
+    quiesce();
+    wait_drained();
+    status_read_across_reset(3);
+    send_idle_ltp();
+    send_ltps(4);
   endtask
 
   // MAIN
