@@ -66,8 +66,10 @@ passed yet, and the row says why.
      - Go-back-N: release only the expected LTP; resynchronise after 64
        good LTPs ahead and count a gap
      - Port bench ``test=replay`` and ``test=gap``: CRC error with replay,
-       error seen only at the tap, sequence wrap; link replay model
-     - passes; the model's tap-outage case is open (see the protocol models note)
+       error seen only at the tap, sequence wrap, losses at the tap alone;
+       link replay model
+     - passes; a loss of 64 or more LTPs at the tap alone costs a whole
+       sequence turn without a gap, as the interface states (Loss at the tap)
    * - R7
      - Case analysis on the mux select does not reach the clock path
      - Major

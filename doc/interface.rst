@@ -269,6 +269,49 @@ at its tail or at the next head on its lane, and makes no event. A bad CRC
 marks nothing, because the link replays the LTP and the released stream
 stays whole.
 
+Loss at the tap
+~~~~~~~~~~~~~~~
+
+The port tells a lost LTP only by the sequence numbers that follow it. An
+LTP that the link's receiver also missed comes again in the replay, so the
+rules above lose nothing. LTPs that the link accepted but the port did not
+see (bad CRCs at the tap alone, or ``sd_vld`` held at 0 by the PCS) never
+come again. The port has no timeout on ``sd_vld`` and no limit on bad LTPs
+in a row, so the outcome of such a loss of ``L`` LTPs depends on ``L``
+modulo 256 alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L`` modulo 256
+     - What the port does
+     - LTPs lost
+     - Counted
+   * - 0
+     - Releases the next LTP as the expected one
+     - ``L``
+     - Nothing
+   * - 1 to 63
+     - Drops the next 64 LTPs as ahead, then resynchronises on the 65th
+     - ``L`` + 64
+     - One gap
+   * - 64 to 255
+     - Drops every LTP until the number comes round to the expected one,
+       and releases that one. The last LTPs before it are behind and are
+       counted as replays.
+     - ``L`` rounded up to a multiple of 256
+     - ``min(128, 256 - (L mod 256))`` replays, no gap
+
+In the first and last rows no open packet is marked damaged, so the packets
+that were open across the loss take flits of later packets. They end with a
+CRC-32 or framing error, unless a CRC-32 matches by chance. Bad LTPs are
+counted in ``LTP_CRC_ERR`` in every row. An LTP takes 10.24 ns at 100G, so
+the third row starts at a loss of 655 ns (1.31 us at 50G). Software that
+must see such a loss watches ``LTP_CRC_ERR`` and ``LTP_REPLAY`` against the
+link's own error count, or the banks' ``GAPS``. The port bench drives losses
+of 63, 64 and 256 LTPs with ``sd_vld`` at 0, and the model's case of 128 bad
+LTPs at the tap, in ``test=gap``.
+
 Flits
 -----
 

@@ -145,15 +145,19 @@ use W = 64 and put 64 and then 65 good LTPs between the lost one and its
 replay.
 
 The fifth is a limit of any rule that looks only at sequence numbers. When
-the tap alone loses most of half the sequence space (up to 128 LTPs, or
-1.3 us at 100G), the LTPs after the loss look like replays and the next one
-with the expected number is released as if nothing had been lost. The
-interface is silent on this. It needs a rule that the model does not cover,
-for example that the tap drops to unsynchronised and counts a gap after a run
-of bad LTPs, or a time without ``sd_vld``, well short of 128 LTPs. With 16
-sequence values, N = 3 and W = 2 the model passes with four errors. With 8
-values it fails with three, so N + W must stay well inside half the sequence
-space. N = 65 and W = 64 are inside the 128 of an 8-bit number.
+the tap alone loses LTPs that the link accepted, the LTPs after the loss look
+like replays once they are 128 or more ahead, and the next one with the
+expected number is released as if nothing had been lost. The design has no
+timeout on ``sd_vld`` and no limit on bad LTPs in a row, so the interface
+states the outcome by the length of the loss instead (FPC interface, Loss at
+the tap). A loss of 1 to 63 LTPs is counted as a gap. From 64 on, the LTP
+that would resynchronise the port is already 128 or more ahead and looks like
+a replay, so the port waits for the number to come round and loses a whole
+turn of 256 LTPs without a gap. The directed case of the model's trace (128 bad at the tap)
+gives two releases, 128 CRC errors, 128 replays and no gap. With 16 sequence
+values, N = 3 and W = 2 the model passes with four errors. With 8 values it
+fails with three, so N + W must stay well inside half the sequence space.
+N = 65 and W = 64 are inside the 128 of an 8-bit number.
 
 Bank pipeline
 -------------
@@ -289,9 +293,7 @@ expected outcome. Link events are sequence numbers in wire order, with
 numbers and ``(reset)`` for a soft reset of the port. Link cases use the full
 8-bit sequence and give the replay window W as ``window``. Bank events are
 ``cycle:msg/context/tag/sequence/port``, ``cycle:ack/context/tag/sequence/port``
-and ``cycle:tick``, where ports 0 and 4 are partners. The case
-``link_tap_outage_alias`` stays open until the specification has the outage
-rule.
+and ``cycle:tick``, where ports 0 and 4 are partners.
 
 Results
 -------
@@ -339,6 +341,8 @@ What the models leave out
 
 - Link: one direction only, CRC errors but no lost or inserted LTPs, no null
   LTPs, the replay timer as described above, and no outage of ``sd_vld``.
+  An outage of ``sd_vld`` acts as a run of bad LTPs that is not counted, and
+  the port bench covers it.
   The tap's hold buffer, its CRC-14 and its timing in receive cycles are not
   modelled.
 - Bank: one set instead of 256, the context hash, the crossbar and its

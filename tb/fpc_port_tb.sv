@@ -1079,6 +1079,62 @@ module fpc_port_tb;
     send_queued();
     end_case("bad LTP inside the run", 1, 2, 66, 1);
     send_ltps(12);
+
+    // TAP OUTAGES
+    // link_tap_outage_alias: 0, 1 to 128 bad at the tap alone, 129 to 255, 0, 1. The LTPs after the
+    // loss look like replays until the number comes round, so 256 are lost and no gap is counted.
+    start_case();
+    queue_ltp();
+    repeat (128) queue_ltp(1'b1);
+    repeat (128) queue_ltp();
+    queue_ltp();
+    send_queued();
+    end_case("link_tap_outage_alias", 2, 128, 128, 0);
+    send_ltps(6);
+
+    // sd_vld low over 63 LTPs that the link accepted: the next 64 are ahead, so the 65th
+    // resynchronises and counts a gap
+    start_case();
+    repeat (63) begin
+      queue_ltp();
+      void'(link.pop());
+    end
+    drive_quiet(16);
+    for (int index = 0; index < AHEAD_LIMIT; index++) begin
+      if (index == 30) scheduler.starts_enabled = 1'b0;
+      queue_ltp();
+    end
+    send_queued();
+    if (!scheduler.all_closed()) fail("bench: packets still open at the resynchronisation");
+    scheduler.starts_enabled = 1'b1;
+    send_ltps(1);
+    end_case("tap outage of 63", 1, 0, 0, 1);
+    send_ltps(6);
+
+    // sd_vld low over 64 LTPs: the 64th ahead is 127 ahead, so the next looks like a replay, and the
+    // port waits for the number to come round without a gap
+    start_case();
+    repeat (64) begin
+      queue_ltp();
+      void'(link.pop());
+    end
+    drive_quiet(16);
+    repeat (AHEAD_LIMIT + 128) queue_ltp();
+    send_queued();
+    send_ltps(1);
+    end_case("tap outage of 64", 1, 0, 128, 0);
+    send_ltps(6);
+
+    // sd_vld low over 256 LTPs: the next one has the expected number and nothing is counted
+    start_case();
+    repeat (256) begin
+      queue_ltp();
+      void'(link.pop());
+    end
+    drive_quiet(16);
+    send_ltps(1);
+    end_case("tap outage of 256", 1, 0, 0, 0);
+    send_ltps(12);
   endtask
 
   // Event FIFO overflow with ev_ready held low, then the drain.
