@@ -162,11 +162,12 @@ N = 65 and W = 64 are inside the 128 of an 8-bit number.
 Bank pipeline
 -------------
 
-The model runs the bank one core_clk cycle per rule. In each cycle an event
-can enter B0 and an age tick can arrive. The event is a message or an
-acknowledgment with a context, sequence, tag and port. The reference processes
-the same events one at a time in arrival order, and every output of the
-pipeline is compared with it when the event leaves B2.
+The model runs ``fpc_bank`` and its flag table one core_clk cycle per rule,
+as the RTL is built. In each cycle the bank can take an event (B0) and
+``age_tick`` can be 1. The event is a message or an acknowledgment with a
+context, sequence, tag, send time and port. The reference processes the same
+events one at a time in the order that the bank takes them, and each decision
+of the pipeline is compared with it in the cycle in which it is made.
 
 .. list-table::
    :header-rows: 1
@@ -175,17 +176,34 @@ pipeline is compared with it when the event leaves B2.
      - Sequence path
      - Outstanding table path
    * - B0
-     - Expected-sequence SRAM read at the event's context, at the end of the
-       cycle
-     - Acknowledgment: both ways read at its set. Message: entry written into
-       the first free way and its valid flop set, or table_full counted
-   * - B1
-     - Read word registered
-     - Acknowledgment matched on the SRAM output and the matching way freed
-       at the end of the cycle
-   * - B2
-     - Compare, classify and write back the new expected value
-     - Record emitted for the registered match, or unmatched counted
+     - Expected-sequence SRAM read at the message's context
+     -
+   * - S1
+     - Read word registered. Bypass flags for the messages now in S2 and S3
+     - Valid and mark flags of the set read, with this cycle's S4 update and
+       tick applied. An acknowledgment sets up the read of both way SRAMs
+   * - S2
+     - Compare with the value of the message in S3 or S4, or else the word,
+       classify and write back
+     - Lookup: flags with the updates of S3 and S4 forwarded, then this
+       cycle's tick, then the free of the acknowledgment in S3. A message
+       takes the first free way into the write buffer, or counts
+       ``TABLE_FULL``. An acknowledgment's way SRAM read
+   * - S3
+     -
+     - Acknowledgment compared with both SRAM outputs, or with the write
+       buffer for a way that the lookup saw still there, masked by its lookup
+       flags. Way 0 first. The match frees the way
+   * - S4
+     -
+     - The store or free lands in the flags, marked if this cycle has a tick,
+       and the live and marked counts follow
+
+The write buffer holds the newest stored message. Its SRAM write waits for
+a cycle whose pins are not taken by an acknowledgment's read, which is at the
+latest the next message's own cycle. ``AGED_OUT`` is counted one cycle after
+the tick, from the marked count less an entry whose acknowledgment was in S3
+at the tick, since that acknowledgment matched it.
 
 Bypasses and ordering rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,70 +211,89 @@ Bypasses and ordering rules
 The pipeline equals the sequential reference for every order and spacing of
 events with exactly these bypasses. There are no stalls.
 
-- The compare in B2 takes its expected value from the event that left B2 one
-  cycle earlier if it had the same context, else from the event that left two
-  cycles earlier if it had the same context, else from the SRAM word if the
-  context's valid flop is set. Otherwise the context is new.
-- An acknowledgment is matched in B1 on the SRAM output. A way matches if its
-  valid flop is set and its context, tag and partner port equal the
-  acknowledgment's, with way 0 first. The way is freed at the end of B1 and
-  the record leaves in B2.
-- The message in B0 treats a way as free if its valid flop is clear, if the
-  acknowledgment in B1 frees it in this cycle, or if the tick in this cycle
-  ages it.
-- A tick in a cycle is ordered after every event that entered before that
-  cycle and before the event that enters in it. It ages a way that is valid and
-  marked unless the acknowledgment in B1 frees it, and it marks every other
-  valid way. The entry that the message in B0 writes in the same cycle is
-  unmarked.
+- The compare in S2 takes its expected value from the message in S3 if it has
+  the same context, else from the message in S4 if it has the same context,
+  else from the SRAM word if the context's valid flop is set. Otherwise the
+  context is new.
+- The lookup in S2 forwards the store of a message in S3, then the store or
+  free of the event in S4, over the flags that S1 registered. The free of the
+  acknowledgment in S3 comes from its match in the same cycle and is applied
+  last.
+- An acknowledgment compares the write buffer instead of a way's SRAM output
+  when its lookup found the buffer holding that way.
+- A tick acts after every event in S3 or later, and before the events in S2
+  and earlier. The message in S3 is the exception. It chose its way before
+  the tick, but it is stored unmarked, as if after it.
 
-The plan placed the match and the free in B2. That fails on a message, an
-acknowledgment and a message on three successive cycles, whichever bypass is
-added. The message behind the acknowledgment must see the way that the
-acknowledgment frees, and a free at the end of B2 then clears the entry that
-this message wrote a cycle earlier. The specification must therefore move the
-match to B1. This puts the SRAM read data, the tag compare, the way priority
-and the write enable of the next message in one core cycle, which is the
-bank's second timing loop beside the sequence compare.
+Counted from the cycle in which the bank takes an event, a tick 0 to 2
+cycles later therefore acts before the event and a tick 3 or more cycles
+later acts after it, except that it leaves a message taken 3 cycles earlier
+unmarked. That message's entry outlives two tick periods by up to 3 cycles.
+The reference applies the exception, and without it the model fails (case
+``bank_tick_after_placement``).
 
-The bypass from two cycles back covers the event whose write-back lands on the
-same clock edge as the read. The expected-sequence SRAM's result for a read
-and a write of one address in the same cycle is therefore never used, and the
-design needs neither the old word nor the new one. The model passes with the
-old word and with an arbitrary word. With only the one-cycle bypass it fails
-with either.
+The plan first placed the acknowledgment's match and free in the stage of the
+sequence compare. That fails on a message, an acknowledgment and a message on
+three successive cycles (case ``bank_msg_ack_msg``), so the RTL matches one
+stage later than the message behind it looks up, and forwards that free into
+the lookup.
+
+The S4 bypass covers the message whose write-back lands on the same clock edge
+as the read. The expected-sequence SRAM's result for a read and a write of
+one address in the same cycle is therefore never used. The model passes with
+the old word and with an arbitrary word. Without the S4 bypass it fails with
+either (case ``bank_seq_two_back``).
 
 Which way a message takes is seen outside only when two stored messages have
 the same context, tag and port, because an acknowledgment then takes the one
-in way 0. The model still requires the exact way, so the rule holds for those
-cases too.
+in way 0. The model still requires the exact way.
 
 Sizes and runs
 ~~~~~~~~~~~~~~
 
 Only messages are checked for sequence, as the interface states. The bank has
 2 contexts, a 2-bit sequence space (a distance of 1 is a gap, 2 and 3 are
-duplicates), one set of two ways, two tags and two ports, which are
-each other's partners. The sequence path and the table path share only the
-pipeline registers, so one model checks them in separate runs. The sequence
-runs vary the context and sequence of messages and have no ticks. The table
-run varies the kind, tag, acknowledgment port and tick, holds the context at 0
-because it is compared exactly as the tag is, and sends messages from one
-port.
+duplicates), one set of two ways, two tags, two send times and two ports,
+which are each other's partners. Ticks come at least 2 cycles apart, where the
+RTL's come at least 1,024 apart. Within a bank the set and the full tag give
+the context, so the RTL's match compares tag and port alone, and the table
+runs hold the context at 0. The sequence path and the table path share only
+the pipeline registers, so they are checked in separate runs:
 
-The model asserts that the classification, the expected value, the record (the
-way that matched), the stored way, table_full, the unmatched count and the
-aged count of each tick equal the reference, and that the tables equal the
-reference whenever the pipeline is empty. A second record for one message
-would differ from the reference. The pipeline has no stall, so the deadlock
-check cannot fail, and it is left on.
+- ``bank_pipe_sequence`` and ``bank_pipe_sequence_any_read`` vary the
+  context and sequence of messages, with no tick.
+- ``bank_pipe_table`` varies the kind, tag, send time and acknowledgment port,
+  with no tick, and sends messages from one port.
+- ``bank_pipe_ageing`` adds the tick and has one send time. With two it had
+  not finished after five minutes (2.4 million states). It still checks
+  which way each match frees, but not which message's data the record
+  carries, which ``bank_pipe_table`` covers without ticks.
+
+The way SRAMs keep the last word written to them after the entry is freed, as
+the RTL's do. Their outputs hold a value only in the cycle after a read, so a
+pipeline that used them at any other time would read an undefined value, which
+Rumur reports as an error.
+
+The model asserts that the classification, the expected value, the stored
+way, ``TABLE_FULL``, the matched way, the matched entry's tag, send time and
+port, the unmatched outcome and the aged count equal the reference. The live
+and marked counts must equal the flags in every state, and the tables must
+equal the reference whenever the pipeline and the write buffer are empty. The
+pipeline has no stall, so the deadlock check cannot fail, and it is left on.
+
+We saw the model fail on copies with one fault each: without the buffer
+comparison (undefined SRAM output at the match), without the forward of the
+store in S3 (a message in a different way than the reference), without
+clearing the mark of the message in S3 for the count (marked count below
+zero), and without the S4 sequence bypass (undefined word with the old word,
+a wrong classification with an arbitrary one).
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Each event is given with the cycle in which it enters B0. The directed cases
-add sequence numbers and a later acknowledgment, so that the outcome is seen
-at the ports. The table path ignores the sequence, so the fault stays.
+Each event is given with the cycle in which the bank takes it. The directed
+cases add sequence numbers and a later acknowledgment, so that the outcome is
+seen at the ports. The table path ignores the sequence, so the fault stays.
 
 .. list-table::
    :header-rows: 1
@@ -266,11 +303,12 @@ at the ports. The table path ignores the sequence, so the fault stays.
      - Events
      - Fault found
    * - ``bank_seq_two_back``
-     - Bypass from one cycle back only, old or arbitrary word
+     - Bypass from S3 only, old or arbitrary word
      - 0: message context 0 sequence 0. 2: message context 0 sequence 0
      - Second event classified in order instead of duplicate
    * - ``bank_msg_ack_msg``
-     - Match in B2, or match in B1 with the free in B2, or no free-way bypass
+     - Match in the compare stage, or the free a stage late, or no free-way
+       bypass
      - 0: message tag 0. 1: acknowledgment tag 0 from the partner port.
        2: message tag 0
      - Acknowledgment unmatched, or second message lost, or stored in way 1
@@ -279,9 +317,19 @@ at the ports. The table path ignores the sequence, so the fault stays.
      - 0: message. 1: tick. 2: message and tick
      - Second message stored in way 1 instead of the aged way 0
    * - ``bank_tick_during_match``
-     - Tick ages the way that the B1 acknowledgment frees
+     - Tick ages the way that the matching acknowledgment frees
      - 0: message. 1: acknowledgment and tick. 2: tick
      - Entry counted aged as well as matched
+   * - ``bank_tick_after_placement``
+     - The RTL as built, against a reference whose tick marks every entry
+       placed before it
+     - 0: message. 3: tick
+     - Entry unmarked in the pipeline and marked in the reference
+
+The first four were found on the planned pipeline and are kept as directed
+cases of the top bench. The fifth is the RTL's own ordering. Its directed
+case needs ticks at known cycles, which the top bench does not place yet, so
+it has no test.
 
 Directed cases
 --------------
@@ -299,8 +347,9 @@ Results
 -------
 
 ``make model`` builds each run with ``rumur --threads 4`` and
-``cc -O2 -mcx16``, and runs it with a five-minute limit. The run below used 4
-threads.
+``cc -O2 -mcx16``, and runs it with a five-minute limit. The figures below
+are from ``make model MODEL_THREADS=3`` on the RTL as frozen, where every run
+reported no error.
 
 .. list-table::
    :header-rows: 1
@@ -322,19 +371,28 @@ threads.
      - 3 s
    * - ``bank_pipe_sequence``
      - Bank, sequence path, old word
-     - 165,361
-     - 1,488,249
-     - 8 s
+     - 117,202
+     - 1,054,818
+     - 14 s
    * - ``bank_pipe_sequence_any_read``
      - Bank, sequence path, arbitrary word
-     - 344,409
-     - 12,398,724
-     - 28 s
+     - 297,682
+     - 10,716,552
+     - 61 s
    * - ``bank_pipe_table``
-     - Bank, outstanding table and tick
-     - 14,577
-     - 204,078
-     - 1 s
+     - Bank, outstanding table, two send times, no tick
+     - 600,931
+     - 5,408,379
+     - 84 s
+   * - ``bank_pipe_ageing``
+     - Bank, outstanding table and tick, one send time
+     - 374,921
+     - 4,029,284
+     - 30 s
+
+With ``LATE_MARK`` set to false, so that a tick marks the message in S3 as
+well, ``bank_pipe_ageing`` fails after 729 states with the trace of
+``bank_tick_after_placement``. That run is not part of ``make model``.
 
 What the models leave out
 -------------------------
@@ -345,8 +403,10 @@ What the models leave out
   the port bench covers it.
   The tap's hold buffer, its CRC-14 and its timing in receive cycles are not
   modelled.
-- Bank: one set instead of 256, the context hash, the crossbar and its
-  arbitration, the record's valid/ready hand-off and its drop count, send
-  times and latency, and reset. A record is checked as the entry that it
-  frees.
+- Bank: one set instead of 256, so every set compare is true and a
+  forward applied to the wrong set would not be seen. Also the context hash,
+  the crossbar and its arbitration, the record register, the valid/ready
+  hand-off and its drop count, the latency arithmetic, reset, ``AGE_CTRL``
+  and the tick counter. Send times are one bit, and a record is checked as
+  the entry that it frees.
 - Neither model checks the widths of the counters.

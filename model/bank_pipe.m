@@ -1,36 +1,42 @@
--- Correlation bank pipeline (fpc_bank), cycle by cycle, against a sequential reference.
+-- Correlation bank pipeline (fpc_bank with fpc_bank_table), cycle by cycle, against a sequential reference.
 
 -- Two contexts, a 2-bit sequence space and one set of two ways. Only messages
 -- are checked for sequence. The sequence path never looks at the table fields
 -- and the table path never looks at the sequence, so one run varies the
--- context and sequence of messages and the other varies kind, tag,
--- acknowledgment port and the age tick. The table run
--- holds the context at 0 because the match compares it exactly as the tag,
--- and sends messages from port 0 only.
+-- context and sequence of messages and the other varies kind, tag, send
+-- time, acknowledgment port and the age tick. Within one bank, the set and
+-- the full tag give the context, so the match compares tag and port alone,
+-- and the table run holds the context at 0.
 
 const
   CONTEXTS : 2;
   SEQ_MOD : 4;            -- sequence space, in order / gap / duplicate by halves
   WAYS : 2;
   TAGS : 2;
+  STAMPS : 2;             -- send times, which tell two messages of one tag apart
   PORTS : 2;              -- port 1 is port 0's partner
+  TICK_GAP : 2;           -- fewest cycles from one age tick to the next
   SEQUENCE_RUN : true;    -- false: table run
+  AGEING : true;          -- false: no age tick
   RDW_OLD : true;         -- false: read during write returns an arbitrary word
+  LATE_MARK : true;       -- false: a tick marks the entry of the message in S3
 
 type
   ctx_t : 0..CONTEXTS-1;
   seq_t : 0..SEQ_MOD-1;
   way_t : 0..WAYS-1;
   tag_t : 0..TAGS-1;
+  stamp_t : 0..STAMPS-1;
   port_t : 0..PORTS-1;
+  count_t : 0..WAYS;
+  wait_t : 0..TICK_GAP-1;
   kind_t : enum { MSG, ACK };
   class_t : enum { IN_ORDER, GAP, DUPLICATE, FIRST };
-  outcome_t : enum { STORED, TABLE_FULL, MATCHED, UNMATCHED };
-  aged_t : 0..WAYS;
+  flags_t : array [way_t] of boolean;
 
-  entry_t : record
-    ctx : ctx_t;
+  entry_t : record                       -- one word of a way SRAM
     tag : tag_t;
+    stamp : stamp_t;
     port : port_t;
   end;
 
@@ -39,49 +45,88 @@ type
     ctx : ctx_t;
     seq : seq_t;
     tag : tag_t;
+    stamp : stamp_t;
     port : port_t;
   end;
 
-  stage_t : record
+  s1_t : record                          -- input register
     full : boolean;
     event : event_t;
-    word : seq_t;                          -- expected-sequence SRAM read
-    ways : array [way_t] of entry_t;       -- outstanding table read, ACK only
-    stored : boolean;                      -- MSG: entry written at B0
-    way : way_t;                           -- MSG: way written at B0
-    claimed : array [way_t] of boolean;    -- ACK: way matched in B1
-    tick_after : boolean;                  -- reference applies a tick after this event
-    aged_count : 0..WAYS;                  -- entries that tick freed in the pipeline
+    word : seq_t;                        -- expected-sequence SRAM output
   end;
 
-  result_t : record
+  s2_t : record
     full : boolean;
-    ctx : ctx_t;
-    expected : seq_t;
+    event : event_t;
+    word : seq_t;                        -- s2_stored
+    known : boolean;                     -- s2_known
+    seq_bypass : boolean;                -- the message in S3 has this context
+    older_seq_bypass : boolean;          -- the message in S4 has this context
+    set_bypass : boolean;                -- the event in S3 (one set, so any event)
+    valid : flags_t;                     -- s2_table_valid
+    mark : flags_t;                      -- s2_table_mark
+  end;
+
+  s3_t : record
+    full : boolean;
+    event : event_t;
+    message : boolean;
+    ctx : ctx_t;                         -- s3_key, message only
+    expected : seq_t;                    -- s3_expected, message only
+    store : boolean;
+    way : way_t;                         -- store only
+    live : flags_t;                      -- ACK only
+    pend_hit : flags_t;                  -- ACK only
+    kept_mark : flags_t;                 -- ACK only
+  end;
+
+  s4_t : record
+    message : boolean;
+    ctx : ctx_t;                         -- message only
+    expected : seq_t;                    -- message only
+    store : boolean;
+    way : way_t;                         -- store only
+    free : flags_t;
+    live : flags_t;                      -- free only
+    marked : flags_t;                    -- free only
   end;
 
 var
   -- PIPELINE
-  b1 : stage_t;
-  b2 : stage_t;
-  b3 : result_t;          -- write-back one cycle ago
-  b4 : result_t;          -- write-back two cycles ago
+  s1 : s1_t;
+  s2 : s2_t;
+  s3 : s3_t;
+  s4 : s4_t;
 
   -- EXPECTED-SEQUENCE TABLE
   seq_word : array [ctx_t] of seq_t;
-  seq_valid : array [ctx_t] of boolean;
+  context_known : array [ctx_t] of boolean;
 
   -- OUTSTANDING TABLE
-  way_entry : array [way_t] of entry_t;
-  way_valid : array [way_t] of boolean;
-  way_marked : array [way_t] of boolean;
+  table_valid : flags_t;
+  table_mark : flags_t;
+  way_word : array [way_t] of entry_t;   -- SRAM contents
+  way_read : array [way_t] of entry_t;   -- SRAM outputs
+  pin_enable : flags_t;                  -- SRAM pins, registered a cycle ahead
+  pin_write : boolean;
+  pend_valid : boolean;                  -- one-entry write buffer
+  pend_way : way_t;
+  pend_data : entry_t;
+
+  -- ENTRY COUNTS AND AGEING
+  live_count : count_t;
+  marked_count : count_t;
+  tick_aged : count_t;
+  tick_wait : wait_t;
+  ref_aged : count_t;                    -- reference count of the tick one cycle ago
+  ref_aged_due : boolean;
 
   -- SEQUENTIAL REFERENCE
   ref_expected : array [ctx_t] of seq_t;
   ref_seq_valid : array [ctx_t] of boolean;
   ref_entry : array [way_t] of entry_t;
-  ref_valid : array [way_t] of boolean;
-  ref_marked : array [way_t] of boolean;
+  ref_valid : flags_t;
+  ref_marked : flags_t;
 
 function partner(port : port_t) : port_t;
 begin
@@ -116,19 +161,29 @@ end;
 
 function entry_matches(entry : entry_t; event : event_t) : boolean;
 begin
-  return entry.ctx = event.ctx & entry.tag = event.tag & entry.port = partner(event.port);
+  return entry.tag = event.tag & entry.port = partner(event.port);
 end;
 
-procedure clear_stage(var stage : stage_t);
-begin
-  undefine stage;
-  stage.full := false;
-end;
-
--- One event at a time, in arrival order.
-function reference_tick() : aged_t;
+function entry_of(event : event_t) : entry_t;
 var
-  count : aged_t;
+  entry : entry_t;
+begin
+  entry.tag := event.tag;
+  entry.stamp := event.stamp;
+  entry.port := event.port;
+  return entry;
+end;
+
+function same_entry(a : entry_t; b : entry_t) : boolean;
+begin
+  return a.tag = b.tag & a.stamp = b.stamp & a.port = b.port;
+end;
+
+-- Ages the reference table. The exempt way holds a message that the pipeline
+-- has placed but not yet stored, which the tick leaves unmarked.
+function reference_tick(exempt : boolean; exempt_way : way_t) : count_t;
+var
+  count : count_t;
 begin
   count := 0;
   for w : way_t do
@@ -137,256 +192,458 @@ begin
       ref_valid[w] := false;
       undefine ref_entry[w];
       undefine ref_marked[w];
-    elsif ref_valid[w] then
+    elsif ref_valid[w] & !(exempt & exempt_way = w) then
       ref_marked[w] := true;
     endif;
   endfor;
   return count;
 end;
 
+procedure clear_s1(var stage : s1_t);
+begin
+  undefine stage;
+  stage.full := false;
+end;
+
+procedure clear_s2(var stage : s2_t);
+begin
+  undefine stage;
+  stage.full := false;
+end;
+
+procedure clear_s3(var stage : s3_t);
+begin
+  undefine stage;
+  stage.full := false;
+  stage.message := false;
+  stage.store := false;
+end;
+
+procedure clear_s4(var stage : s4_t);
+begin
+  undefine stage;
+  stage.message := false;
+  stage.store := false;
+  for w : way_t do
+    stage.free[w] := false;
+  endfor;
+end;
+
 startstate "reset"
 begin
-  clear_stage(b1);
-  clear_stage(b2);
-  undefine b3;
-  b3.full := false;
-  undefine b4;
-  b4.full := false;
+  clear_s1(s1);
+  clear_s2(s2);
+  clear_s3(s3);
+  clear_s4(s4);
   for c : ctx_t do
-    seq_word[c] := 0;
-    seq_valid[c] := false;
+    undefine seq_word[c];
+    context_known[c] := false;
     undefine ref_expected[c];
     ref_seq_valid[c] := false;
   endfor;
   for w : way_t do
-    undefine way_entry[w];
-    way_valid[w] := false;
-    undefine way_marked[w];
+    table_valid[w] := false;
+    table_mark[w] := false;
+    undefine way_word[w];
+    undefine way_read[w];
+    pin_enable[w] := false;
     undefine ref_entry[w];
     ref_valid[w] := false;
     undefine ref_marked[w];
   endfor;
+  pin_write := false;
+  pend_valid := false;
+  undefine pend_way;
+  undefine pend_data;
+  live_count := 0;
+  marked_count := 0;
+  tick_aged := 0;
+  tick_wait := 0;
+  undefine ref_aged;
+  ref_aged_due := false;
 end;
 
 -- CLOCK EDGE
 
--- The rule computes every stage's cycle and then updates the registers and
--- tables as the clock edge at the end of the cycle would.
+-- The rule computes every stage's cycle from the registers and then updates
+-- the registers, SRAMs and flags as the clock edge at the end of the cycle
+-- would. The tick input is age_tick in this cycle.
 ruleset
   present : boolean; kind : kind_t; ctx : ctx_t; seq : seq_t; tag : tag_t;
-  port : port_t; tick : boolean; arbitrary_word : seq_t
+  stamp : stamp_t; port : port_t; tick : boolean; arbitrary_word : seq_t
 do
   rule "core_clk cycle"
-    (present | (kind = MSG & ctx = 0 & seq = 0 & tag = 0 & port = 0))
-    & (SEQUENCE_RUN -> (kind = MSG & tag = 0 & port = 0 & !tick))
-    & (!SEQUENCE_RUN -> (seq = 0 & ctx = 0 & (kind = MSG -> port = 0)))
+    (present | (kind = MSG & ctx = 0 & seq = 0 & tag = 0 & stamp = 0 & port = 0))
+    & (SEQUENCE_RUN -> (kind = MSG & tag = 0 & stamp = 0 & port = 0 & !tick))
+    & (!SEQUENCE_RUN -> (seq = 0 & ctx = 0 & (kind = MSG -> port = 0) & (kind = ACK -> stamp = 0)))
+    & (tick -> (AGEING & tick_wait = 0))
     & (RDW_OLD -> arbitrary_word = 0)
   ==>
   var
     event : event_t;
-    new_b1 : stage_t;
-    new_b3 : result_t;
+    new_s1 : s1_t;
+    new_s2 : s2_t;
+    new_s3 : s3_t;
+    new_s4 : s4_t;
+    expected : seq_t;
     class : class_t;
     ref_class : class_t;
-    expected : seq_t;
-    expected_valid : boolean;
-    matched : array [way_t] of boolean;   -- B2 acknowledgment's record
-    claimed : array [way_t] of boolean;   -- B1 acknowledgment frees this way
-    aged : array [way_t] of boolean;
-    aged_count : aged_t;
-    free : array [way_t] of boolean;
-    outcome : outcome_t;
-    ref_outcome : outcome_t;
+    hit : flags_t;
+    free : flags_t;                      -- s3_free
+    matched : boolean;
+    picked : entry_t;
+    current_valid : flags_t;
+    current_mark : flags_t;
+    lookup_valid : flags_t;
+    lookup_mark : flags_t;
+    table_full : boolean;
+    pend_valid_next : boolean;
+    s1_ack : boolean;
+    update_valid : boolean;
+    update_way : way_t;
+    free_way : way_t;
+    free_live : boolean;
+    free_marked : boolean;
+    free_aged : boolean;
+    live_left : count_t;
+    marked_left : count_t;
+    aged_next : count_t;
+    tick_count : count_t;
     found : boolean;
+    aged_flag : boolean;
   begin
+    clear_s1(new_s1);
+    clear_s2(new_s2);
+    clear_s3(new_s3);
+    clear_s4(new_s4);
+    s1_ack := s1.full & s1.event.kind = ACK;
+
+    -- S3: MATCH
+    -- The acknowledgment compares the way SRAM outputs, or the write buffer
+    -- where the lookup saw its way still there, masked by the flags of its
+    -- lookup. It is older than a tick in this cycle.
     for w : way_t do
-      matched[w] := false;
-      claimed[w] := false;
-      aged[w] := false;
+      hit[w] := false;
+      free[w] := false;
     endfor;
-    undefine new_b3;
-    new_b3.full := false;
-
-    -- B2 SEQUENCE COMPARE
-    if b2.full & b2.event.kind = MSG then
-      if b3.full & b3.ctx = b2.event.ctx then
-        expected := b3.expected;
-        expected_valid := true;
-      elsif b4.full & b4.ctx = b2.event.ctx then
-        expected := b4.expected;
-        expected_valid := true;
-      elsif seq_valid[b2.event.ctx] then
-        expected := b2.word;
-        expected_valid := true;
-      else
-        undefine expected;
-        expected_valid := false;
-      endif;
-      class := classify(expected_valid, expected, b2.event.seq);
-      new_b3.full := true;
-      new_b3.ctx := b2.event.ctx;
-      new_b3.expected := next_expected(class, expected, b2.event.seq);
-
-      ref_class := classify(ref_seq_valid[b2.event.ctx], ref_expected[b2.event.ctx], b2.event.seq);
-      assert class = ref_class "classification differs from the reference";
-      ref_expected[b2.event.ctx] := next_expected(ref_class, ref_expected[b2.event.ctx], b2.event.seq);
-      ref_seq_valid[b2.event.ctx] := true;
-      assert new_b3.expected = ref_expected[b2.event.ctx] "expected sequence differs from the reference";
-    endif;
-
-    -- B2 RECORD OR UNMATCHED COUNT, REFERENCE TABLE
-    if b2.full & b2.event.kind = ACK then
-      found := false;
+    if s3.full & s3.event.kind = ACK then
       for w : way_t do
-        if b2.claimed[w] then
-          found := true;
-          matched[w] := true;
+        if s3.live[w] then
+          if s3.pend_hit[w] then
+            hit[w] := entry_matches(pend_data, s3.event);
+          else
+            hit[w] := entry_matches(way_read[w], s3.event);
+          endif;
         endif;
       endfor;
-      outcome := found ? MATCHED : UNMATCHED;
+      free[0] := hit[0];
+      free[1] := hit[1] & !hit[0];
+      matched := hit[0] | hit[1];
 
       found := false;
       for w : way_t do
-        if !found & ref_valid[w] & entry_matches(ref_entry[w], b2.event) then
+        if !found & ref_valid[w] & entry_matches(ref_entry[w], s3.event) then
           found := true;
+          assert free[w] "acknowledgment matched a different way than the reference";
+          if s3.pend_hit[w] then
+            picked := pend_data;
+          else
+            picked := way_read[w];
+          endif;
+          assert same_entry(picked, ref_entry[w]) "record from a different message than the reference";
           ref_valid[w] := false;
           undefine ref_entry[w];
           undefine ref_marked[w];
-          for v : way_t do
-            assert matched[v] = (v = w) "record from a different entry than the reference";
-          endfor;
         endif;
       endfor;
-      ref_outcome := found ? MATCHED : UNMATCHED;
-      assert outcome = ref_outcome "acknowledgment outcome differs from the reference";
-    elsif b2.full then
-      found := false;
-      for w : way_t do
-        if !found & !ref_valid[w] then
-          found := true;
-          ref_valid[w] := true;
-          ref_entry[w].ctx := b2.event.ctx;
-          ref_entry[w].tag := b2.event.tag;
-          ref_entry[w].port := b2.event.port;
-          ref_marked[w] := false;
-          assert b2.stored & b2.way = w "message stored in a different way than the reference";
-        endif;
-      endfor;
-      assert found | !b2.stored "message stored where the reference counts table_full";
-    endif;
+      assert matched = found "acknowledgment outcome differs from the reference";
 
-    if b2.full & b2.tick_after then
-      assert reference_tick() = b2.aged_count "aged count differs from the reference";
+      for w : way_t do
+        new_s4.free[w] := free[w];
+        new_s4.live[w] := !(tick & s3.kept_mark[w]);
+        new_s4.marked[w] := tick | s3.kept_mark[w];
+      endfor;
     endif;
-
-    -- B1 ACKNOWLEDGMENT MATCH
-    -- The match is decided on the SRAM output in B1 and frees the way at the
-    -- end of B1, because the message in B0 and a tick in this cycle are
-    -- younger and must already see the way as free. A free at the end of B2
-    -- would clear the entry that such a message has just written there.
-    if b1.full & b1.event.kind = ACK then
-      found := false;
-      for w : way_t do
-        if !found & way_valid[w] & entry_matches(b1.ways[w], b1.event) then
-          found := true;
-          claimed[w] := true;
-        endif;
-      endfor;
-      b1.claimed := claimed;
-    endif;
-
-    -- AGE TICK
-    if tick then
-      for w : way_t do
-        aged[w] := way_valid[w] & way_marked[w] & !claimed[w];
-      endfor;
-      aged_count := 0;
-      for w : way_t do
-        if aged[w] then
-          aged_count := aged_count + 1;
-        endif;
-      endfor;
-      if b1.full then
-        b1.tick_after := true;
-        b1.aged_count := aged_count;
-      else
-        assert reference_tick() = aged_count "aged count differs from the reference";
+    if s3.message then
+      new_s4.message := true;
+      new_s4.ctx := s3.ctx;
+      new_s4.expected := s3.expected;
+      new_s4.store := s3.store;
+      if s3.store then
+        new_s4.way := s3.way;
       endif;
     endif;
 
-    -- B0 EVENT AND TABLE READ OR WRITE
-    clear_stage(new_b1);
+    -- REFERENCE TICK
+    if tick then
+      if s3.message & s3.store & LATE_MARK then
+        tick_count := reference_tick(true, s3.way);
+      else
+        tick_count := reference_tick(false, 0);
+      endif;
+    endif;
+
+    -- S2: SEQUENCE CHECK
+    if s2.full & s2.event.kind = MSG then
+      if s2.seq_bypass then
+        expected := s3.expected;
+      elsif s2.older_seq_bypass then
+        expected := s4.expected;
+      elsif s2.known then
+        expected := s2.word;
+      endif;
+      class := classify(s2.known, expected, s2.event.seq);
+      new_s3.message := true;
+      new_s3.ctx := s2.event.ctx;
+      new_s3.expected := next_expected(class, expected, s2.event.seq);
+
+      ref_class := classify(ref_seq_valid[s2.event.ctx], ref_expected[s2.event.ctx], s2.event.seq);
+      assert class = ref_class "classification differs from the reference";
+      ref_expected[s2.event.ctx] := next_expected(ref_class, ref_expected[s2.event.ctx], s2.event.seq);
+      ref_seq_valid[s2.event.ctx] := true;
+      assert new_s3.expected = ref_expected[s2.event.ctx] "expected sequence differs from the reference";
+    endif;
+
+    -- S2: TABLE LOOKUP
+    -- The flags come from S1 with the update and tick of that cycle. The
+    -- updates of the events now in S3 and S4 are forwarded, then this
+    -- cycle's tick acts, then the free of the acknowledgment in S3.
+    pend_valid_next := false;
+    if s2.full then
+      for w : way_t do
+        current_valid[w] := s2.valid[w];
+        current_mark[w] := s2.mark[w];
+        if s4.free[w] then
+          current_valid[w] := false;
+          current_mark[w] := false;
+        endif;
+        if s4.store then
+          if s4.way = w then
+            current_valid[w] := true;
+            current_mark[w] := false;
+          endif;
+        endif;
+        if s2.set_bypass & s3.store then
+          if s3.way = w then
+            current_valid[w] := true;
+            current_mark[w] := false;
+          endif;
+        endif;
+        if tick then
+          lookup_mark[w] := current_valid[w];
+          lookup_valid[w] := current_valid[w] & !current_mark[w];
+        else
+          lookup_mark[w] := current_mark[w];
+          lookup_valid[w] := current_valid[w];
+        endif;
+        if s2.set_bypass & free[w] then
+          lookup_valid[w] := false;
+          lookup_mark[w] := false;
+        endif;
+      endfor;
+
+      if s2.event.kind = MSG then
+        table_full := lookup_valid[0] & lookup_valid[1];
+        new_s3.store := !table_full;
+        pend_valid_next := !table_full;
+        if !table_full then
+          new_s3.way := lookup_valid[0] ? 1 : 0;
+
+          found := false;
+          for w : way_t do
+            if !found & !ref_valid[w] then
+              found := true;
+              assert new_s3.way = w "message placed in a different way than the reference";
+              ref_valid[w] := true;
+              ref_entry[w] := entry_of(s2.event);
+              ref_marked[w] := false;
+            endif;
+          endfor;
+          assert found "message placed where the reference counts table_full";
+        else
+          for w : way_t do
+            assert ref_valid[w] "table_full where the reference has a free way";
+          endfor;
+        endif;
+      else
+        pend_valid_next := pend_valid;
+        for w : way_t do
+          new_s3.live[w] := lookup_valid[w];
+          new_s3.pend_hit[w] := pend_valid & pend_way = w;
+          -- A message in S3 is stored unmarked, even when this tick marks it here.
+          new_s3.kept_mark[w] := lookup_mark[w];
+          if s2.set_bypass & s3.store then
+            if s3.way = w then
+              new_s3.kept_mark[w] := false;
+            endif;
+          endif;
+        endfor;
+      endif;
+    endif;
+
+    -- S1: SEQUENCE BYPASS FLAGS AND TABLE FLAGS
+    update_valid := s4.store | s4.free[0] | s4.free[1];
+    if s4.store then
+      update_way := s4.way;
+    else
+      update_way := s4.free[1] ? 1 : 0;
+    endif;
+    if s1.full then
+      new_s2.full := true;
+      new_s2.event := s1.event;
+      if !isundefined(s1.word) then
+        new_s2.word := s1.word;
+      endif;
+      new_s2.seq_bypass := s2.full & s2.event.kind = MSG & s2.event.ctx = s1.event.ctx;
+      new_s2.older_seq_bypass := s3.message & s3.ctx = s1.event.ctx;
+      new_s2.known := context_known[s1.event.ctx] | new_s2.seq_bypass;
+      new_s2.set_bypass := s2.full;
+      for w : way_t do
+        if update_valid & update_way = w then
+          new_s2.valid[w] := s4.store;
+          new_s2.mark[w] := s4.store & tick;
+        elsif tick then
+          new_s2.valid[w] := table_valid[w] & !table_mark[w];
+          new_s2.mark[w] := table_valid[w];
+        else
+          new_s2.valid[w] := table_valid[w];
+          new_s2.mark[w] := table_mark[w];
+        endif;
+      endfor;
+    endif;
+
+    -- B0: EVENT TAKEN, SEQUENCE READ
     if present then
       event.kind := kind;
       event.ctx := ctx;
       event.seq := seq;
       event.tag := tag;
+      event.stamp := stamp;
       event.port := port;
-      new_b1.full := true;
-      new_b1.event := event;
-      new_b1.tick_after := false;
-      if !RDW_OLD & b2.full & b2.event.ctx = ctx then
-        new_b1.word := arbitrary_word;
-      else
-        new_b1.word := seq_word[ctx];
-      endif;
-      if kind = ACK then
-        for w : way_t do
-          if way_valid[w] then
-            new_b1.ways[w] := way_entry[w];
-          endif;
-        endfor;
-      else
-        for w : way_t do
-          free[w] := !way_valid[w] | claimed[w] | aged[w];
-        endfor;
-        new_b1.stored := false;
-        for w : way_t do
-          if !new_b1.stored & free[w] then
-            new_b1.stored := true;
-            new_b1.way := w;
-          endif;
-        endfor;
+      new_s1.full := true;
+      new_s1.event := event;
+      -- The message in S2 writes at the same edge, and its bypass covers this read.
+      if kind = MSG then
+        if !RDW_OLD & new_s3.message & new_s3.ctx = ctx then
+          new_s1.word := arbitrary_word;
+        elsif context_known[ctx] then
+          new_s1.word := seq_word[ctx];
+        endif;
       endif;
     endif;
 
-    -- CLOCK EDGE
-    if new_b3.full then
-      seq_word[new_b3.ctx] := new_b3.expected;
-      seq_valid[new_b3.ctx] := true;
+    -- S4: FLAG UPDATE AND ENTRY COUNTS
+    free_way := s4.free[1] ? 1 : 0;
+    free_live := false;
+    free_marked := false;
+    free_aged := false;
+    if s4.free[0] | s4.free[1] then
+      free_live := s4.live[free_way] & !s4.marked[free_way];
+      free_marked := s4.live[free_way] & s4.marked[free_way];
+      free_aged := !s4.live[free_way];
     endif;
+    assert !(s4.free[0] & s4.free[1]) "two ways freed at once";
+    assert !(free_aged & tick_aged = 0) "aged entry freed without a tick before it";
+    live_left := live_count - (free_live ? 1 : 0);
+    marked_left := marked_count - (free_marked ? 1 : 0);
+    aged_next := tick_aged - (free_aged ? 1 : 0);
+    if ref_aged_due then
+      assert aged_next = ref_aged "aged count differs from the reference";
+    else
+      assert aged_next = 0 "aged count without a tick";
+    endif;
+    if tick then
+      live_count := 0;
+      marked_count := live_left + (s4.store ? 1 : 0);
+      tick_aged := marked_left;
+      ref_aged := tick_count;
+      ref_aged_due := true;
+      tick_wait := TICK_GAP - 1;
+    else
+      live_count := live_left + (s4.store ? 1 : 0);
+      marked_count := marked_left;
+      tick_aged := 0;
+      undefine ref_aged;
+      ref_aged_due := false;
+      if tick_wait > 0 then
+        tick_wait := tick_wait - 1;
+      endif;
+    endif;
+
     for w : way_t do
-      if claimed[w] | aged[w] then
-        way_valid[w] := false;
-        undefine way_entry[w];
-        undefine way_marked[w];
-      elsif tick & way_valid[w] then
-        way_marked[w] := true;
+      if update_valid & update_way = w then
+        table_valid[w] := s4.store;
+        table_mark[w] := s4.store & tick;
+      elsif tick then
+        aged_flag := table_valid[w] & table_mark[w];
+        table_mark[w] := table_valid[w];
+        table_valid[w] := table_valid[w] & !aged_flag;
       endif;
     endfor;
-    if new_b1.full & kind = MSG & new_b1.stored then
-      way_entry[new_b1.way].ctx := ctx;
-      way_entry[new_b1.way].tag := tag;
-      way_entry[new_b1.way].port := port;
-      way_valid[new_b1.way] := true;
-      way_marked[new_b1.way] := false;
+
+    -- CLOCK EDGE: SEQUENCE TABLE
+    if new_s3.message then
+      seq_word[new_s3.ctx] := new_s3.expected;
+      context_known[new_s3.ctx] := true;
     endif;
-    b4 := b3;
-    b3 := new_b3;
-    b2 := b1;
-    b1 := new_b1;
+
+    -- CLOCK EDGE: WAY SRAMS AND WRITE BUFFER
+    -- The pins of this cycle act, and the next cycle's are registered: an
+    -- acknowledgment in S1 reads both ways, else the buffer is written.
+    for w : way_t do
+      if pin_enable[w] & pin_write then
+        way_word[w] := pend_data;
+        undefine way_read[w];
+      elsif pin_enable[w] & !isundefined(way_word[w].tag) then
+        way_read[w] := way_word[w];
+      else
+        undefine way_read[w];
+      endif;
+    endfor;
+    if s2.full & s2.event.kind = MSG then
+      if new_s3.store then
+        pend_way := new_s3.way;
+        pend_data := entry_of(s2.event);
+      else
+        undefine pend_way;
+        undefine pend_data;
+      endif;
+    elsif !pend_valid_next then
+      undefine pend_way;
+      undefine pend_data;
+    endif;
+    pend_valid := pend_valid_next;
+    for w : way_t do
+      pin_enable[w] := s1_ack | (pend_valid_next & pend_way = w);
+    endfor;
+    pin_write := !s1_ack;
+
+    -- CLOCK EDGE: PIPELINE
+    if new_s3.message | (s2.full & s2.event.kind = ACK) then
+      new_s3.full := true;
+      new_s3.event := s2.event;
+    endif;
+    s4 := new_s4;
+    s3 := new_s3;
+    s2 := new_s2;
+    s1 := new_s1;
   endrule;
 endruleset;
 
 -- PROPERTIES
 
--- With the pipeline drained the tables must hold the reference state.
+invariant "entry counts follow the flags"
+  live_count = (table_valid[0] & !table_mark[0] ? 1 : 0) + (table_valid[1] & !table_mark[1] ? 1 : 0)
+  & marked_count = (table_valid[0] & table_mark[0] ? 1 : 0) + (table_valid[1] & table_mark[1] ? 1 : 0);
+
+-- With the pipeline and the write buffer drained the tables must hold the
+-- reference state.
 invariant "drained tables equal the reference"
-  (!b1.full & !b2.full) ->
+  (!s1.full & !s2.full & !s3.full & !s4.store & !s4.free[0] & !s4.free[1] & !pend_valid) ->
     forall c : ctx_t do
-      seq_valid[c] = ref_seq_valid[c] & (seq_valid[c] -> seq_word[c] = ref_expected[c])
+      context_known[c] = ref_seq_valid[c] & (context_known[c] -> seq_word[c] = ref_expected[c])
     endforall
     & forall w : way_t do
-      way_valid[w] = ref_valid[w]
-      & (way_valid[w] -> (way_entry[w] = ref_entry[w] & way_marked[w] = ref_marked[w]))
+      table_valid[w] = ref_valid[w]
+      & (table_valid[w] -> (same_entry(way_word[w], ref_entry[w]) & table_mark[w] = ref_marked[w]))
     endforall;

@@ -10,7 +10,8 @@ MODEL_RUNS := \
   link_replay_errors:link_replay:MAX_ERRORS=4 \
   bank_pipe_sequence:bank_pipe: \
   bank_pipe_sequence_any_read:bank_pipe:RDW_OLD=false \
-  bank_pipe_table:bank_pipe:SEQUENCE_RUN=false
+  bank_pipe_table:bank_pipe:SEQUENCE_RUN=false,AGEING=false \
+  bank_pipe_ageing:bank_pipe:SEQUENCE_RUN=false,STAMPS=1
 
 .PHONY: model
 model:

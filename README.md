@@ -102,9 +102,12 @@ flops. The figures come from `scripts/measure.py` on the routed layouts
   about 18,000 buffers on nets into and over the partitions.
 - DRC runs on a sample of windows (36 of 96 in the partition, 273 of 1,363 at
   the top).
-- The link model's tap-outage case has no rule in the specification yet
-  (`tests/cases/model_counterexamples.txt`), and the bank model's structure
-  differs from the RTL pipeline.
+- A loss of 64 or more LTPs at one port alone, with the link's own receiver
+  unaffected, costs a whole turn of 256 LTPs and counts no gap (FPC
+  interface, Loss at the tap).
+- The bank model follows the RTL pipeline, with one set of two ways and
+  ticks at least 2 cycles apart. Its case of a tick 3 cycles after a message
+  is taken has no directed test yet.
 - Shift mode's false hold on the resets assumes that the tester changes them
   only while scan_clk is stopped.
 
