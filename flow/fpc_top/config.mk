@@ -90,6 +90,10 @@ export FPC_CLOCK_ROOTS = core_clk:u_core_clk_mux pclk:u_pclk_mux
 export FPC_PORT_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export PLACE_DENSITY = 0.50
 export HOLD_SLACK_MARGIN = 15
+# r07 missed setup by 4.9 ps on a bank path and the slew limit by 46 ps on one long repair
+# net, which the flow read as met: repair aims 15 ps and 15% inside the limits.
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 15
 export TNS_END_PERCENT = 100
 # The placed view of the timing report (make fpc_top-timing) takes the clock arrivals that
 # the tree will give the SRAMs and the partitions, and repairs a copy of the placement first.
