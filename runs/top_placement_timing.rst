@@ -131,3 +131,27 @@ Not checked
 - The latencies are SS values and OpenSTA sets one value for every corner. Hold in this view
   reads -24.5 ps at FF, against +6.6 ps routed, so the view predicts setup only.
 - The view was not tried on the partition, and the flow files were not changed.
+
+The view on r08
+---------------
+
+The proposal went into ``flow/scripts/report_timing.tcl`` and
+``constraints/fpc_top_pretree.sdc``. r08 differs from r06 in its grid, in the router's noise
+cure (off) and in the flow's setup margin of 15 ps, which the view's repair now takes too.
+``make fpc_top-timing STAGE=3_place`` against the whole sign-off's slack group of r08
+(``build/signoff/fpc_top_r08_timing``), setup at SS:
+
+===================================  ===============  ==============  ==========
+Group                                Placed view      Routed r08      Off by
+===================================  ===============  ==============  ==========
+core_clk                             -5.4 ps          +41.2 ps        46.6 ps
+Reset bounds into ``u_port*/rst_n``  -63.2 ps         +42.9 ps        106.1 ps
+===================================  ===============  ==============  ==========
+
+On r08 the view reads 6.3% of the period under the routed core_clk slack, against 0.3% on r06,
+and so misses the 5% aim. Without the flow's margin in the view's repair it read -30.5 ps.
+The reset bounds are the worst end of the view. The repair of the placed copy does not
+rebuild the 20-buffer ``rst_n`` net to the partitions, which the repair after the tree does,
+and that gap alone is 106 ps. The view therefore still ranks ideas on core_clk paths to
+within about 50 ps, and not on the reset bounds. The latency offsets were not measured again
+on r08's tree.

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # The flow's first setup repair comes after the tree, so the placed view repairs this
 # session's copy first. It is never written back.
 if {$placed} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
   detailed_placement
   estimate_parasitics -placement
 }
