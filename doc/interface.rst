@@ -529,8 +529,27 @@ At each tick, an entry that was already marked is freed and counted in
 unmarked. Software sets the tick period longer than the largest latency to be
 measured. An entry survives at least one and at most two tick periods.
 ``AGED_OUT`` is counted at the tick from counts of live and marked entries,
-and can lag it by up to 256 cycles (about 3 in this design). In a cycle with a tick, an acknowledgment is matched before the tick
-acts, and a message is stored after it, unmarked.
+and can lag it by up to 256 cycles (about 3 in this design).
+
+The ticks have a fixed phase. A write that sets the enable bit while it is
+clear starts the tick count. We number the core_clk rising edges after the
+pclk edge that completes the write from 1. The first tick is in the cycle
+that starts at edge ``2^(shift + 10) + 3``, and the next ones follow every
+``2^(shift + 10)`` cycles. Where edge 1 falls within the resolving time of
+the request's synchroniser, the ticks come one cycle later. In scan mode one
+clock drives both sides, so the cycle is exact. The rule assumes that no
+other command is in flight from pclk to core_clk, because the copy of
+``AGE_CTRL`` waits for a counter or status read, or an earlier copy, to
+finish. A write that leaves the enable bit set does not restart the count,
+and a new shift then applies to the running count. A write that clears the
+bit stops the ticks after the same delay.
+
+Each event meets the ticks in one cycle of its bank. Without contention in
+the crossbar this is 6 cycles after the event's stamp, and the crossbar's
+queues can add up to 51 cycles. In the cycle of a tick, an acknowledgment is
+matched and a message chooses its way before the tick acts, and the message
+is stored after the tick, unmarked. A message of the cycle before is stored
+in the tick's cycle and marked by it.
 
 Latency record
 ~~~~~~~~~~~~~~
@@ -565,6 +584,9 @@ Latency record
      - Zero
 
 Core time is a 32-bit counter of core_clk cycles from the end of ``rst_n``.
+It reads 1 in the cycle after the third core_clk rising edge after ``rst_n``
+rises, or the fourth where the reset synchroniser resolves late. In scan
+mode the synchroniser is bypassed, and it reads 1 after the first edge.
 The crossbar stamps each event with it in the cycle it takes the event from
 the partition.
 
