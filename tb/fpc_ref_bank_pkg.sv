@@ -12,6 +12,8 @@
 // that it can see breaking these rules in "ambiguous", and the bench fails on
 // them. The directed cases in which a bank sees events a cycle or two apart
 // are laid out so that every order open to the crossbar gives one outcome.
+// Ageing ticks sit at known core times, so an entry's life is exact once its
+// stamp is, and the window of its stamp gives the window of its end.
 package fpc_ref_bank_pkg;
 
   // COUNTER INDICES
@@ -29,6 +31,11 @@ package fpc_ref_bank_pkg;
 
   localparam int NUM_BANKS = 4;
   localparam int NUM_SETS  = 256;
+
+  // An event that meets no other in the crossbar is in its bank's cycle
+  // 6 cycles after its stamp. The queues can add up to 51 cycles.
+  localparam int HANDLE_DELAY = 6;
+  localparam int QUEUE_DELAY  = 51;
 
   function automatic string counter_name(int index);
     case (index)
@@ -62,6 +69,7 @@ package fpc_ref_bank_pkg;
     longint      stamp_min;
     longint      stamp_max;
     bit          isolated;                  // alone on an idle crossbar, tail in a known place
+    longint      released;                  // bench's core count at the LTP end
   } bank_event_t;
 
   function automatic bit [3:0] event_opcode(bit [159:0] data);
@@ -100,6 +108,8 @@ package fpc_ref_bank_pkg;
     longint    ack_max;
     bit        send_isolated;
     bit        ack_isolated;
+    longint    send_released;
+    longint    ack_released;
   } record_t;
 
   function automatic string record_text(record_t record);
@@ -138,6 +148,7 @@ package fpc_ref_bank_pkg;
     longint    stamp_min;
     longint    stamp_max;
     bit        isolated;
+    longint    released;
   } entry_t;
 
   class fpc_bank_model;
@@ -150,8 +161,11 @@ package fpc_ref_bank_pkg;
     int           ambiguous;
     string        ambiguity;
 
-    // Ageing, as windows of core time. age_period is 0 while ageing is off.
+    // Ageing: ticks in the cycles first_tick + k * age_period of the core
+    // time, with first_tick known to a window. age_period is 0 while ageing is off.
     longint       age_period;
+    longint       first_tick_min;
+    longint       first_tick_max;
 
     function new(int index);
       this.index = index;
@@ -168,6 +182,8 @@ package fpc_ref_bank_pkg;
       records.delete();
       ambiguous = 0;
       age_period = 0;
+      first_tick_min = 0;
+      first_tick_max = 0;
     endfunction
 
     function void flag(string text);
@@ -198,21 +214,46 @@ package fpc_ref_bank_pkg;
     endfunction
 
     // AGEING
-    // An entry lives more than one and at most two tick periods. Entries
-    // that are surely gone by "now" are freed; an access in between is ambiguous.
+    // The first tick after an entry's cycle marks it and the next one frees
+    // it. An event in a tick's own cycle still finds the entry that the tick
+    // frees, and a message stored in that cycle is not marked by it.
+    function longint free_tick(longint handled, longint first_tick);
+      longint marked = first_tick;
+      if (handled >= first_tick) marked = first_tick + ((handled - first_tick) / age_period + 1) * age_period;
+      return marked + age_period;
+    endfunction
+
+    function longint handled_min(longint stamp_min);
+      return stamp_min + HANDLE_DELAY;
+    endfunction
+
+    function longint handled_max(longint stamp_max, bit isolated);
+      return stamp_max + HANDLE_DELAY + (isolated ? 0 : QUEUE_DELAY);
+    endfunction
+
+    function longint free_earliest(entry_t entry);
+      return free_tick(handled_min(entry.stamp_min), first_tick_min);
+    endfunction
+
+    function longint free_latest(entry_t entry);
+      return free_tick(handled_max(entry.stamp_max, entry.isolated), first_tick_max);
+    endfunction
+
+    // Entries whose last tick surely came before the cycle "now" are freed.
     function void expire(longint now);
       if (age_period == 0) return;
       foreach (table_entry[i, j]) begin
-        if (table_entry[i][j].valid && now > table_entry[i][j].stamp_max + 2 * age_period) begin
+        if (table_entry[i][j].valid && now > free_latest(table_entry[i][j])) begin
           table_entry[i][j].valid = 1'b0;
           counters[CNT_AGED_OUT]++;
         end
       end
     endfunction
 
-    function bit entry_uncertain(entry_t entry, longint now_max);
-      if (age_period == 0) return 1'b0;
-      return now_max > entry.stamp_min + age_period;
+    // 1 if the entry may or may not be gone for an event in cycles low to high.
+    function bit entry_uncertain(entry_t entry, longint low, longint high);
+      if (age_period == 0 || !entry.valid) return 1'b0;
+      return high > free_earliest(entry) && low <= free_latest(entry);
     endfunction
 
     // One event in the order the bank takes it.
@@ -221,9 +262,11 @@ package fpc_ref_bank_pkg;
       bit [15:0] tag = event_tag(bank_event.data);
       bit [3:0]  opcode = event_opcode(bank_event.data);
       bit [7:0]  set = set_of(context_id, tag);
+      longint    low = handled_min(bank_event.stamp_min);
+      longint    high = handled_max(bank_event.stamp_max, bank_event.isolated);
       int        way;
 
-      expire(bank_event.stamp_min);
+      expire(low);
       counters[CNT_EVENTS]++;
 
       // Message: sequence check, then store
@@ -234,11 +277,11 @@ package fpc_ref_bank_pkg;
         for (int w = 1; w >= 0; w--) begin
           if (!table_entry[set][w].valid) way = w;
         end
+        for (int w = 0; w < 2; w++) begin
+          if (entry_uncertain(table_entry[set][w], low, high))
+            flag($sformatf("bank %0d set %0d way %0d: a message may find the entry aged", index, set, w));
+        end
         if (way < 0) begin
-          for (int w = 0; w < 2; w++) begin
-            if (entry_uncertain(table_entry[set][w], bank_event.stamp_max))
-              flag($sformatf("bank %0d set %0d: full set holds an entry that may have aged", index, set));
-          end
           counters[CNT_TABLE_FULL]++;
           return;
         end
@@ -250,6 +293,7 @@ package fpc_ref_bank_pkg;
         table_entry[set][way].stamp_min = bank_event.stamp_min;
         table_entry[set][way].stamp_max = bank_event.stamp_max;
         table_entry[set][way].isolated = bank_event.isolated;
+        table_entry[set][way].released = bank_event.released;
         return;
       end
 
@@ -260,7 +304,7 @@ package fpc_ref_bank_pkg;
         if (entry.valid && entry.context_id == context_id && entry.tag == tag &&
             entry.port == (bank_event.port[2:0] ^ 3'd4)) begin
           record_t record;
-          if (entry_uncertain(entry, bank_event.stamp_max))
+          if (entry_uncertain(entry, low, high))
             flag($sformatf("bank %0d set %0d: acknowledgment may find its message aged", index, set));
           table_entry[set][w].valid = 1'b0;
           record.tag = tag;
@@ -277,6 +321,8 @@ package fpc_ref_bank_pkg;
           record.ack_max = bank_event.stamp_max;
           record.send_isolated = entry.isolated;
           record.ack_isolated = bank_event.isolated;
+          record.send_released = entry.released;
+          record.ack_released = bank_event.released;
           records.push_back(record);
           counters[CNT_RECORDS]++;
           return;
@@ -317,8 +363,12 @@ package fpc_ref_bank_pkg;
       bank[bank_of(event_context(bank_event.data))].take(bank_event);
     endfunction
 
-    function void set_ageing(longint period);
-      for (int b = 0; b < NUM_BANKS; b++) bank[b].age_period = period;
+    function void set_ageing(longint period, longint first_min = 0, longint first_max = 0);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bank[b].age_period = period;
+        bank[b].first_tick_min = first_min;
+        bank[b].first_tick_max = first_max;
+      end
     endfunction
 
     function void expire(longint now);

@@ -188,8 +188,10 @@ module fpc_top_tb;
   bit        port_blind [PORTS];            // the port takes nothing now, so the model sees nothing
   bit        port_rate [PORTS];             // the clock that the bench drives flits on
   bit        isolated_send;                 // events released now are lone packets on an idle crossbar
+  int        exact_latency = -1;            // stamp minus the core count at the LTP end, once measured
   bit        corrupt_next [PORTS];          // the next LTP goes out with a bad CRC-14
   bit        rx_stop [PORTS];
+  bit        core_stop;                     // holds core_clk low while scan_clk runs the design
   bit        feed_banks = 1'b1;
 
   // FAILURES
@@ -203,6 +205,8 @@ module fpc_top_tb;
   endfunction
 
   // CLOCKS
+  // A stopped clock's generator waits for the restart, because its idle
+  // time steps alone cost the simulator more than the design's core clock.
   initial begin
     realtime next_edge;
     core_clk = 1'b0;
@@ -211,7 +215,11 @@ module fpc_top_tb;
     forever begin
       next_edge += core_ns / 2.0;
       #(next_edge - $realtime);
-      core_clk = ~core_clk;
+      core_clk = core_stop ? 1'b0 : ~core_clk;
+      if (core_stop) begin
+        wait (!core_stop);
+        next_edge = $realtime;
+      end
     end
   end
 
@@ -222,6 +230,7 @@ module fpc_top_tb;
       forever begin
         #(RX_HI_NS / 2.0);
         rx_hi[p] = rx_stop[p] ? 1'b0 : ~rx_hi[p];
+        if (rx_stop[p]) wait (!rx_stop[p]);
       end
     end
 
@@ -231,6 +240,7 @@ module fpc_top_tb;
       forever begin
         #(RX_LO_NS / 2.0);
         rx_lo[p] = rx_stop[p] ? 1'b0 : ~rx_lo[p];
+        if (rx_stop[p]) wait (!rx_stop[p]);
       end
     end
   end
@@ -274,7 +284,8 @@ module fpc_top_tb;
   end
 
   // APB REQUESTER
-  int apb_wait_limit = 300;                 // pclk cycles, well past the 1024-cycle status timeout
+  int     apb_wait_limit = 300;             // pclk cycles, well past the 1024-cycle status timeout
+  longint apb_done_count;                   // core edges up to and at the edge that ended the last transfer
 
   task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
                               output bit [31:0] read_data, output bit error, output int waits);
@@ -289,7 +300,15 @@ module fpc_top_tb;
     waits = 0;
     forever begin
       @(posedge apb_clock);
-      if (apb_pready === 1'b1) break;
+      if (apb_pready === 1'b1) begin
+        fork
+          begin
+            #0.001;
+            apb_done_count = core_now;
+          end
+        join_none
+        break;
+      end
       if (apb_pready !== 1'b0) fail($sformatf("apb_pready unknown at 0x%03h", address));
       waits++;
       if (waits > apb_wait_limit) begin
@@ -344,6 +363,25 @@ module fpc_top_tb;
   task automatic write_port_rate(bit [7:0] value);
     apb_write(12'h008, {24'd0, value});
     for (int p = 0; p < PORTS; p++) probe_rate[p] = value[p];
+  endtask
+
+  // A write that sets the enable starts the tick count. The first tick is
+  // in the cycle that starts at the (period + 3)rd core edge after the pclk
+  // edge that ends the write, or one edge later where the synchroniser
+  // resolves late, and the core time lags the bench's count as above. In
+  // scan mode one clock runs both sides and no reset synchroniser is used,
+  // so the cycle is exact. The command channel must be idle for this, so
+  // the write waits out any access before it.
+  task automatic write_age_ctrl(bit [31:0] value);
+    longint period = longint'(1) << (value[4:0] + 10);
+    longint first;
+    repeat (6) @(posedge apb_clock);
+    apb_write(12'h010, value);
+    first = apb_done_count + period + 3;
+    if (verbose) $display("%0.1f ns: AGE_CTRL 0x%03h, first tick at core count %0d", $realtime, value, first);
+    if (!value[8]) banks.set_ageing(0);
+    else if (scan_mode) banks.set_ageing(period, first, first);
+    else banks.set_ageing(period, first - TIME_OFFSET_MAX, first + 1 - TIME_OFFSET_MIN);
   endtask
 
   // PACKETS
@@ -433,6 +471,11 @@ module fpc_top_tb;
       bank_event.stamp_min = core_now + (port_rate[port] ? 2 : 1) * STAMP_MIN;
       bank_event.stamp_max = core_now + (port_rate[port] ? 2 : 1) * STAMP_MAX;
       bank_event.isolated = isolated_send && !port_rate[port];
+      bank_event.released = core_now;
+      if (bank_event.isolated && exact_latency >= 0) begin
+        bank_event.stamp_min = core_now + exact_latency;
+        bank_event.stamp_max = core_now + exact_latency;
+      end
       if (verbose) $display("%0.1f ns: port %0d event 0x%040h", $realtime, port, bank_event.data);
       if (!feed_banks) continue;
       banks.take(bank_event);
@@ -621,8 +664,8 @@ module fpc_top_tb;
         send_offset_max = send - record.send_min > send_offset_max ? send - record.send_min : send_offset_max;
         ack_offset_min = ack_time - record.ack_min < ack_offset_min ? ack_time - record.ack_min : ack_offset_min;
         ack_offset_max = ack_time - record.ack_min > ack_offset_max ? ack_time - record.ack_min : ack_offset_max;
-        if (record.send_isolated) note_isolated(send - record.send_min + STAMP_MIN);
-        if (record.ack_isolated) note_isolated(ack_time - record.ack_min + STAMP_MIN);
+        if (record.send_isolated) note_isolated(send - record.send_released);
+        if (record.ack_isolated) note_isolated(ack_time - record.ack_released);
         break;
       end
     end
@@ -683,7 +726,10 @@ module fpc_top_tb;
     for (int b = 0; b < BANKS; b++) ready_mode[b] = 0;
     core_cycles(40);
     banks.expire(core_now - TIME_OFFSET_MAX);
-    if (banks.ambiguous() != 0) fail($sformatf("traffic left %0d outcomes to arbitration", banks.ambiguous()));
+    if (banks.ambiguous() != 0) begin
+      for (int b = 0; b < BANKS; b++) if (banks.bank[b].ambiguous != 0) $display("bank %0d: %s", b, banks.bank[b].ambiguity);
+      fail($sformatf("traffic left %0d outcomes to arbitration", banks.ambiguous()));
+    end
     for (int b = 0; b < BANKS; b++) check_bank_counters(b, all_counters);
   endtask
 
@@ -993,8 +1039,7 @@ module fpc_top_tb;
     wait_quiet(100);
 
     // ageing: a tick every 1024 cycles, so an entry lives 1024 to 2048 cycles
-    apb_write(12'h010, 32'h0000_0100);
-    banks.set_ageing(1024);
+    write_age_ctrl(32'h0000_0100);
     core_cycles(20);
     for (int b = 0; b < BANKS; b++) begin
       bit [9:0] context_id = context_for(b, 100 + b);
@@ -1013,8 +1058,7 @@ module fpc_top_tb;
     // a late acknowledgment finds nothing
     foreach (aged[i]) send_ack(i ^ 4, aged[i], tags[tags.size() - BANKS + i]);
     wait_quiet(100);
-    apb_write(12'h010, 32'h0000_000a);
-    banks.set_ageing(0);
+    write_age_ctrl(32'h0000_000a);
     check_all_banks();
   endtask
 
@@ -1027,8 +1071,7 @@ module fpc_top_tb;
 
     enable_ports(8'hff);
     start_traffic(8'hff);
-    apb_write(12'h010, 32'h0000_0100);
-    banks.set_ageing(1024);
+    write_age_ctrl(32'h0000_0100);
     start = core_now;
     while (core_now < start + 1024 - 740) core_cycles(1);
 
@@ -1613,6 +1656,104 @@ module fpc_top_tb;
     wait_quiet(20);
     for (int p = 0; p < PORTS; p += 3) check_port_word(p, PKT_GOOD);
     check_all_banks(1'b0);
+
+    scan_ageing();
+  endtask
+
+  // Starts one LTP on each silent link of the first mask, and on those of
+  // the second a cycle later, so that the first LTPs end at core count
+  // end_count. The packets that the schedulers hold go at the LTPs' start.
+  task automatic launch_lone(bit [7:0] first_mask, bit [7:0] second_mask, longint end_count);
+    longint start = end_count - 7;
+    if (core_now >= start) fail($sformatf("LTPs to end at %0d asked for at %0d", end_count, core_now));
+    do begin
+      @(posedge core_tree);
+      #0.05;
+    end while (core_now < start);
+    for (int p = 0; p < PORTS; p++) if (first_mask[p]) link_mode[p] = 1;
+    @(posedge core_tree);
+    #0.05;
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_mask[p]) link_mode[p] = 0;
+      if (second_mask[p]) link_mode[p] = 1;
+    end
+    @(posedge core_tree);
+    #0.05;
+    for (int p = 0; p < PORTS; p++) link_mode[p] = 0;
+  endtask
+
+  // Ageing on the single scan clock, where every crossing has a fixed
+  // latency, so that a store lands in the first tick's own cycle. Way 0 of
+  // set 0x9d of every bank holds a message from before the enable. Messages
+  // into way 1 then reach banks 0 and 1 one cycle before the tick, so that
+  // they are stored in its cycle and marked, and banks 2 and 3 in the tick's
+  // cycle, so that they are stored after it. After the second tick only
+  // the last two still pair.
+  task automatic scan_ageing();
+    bit [7:0]  set = 8'h9d;
+    bit [9:0]  context_id [BANKS];
+    bit [15:0] held_tag [BANKS];
+    bit [15:0] aimed_tag [BANKS];
+    longint    period = 1024;
+    longint    tick;
+
+    // functional clocks off, links silent
+    core_stop = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_stop[p] = 1'b1;
+      link_mode[p] = 0;
+      generate_on[p] = 1'b0;
+    end
+    auto_ack = 1'b0;
+    core_cycles(20);
+
+    // port latency from lone pairs, message port b to bank b
+    isolated_send = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      context_id[b] = context_for(b, 250);
+      held_tag[b] = spread_tag(context_id[b]);
+      send_message(b, context_id[b], held_tag[b]);
+    end
+    launch_lone(8'h0f, 8'h00, core_now + 20);
+    wait_quiet(40);
+    for (int b = 0; b < BANKS; b++) send_ack(b + 4, context_id[b], held_tag[b]);
+    launch_lone(8'hf0, 8'h00, core_now + 20);
+    wait_quiet(40);
+    if (isolated_count == 0 || isolated_max != isolated_min) begin
+      fail($sformatf("lone events on the scan clock took %0d to %0d cycles", isolated_min, isolated_max));
+      return;
+    end
+    exact_latency = int'(isolated_min);
+
+    // way 0 taken before the enable
+    for (int b = 0; b < BANKS; b++) begin
+      context_id[b] = context_for(b, 251);
+      held_tag[b] = tag_for_set(context_id[b], set, 8'h31);
+      aimed_tag[b] = tag_for_set(context_id[b], set, 8'h32);
+      send_message(b, context_id[b], held_tag[b]);
+    end
+    launch_lone(8'h0f, 8'h00, core_now + 20);
+    wait_quiet(40);
+
+    write_age_ctrl(32'h0000_0100);
+    tick = banks.bank[0].first_tick_min;
+    $display("first tick at core time %0d", tick);
+    for (int b = 0; b < BANKS; b++) send_message(b, context_id[b], aimed_tag[b]);
+    launch_lone(8'h03, 8'h0c, tick - 1 - HANDLE_DELAY - exact_latency);
+    wait_quiet(40);
+    isolated_send = 1'b0;
+
+    // acknowledgments between the second and third ticks
+    for (int b = 0; b < BANKS; b++) begin
+      send_ack(b + 4, context_id[b], held_tag[b]);
+      send_ack(b + 4, context_id[b], aimed_tag[b]);
+    end
+    launch_lone(8'hf0, 8'h00, tick + period + 100);
+    wait_quiet(40);
+    if (core_now > tick + 2 * period - 100) fail("the acknowledgments came near the third tick");
+    check_all_banks();
+    write_age_ctrl(32'h0000_000a);
+    exact_latency = -1;
   endtask
 
   // Captures on every port with preemption. Each port captures a lane of
