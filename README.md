@@ -17,9 +17,9 @@ have a whole `signoff` run on one routed database in all three modes.
 - `fpc_port` is signed off: **SIGNOFF PASS** on r10 (27 checks passed,
   `runs/fpc_port_signoff.rst`).
 - `fpc_top` is **not signed off**. Its whole run of r06 passes 27 checks.
-  Two are open in `signoff/pending` with their causes: the static IR drop,
-  6.0% against the top's 2%, and the mutants, 25 of 30 caught against 85%
-  (`runs/top_r06_signoff.rst`).
+  The static IR drop is open in `signoff/pending`, 6.0% against the top's 2%
+  (`runs/top_r06_signoff.rst`). The mutants, 25 of 30 in r06, now reach 26 of
+  30 against 85% with the new ageing test (`runs/top_mutants.rst`).
 - Flat timing across both levels passes 11 of 12 mode and corner sessions. A
   4.3 ps hold miss inside a partition in shift at FF is listed in the pending
   list (`runs/flat_timing.rst`).
@@ -60,7 +60,7 @@ a layout input. The partition's whole run started on `72a9944`, the top's on
 | Mux switch, `test=muxswitch` | pulse 576 ps or more, 8 rx_lo cycles or fewer | 640 ps, 3.11 cycles | same |
 | Power, `test=workload` at TT | none set | 389.8 mW with the partitions | whole run of r06 |
 | Line and branch coverage | 90% | 98.9% and 99.5% partition; 99.3% and 99.3% top | sign-off runs |
-| Mutants caught | 85%, control 70% | 28 of 30 and 19 of 20 partition; 25 of 30 (pending) and 16 of 20 top | `build/signoff/fpc_port_bench`, whole run of r06 |
+| Mutants caught | 85%, control 70% | 28 of 30 and 19 of 20 partition; 26 of 30 and 16 of 20 top | `build/signoff/fpc_port_bench`, `build/signoff/mutants_top` |
 
 ## Size and Vt mix
 
