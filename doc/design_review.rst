@@ -120,9 +120,10 @@ passed yet, and the row says why.
      - Major
      - Age flag per entry; a tick frees and counts entries marked at the
        previous tick
-     - Top bench ``test=table`` (``AGED_OUT`` and reuse of the set) and
+     - Top bench ``test=table`` (``AGED_OUT`` and reuse of the set),
        ``test=ageing`` (every set and way held across a tick, and a burst
-       of stores across a tick)
+       of stores across a tick) and ``test=scan`` (stores in the tick's own
+       cycle and the cycle after, on the scan clock)
      - passes
    * - R13
      - A status read of a port in reset or without a receive clock hangs
