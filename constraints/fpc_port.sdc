@@ -131,7 +131,8 @@ if {$fpc_mode ne "shift"} {
   # The status address, write flag and write data are held while st_req is high, and the
   # receive side reads them only after st_req has passed its two-flop synchroniser, at least
   # two receive periods later. One receive period bounds them in place of the core_clk period.
-  set held_inputs [get_ports {st_addr[*] st_write st_wdata[*]}]
+  # st_req itself only has to reach its synchroniser, so the same bound serves it.
+  set held_inputs [get_ports {st_req st_addr[*] st_write st_wdata[*]}]
   foreach clock [lsearch -all -inline -not -exact $receive_clocks scan_clk] {
     set_max_delay -ignore_clock_latency -from $held_inputs -to [get_clocks $clock] [dict get $period $clock]
   }

@@ -193,11 +193,13 @@ latency, and are false for hold.
      - Event FIFO Gray pointers and open handshake, status request and
        acknowledge, and the words that they qualify
    * - Partition, functional modes
-     - From ``st_addr``, ``st_write`` and ``st_wdata`` to the receive clock
+     - From ``st_req``, ``st_addr``, ``st_write`` and ``st_wdata`` to the
+       receive clock, at both levels
      - 1280 ps (``func100``), 2560 ps (``func50``)
-     - Held by the top while ``st_req`` is high and read only after
-       ``st_req`` has passed its two-flop synchroniser, two receive periods
-       later at the earliest
+     - The fields are held by the top while ``st_req`` is high and read only
+       after ``st_req`` has passed its two-flop synchroniser, two receive
+       periods later at the earliest. ``st_req`` only has to reach that
+       synchroniser.
    * - Partition
      - rx_hi to and from rx_lo
      - 1280 ps
