@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 PLATFORM_LEF := /opt/orfs/flow/platforms/asap7/lef
 
-.PHONY: all ci test signoff lock function layout-checks flow early floorplan-check route-check equivalence power-sources clean
+.PHONY: all ci test signoff lock function layout-checks flow early floorplan-check route-check equivalence proofs power-sources clean
 
 all: ci
 
@@ -36,7 +36,11 @@ ci: lock
 	cat $(BUILD_DIR)/ci_function.log; \
 	test $$status -eq 0 && test "$$(cat $(BUILD_DIR)/ci_function.rc)" = 0
 
-layout-checks: flow early floorplan-check route-check equivalence
+layout-checks: flow early floorplan-check route-check equivalence proofs
+
+# PROOFS of the project's own: the flit buffer's write queue (top mutant 25)
+proofs:
+	sby -f --prefix $(BUILD_DIR)/proof/flitbuf_queue tests/cases/flitbuf_queue.sby
 
 test: ci
 
@@ -114,6 +118,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-fpc_top || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
+	$(MAKE) --no-print-directory proofs || status=1; \
 	echo "sign-off runs: fpc_port exit $$(cat $(BUILD_DIR)/signoff/fpc_port.rc), fpc_top exit $$(cat $(BUILD_DIR)/signoff/fpc_top.rc); project checks exit $$status"; \
 	test "$$(cat $(BUILD_DIR)/signoff/fpc_port.rc)" = 0 && test "$$(cat $(BUILD_DIR)/signoff/fpc_top.rc)" = 0 && test $$status = 0
 
