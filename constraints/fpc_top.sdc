@@ -174,12 +174,10 @@ if {$fpc_mode ne "shift"} {
     set live [dict get $receive_clocks $port]
     # The partition's view times its status request, address and write data against the
     # receive clock pin, because they cross into the receive domain through a synchroniser.
-    # The partition bounds that crossing to one core_clk period.
-    set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $live] 740.7
-    # The address, write flag and write data are held while st_req is high and read two
-    # receive periods after it at the earliest, and st_req only has to reach its synchroniser,
-    # so the partition bounds all four by one receive period. The same bound runs through its
-    # pins here, so that flat timing agrees.
+    # The fields are held while st_req is high and read two receive periods after it at the
+    # earliest, and st_req only has to reach its synchroniser, so the partition bounds all four
+    # by one receive period. The same bound runs through its pins here, so that flat timing
+    # agrees.
     set held_pins [get_pins [list u_port$port/st_req u_port$port/st_addr[*] u_port$port/st_write u_port$port/st_wdata[*]]]
     foreach clock $live {
       set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through $held_pins \

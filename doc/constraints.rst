@@ -214,11 +214,12 @@ latency, and are false for hold.
      - 740.7 ps
      - APB command handshake with held fields and read data
    * - Top
-     - core_clk to each live receive clock
-     - 740.7 ps
-     - The partition's view times ``st_req``, ``st_addr``, ``st_write`` and
-       ``st_wdata`` against its receive clock pin, because they cross into
-       the receive domain inside it
+     - core_clk through each partition's ``st_req``, ``st_addr``,
+       ``st_write`` and ``st_wdata`` to its live receive clock
+     - 1280 ps (``func100``), 2560 ps (``func50``)
+     - The partition's view times these pins against its receive clock pin,
+       because they cross into the receive domain inside it. The bound is
+       the partition's own, so that flat timing agrees with the views.
    * - Top
      - From ``rst_n`` and ``apb_presetn``, to ``u_port*/rst_n``
      - 740.7 ps

@@ -208,11 +208,23 @@ foreach root $roots {
     odb::dbNet_destroy $old_net
     set old_net $upstream
   }
-  $scan_out connect $previous
+  # The last flop may also drive logic of its own, so the port gets a buffer of its own
+  # beside that flop.
+  set last [lindex $ordered end]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] \
+    "scan_out_${chain}_port_buf"]
+  lassign [$last getLocation] last_x last_y
+  $buffer setLocation $last_x $last_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   puts "scan chain $chain: [llength $ordered] flops on $root in $columns columns, ends on [[lindex $ordered end] getName]"
   incr chain
 }
 close $chain_file
+global_connect
 puts "[dict size $first_stage] synchroniser first stages on the top chains, none at an end"
 foreach name [lsort [dict keys $first_stage]] {
   puts "  first stage: $name"
