@@ -21,16 +21,20 @@ include $(FPC_ROOT)/scripts/checks.mk
 # the flow at full size through detailed routing, the early sign-off on each
 # placed level, the floorplan and scan targets, the routed levels and the
 # equivalence proofs. The function checks run beside the layout, since the
-# top's mutants alone take most of an hour.
+# top's mutants alone take about 40 minutes on four jobs.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_FUNCTION_JOBS ?= 6
+# Both levels' function checks start at once; the top's mutants are the longest of all.
+CI_FUNCTION_JOBS_fpc_port ?= 3
+CI_FUNCTION_JOBS_fpc_top ?= 7
 # The early sign-off of a level starts as soon as it is placed, beside the rest of the flow.
 CI_LAYOUT_JOBS ?= 3
 
 ci: lock
 	@mkdir -p $(BUILD_DIR)
 	@rm -f $(BUILD_DIR)/ci_function.rc
-	( $(MAKE) --no-print-directory function FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(BUILD_DIR)/ci_function.log 2>&1; \
+	( $(MAKE) --no-print-directory -j 2 function FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
+	    FUNCTION_JOBS_fpc_port=$(CI_FUNCTION_JOBS_fpc_port) FUNCTION_JOBS_fpc_top=$(CI_FUNCTION_JOBS_fpc_top) \
+	    > $(BUILD_DIR)/ci_function.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/ci_function.rc ) & \
 	$(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) layout-checks; status=$$?; wait; \
 	cat $(BUILD_DIR)/ci_function.log; \
@@ -54,7 +58,9 @@ function: function-fpc_port function-fpc_top
 
 function-%:
 	@mkdir -p $(BUILD_DIR)/signoff
-	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/ci_function_$*
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(or $(FUNCTION_JOBS_$*),$(SIGNOFF_JOBS)) \
+	  --out $(BUILD_DIR)/signoff/ci_function_$* > $(BUILD_DIR)/signoff/ci_function_$*.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/signoff/ci_function_$*.log; exit $$status
 
 # FLOW
 flow: fpc_port-placed-def fpc_top-placed-def fpc_port-finish fpc_top-finish
