@@ -176,13 +176,11 @@ if {$fpc_mode ne "shift"} {
     # receive clock pin, because they cross into the receive domain through a synchroniser.
     # The fields are held while st_req is high and read two receive periods after it at the
     # earliest, and st_req only has to reach its synchroniser, so the partition bounds all four
-    # by one receive period. The same bound runs through its pins here, so that flat timing
-    # agrees.
+    # by one receive period. The same bound ends at its pins here, so that flat timing, which
+    # runs it through them, agrees. The flow takes the faster receive clock's period.
     set held_pins [get_pins [list u_port$port/st_req u_port$port/st_addr[*] u_port$port/st_write u_port$port/st_wdata[*]]]
-    foreach clock $live {
-      set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through $held_pins \
-        -to [get_clocks $clock] [dict get $period [string range $clock 0 4]]
-    }
+    set bound [tcl::mathfunc::min {*}[lmap clock $live {dict get $period [string range $clock 0 4]}]]
+    set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $held_pins $bound
     # Hold is meaningless across that synchroniser.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $live]
   }
