@@ -191,6 +191,8 @@ if {!$view} {
       set live [get_clocks ${receive_clock}_$port]
       set_max_delay -ignore_clock_latency -from $live -to [get_clocks core_clk] 740.7
       set_false_path -hold -from $live -to [get_clocks core_clk]
+      set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $live 740.7
+      set_false_path -hold -from [get_clocks core_clk] -to $live
     }
     set high [get_clocks rx_hi_$port]
     set low [get_clocks rx_lo_$port]
