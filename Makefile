@@ -97,21 +97,23 @@ route-check: $(addsuffix -finish,$(ROUTED_LEVELS))
 # Every level from its committed files to GDS, the whole sign-off run of each
 # level, then the project's own checks. The partition's run goes beside the top's
 # layout; the top's run comes after it, since its levels check reads the
-# partition's report. A failed run does not stop the next one; the target fails
-# at the end. Outside CI: it takes about two and a half hours.
+# partition's report. Both runs record their main figures in runs/signoff.csv,
+# which is then committed, so that later runs are held to them. A failed run
+# does not stop the next one; the target fails at the end. Outside CI: it takes
+# about two hours.
 SIGNOFF_PORT_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 12
 
 .PHONY: signoff-fpc_port signoff-fpc_top signoff-top-layout
 signoff-fpc_port: fpc_port-final-def
 	@mkdir -p $(BUILD_DIR)/signoff
-	$(SIGNOFF) run signoff/fpc_port.toml -j $(SIGNOFF_PORT_JOBS) --out $(BUILD_DIR)/signoff/fpc_port; \
+	$(SIGNOFF) run signoff/fpc_port.toml -j $(SIGNOFF_PORT_JOBS) --record --out $(BUILD_DIR)/signoff/fpc_port; \
 	  echo $$? > $(BUILD_DIR)/signoff/fpc_port.rc
 
 signoff-top-layout: flow fpc_top-final-def power-sources
 
 signoff-fpc_top:
-	$(SIGNOFF) run signoff/fpc_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD_DIR)/signoff/fpc_top; \
+	$(SIGNOFF) run signoff/fpc_top.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(BUILD_DIR)/signoff/fpc_top; \
 	  echo $$? > $(BUILD_DIR)/signoff/fpc_top.rc
 
 signoff:
