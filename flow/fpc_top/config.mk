@@ -118,6 +118,8 @@ export POST_CTS_TCL = $(FPC_ROOT)/flow/scripts/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FPC_ROOT)/flow/fpc_top/global_route.tcl
+# Slew misses that show only on routed wires are mended in the route stage (route_eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(FPC_ROOT)/flow/fpc_top/route_eco.tcl
 # Repair at global route buffered 14,204 nets against neighbour noise, which no limit asks
 # for, and added 18,262 cells (runs/top_cell_growth.rst). The hook turns that off.
 export FPC_TOOL_ROUTE_TCL = $(FPC_ROOT)/tools/route_settings.tcl

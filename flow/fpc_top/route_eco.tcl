@@ -1,0 +1,82 @@
+# SLEW ECO ON THE ROUTED WIRES
+# A few long nets behind the placer's timing buffers pass slew repair on their global routes
+# and break the 320 ps limit once routed (r11: 365 ps at u_bank1.s5_data[10]). The routed
+# database is extracted, and the buffer or inverter that drives each net over the limit is
+# swapped for the largest one. A net still over the limit then gets a buffer halfway to its
+# load. Only the nets around the changed cells are routed again.
+proc slew_violators {} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# LARGER DRIVERS
+set pins [slew_violators]
+set swaps {}
+foreach pin $pins {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+    set name [get_full_name [get_cells -of_objects $driver]]
+    set master [[[$block findInst $name] getMaster] getName]
+    if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> vt]} {
+      set target BUFx12f_ASAP7_75t_$vt
+    } elseif {[regexp {^INVx\d+_ASAP7_75t_(\w+)$} $master -> vt]} {
+      set target INVx13_ASAP7_75t_$vt
+    } else {
+      continue
+    }
+    if {$target ne $master} {
+      dict set swaps $name $target
+    }
+  }
+}
+puts "slew ECO: [llength $pins] pins over the limit, [dict size $swaps] drivers swapped"
+if {[dict size $swaps]} {
+  global_route -start_incremental
+  dict for {name target} $swaps {
+    replace_cell [get_cells $name] $target
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
+# BUFFERS HALFWAY
+set pins [slew_violators]
+set count 0
+if {[llength $pins]} {
+  global_route -start_incremental
+  foreach pin $pins {
+    set load [$block findITerm $pin]
+    if {$load eq "NULL" || [$load isOutputSignal]} {
+      puts "slew ECO: $pin is no cell input, left as it is"
+      continue
+    }
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "slew ECO: $pin has no cell driver, left as it is"
+      continue
+    }
+    lassign [$load getAvgXY] found load_x load_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name slew_eco_$count -net_name slew_eco_$count
+    incr count
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+puts "slew ECO: [llength $pins] pins still over the limit, $count buffers inserted"
