@@ -17,3 +17,13 @@ top_r05,2026-12-24,fpc_top,finish,18.7,0.0,6.7,28,0,94373,"scan ports on scan_cl
 fpc_port_r10,2026-12-24,fpc_port,signoff,30.6,0.0,14.2,0,0,5201,"reset synchronisers' scan bypass from kit cells; whole sign-off: SIGNOFF PASS, 27 checks passed"
 top_r06,2026-12-24,fpc_top,signoff,13.2,0.0,5.6,0,0,94458,"reset bypass from kit cells; whole sign-off: 27 checks pass, mutants 25 of 30 and IR drop 6.0% listed as pending"
 top_r06_route_trial,2026-12-24,fpc_top,signoff,43.2,0.0,5.7,,0,93156,"r06 placement and tree routed again with the route repair's noise cure off: 90 buffers at global route in place of 18,262, 95,549 cells; sign-off slack and electrical only (runs/top_cell_growth.rst)"
+fpc_port_r11,2026-12-24,fpc_port,signoff,46.6,0.0,14.1,0,0,,"shift: core_clk at 10 ns, no core/receive exceptions; flow repairs hold on one scan_clk; held status fields bounded by one receive period; all layout and timing groups pass (IR 0.31%)"
+fpc_port_r12,2026-12-25,fpc_port,signoff,79.5,0.0,13.7,0,0,,"st_req joins the held status bound; slack and electrical pass; the final make signoff (SIGNOFF PASS) rebuilt this layout"
+top_r07,2026-12-24,fpc_top,signoff,-4.9,-4.9,4.8,47,0,,"own SRAM grid to M7, M8/M9 2 um every 10.8 um, noise cure off: IR 1.75% VDD, 1.68% VSS; one bank path, one slew pin and one crossing entry missed (runs/top_r07_ir.rst)"
+top_r08,2026-12-24,fpc_top,signoff,41.2,0.0,8.9,85,0,,"15 ps setup and 15% slew margins; held status bound through the partition pins; slack, electrical and crossings pass; flat missed st_req by 20.7 ps"
+top_r09,2026-12-24,fpc_top,signoff,18.4,0.0,4.3,,0,,"st_req joins the held bound; scan_out[16] met logic without a port buffer"
+top_r10,2026-12-24,fpc_top,signoff,36.1,0.0,1.6,,0,,"scan_out port buffers; early sign-off: the bound through end pins matched no path"
+top_r11,2026-12-25,fpc_top,signoff,14.8,0.0,7.9,,0,,"held bound ends at the partition pins: exceptions pass, flat 12 of 12; 2 pins over the slew limit"
+top_r12,2026-12-25,fpc_top,finish,,,,,0,,"slew margin 35%: 9 pins over in the flow's final report; dropped"
+top_r13,2026-12-25,fpc_top,finish,,,,,0,,"BUFx2 and BUFx3 barred: 21 pins over in the flow's final report; dropped"
+top_r14,2026-12-25,fpc_top,signoff,15.0,0.0,7.9,,0,,"r11 with the slew ECO in the route stage: slack and electrical pass; the final make signoff rebuilt this layout"

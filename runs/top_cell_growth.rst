@@ -141,3 +141,28 @@ Not checked
 - The partition's flow was not looked at. Its own design repair may add cells for the same
   reason.
 - Whether the 7,092 timing buffers of timed global placement are all needed was not checked.
+
+After the change (r14)
+----------------------
+
+The route repair's noise cure is off in the top's global-route hook
+(``tools/route_settings.tcl``) from r07 on. r14 is the layout of the last ``make signoff``;
+``make fpc_top-cell-growth`` on its flow folder gave, after global routing:
+
+=============================  ============  ============
+Cause                          r06           r14
+=============================  ============  ============
+Port buffers                   1,826         1,830
+Timing buffers                 7,092         7,629
+Slew, load and length          16,716        72
+Clock tree and SRAM leaves     1,796         1,804
+Hold buffers                   14,182        17,112
+**Cells of the top's own**     **111,578**   **98,133**
+=============================  ============  ============
+
+The slew ECO of the route stage then swapped 8 drivers and added 2 buffers. Hold is now the
+largest cause. The hold buffers that feed scan inputs, 11,208 of them in r06, were not
+reduced: chains stitched by clock leaf after the tree, or a smaller margin on shift paths,
+were not tried. Between r06 and r14 the repairs also took a 15 ps setup and a 15% slew
+margin (r08), and the status fields into the partitions took a bound of one receive period in
+place of one core period, so the hold and timing counts of the two runs are not like for like.
