@@ -87,3 +87,22 @@ Not checked
 - The typical corner was not run, since the targets name SS and FF.
 - A pin whose flat and view paths end at different top registers is listed without a
   difference (five or six pins a session).
+
+Final run of the closure
+------------------------
+
+The partition's shift mode now times core_clk at scan_clk's 10 ns with no crossing
+exception between its trees, and its flow repairs hold between them (FPC constraints,
+Exceptions). The script takes the partition's core-to-receive bound inside each partition,
+since the top now bounds only the held status pins. In the final ``make signoff`` of commit
+``bd4f259`` (``runs/closure.rst``) all 12 sessions passed:
+
+=======  =====================  ==================
+Mode     Flat setup at SS       Flat hold at FF
+=======  =====================  ==================
+func100  +15.5 ps               +7.9 ps
+func50   +15.5 ps               +7.9 ps
+shift    +546.6 ps              +7.9 ps
+=======  =====================  ==================
+
+The 4.3 ps hold miss of r06 in shift at FF is gone, and its pending row with it.
