@@ -139,10 +139,11 @@ constraints that the two levels set at their boundary:
   ``cfg_en`` and ``cfg_rate`` about 240 ps. On r06 both keep positive slack flat (+263.8 ps
   and +379.1 ps at SS). On r05 the status request into ``u_port4`` missed by 103.8 ps, which
   neither level saw on its own.
-- In shift the partition's mode file clocks its ``core_clk`` pin as core_clk and its receive
-  tree as scan_clk, with hold false between them. Flat, both carry scan_clk, so the
-  receive-to-core paths inside every partition are timed as one clock only here. On r06 one
-  of them misses hold by 4.3 ps at FF.
+- Up to r06 the partition's shift mode clocked its ``core_clk`` pin as core_clk and its
+  receive tree as scan_clk, with hold false between them, and one receive-to-core path missed
+  hold flat by 4.3 ps at FF. The shift mode now times both trees on the same 10 ns edges with
+  no exception between them, the partition's flow repairs their hold, and the final run of
+  the closure passes all 12 sessions (``runs/flat_timing.rst``).
 - The reset pin (``rst_n``) and ``cfg_port_reset`` pass flat with about 370 to 390 ps more
   slack than the view at SS, so the view is pessimistic at those pins.
 - Port budgets that count from the mean clock arrival take a different reference, because

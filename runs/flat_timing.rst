@@ -43,7 +43,8 @@ crossings between them with a hold false path. At the top both pins carry scan_c
 these receive-to-core paths are timed as one clock for the first time, and the partition's
 flow never repaired their hold. The path ends on a D pin, which a scan flop ignores while
 ``scan_en`` is high in shift, but it would matter in a capture mode. The fix belongs in the
-partition's shift constraints and its flow's hold repair. It is listed in the pending list.
+partition's shift constraints and its flow's hold repair. It was listed in the pending list
+until the closure's final run (below).
 
 Against r05, the status request into the farthest partition now passes flat:
 ``u_apb.st_write[4]`` to ``u_port4/u_pstat.rx_ack`` has +305.5 ps, where r05 missed the
