@@ -55,7 +55,7 @@ level_sdc = $(sort $(call flow_var,$(1),SDC_FILE) $(wildcard $(dir $(call flow_v
 flow_hooks = $(FPC_ROOT)/flow/$(1)/config.mk $(FPC_ROOT)/flow/serdes_pins.tcl \
   $(filter-out %/partition_views.tcl,$(wildcard $(FPC_ROOT)/flow/$(1)/*.tcl)) \
   $(if $(filter fpc_top,$(1)),$(wildcard $(BUILD_DIR)/fpc_port/views/fpc_port*.lef $(BUILD_DIR)/fpc_port/views/fpc_port*.lib)) \
-  $(FPC_ROOT)/tools/route_settings.tcl \
+  $(FPC_ROOT)/tools/route_settings.tcl $(FPC_ROOT)/tools/extract_timing.tcl \
   $(FPC_ROOT)/flow/scripts/macro_lef.py $(filter-out %/write_def.tcl %/save_image.tcl %/report_timing.tcl %/partition_views.tcl,$(wildcard $(FPC_ROOT)/flow/scripts/*.tcl))
 
 define level_rules
@@ -189,7 +189,8 @@ $(foreach level,$(FPC_LEVELS),$(eval $(call level_rules,$(level))))
 # PARTITION VIEWS
 # Abstract LEF and one Liberty view a corner of the finished partition, each corner in a session
 # of its own. The make call hides the session's exit status, so every view is removed first and
-# must exist afterwards.
+# must exist afterwards. The tool's version line at the head of each view is dropped, so that
+# the committed copies in views/ name no tool and equal a rebuild.
 PORT_VIEW_DIR = $(BUILD_DIR)/fpc_port/views
 port_view_command = set -e; rm -f $(PORT_VIEW_DIR)/fpc_port.lef; \
   for corner in slow typical fast; do \
@@ -198,13 +199,16 @@ port_view_command = set -e; rm -f $(PORT_VIEW_DIR)/fpc_port.lef; \
     RUN_LOG_NAME_STEM=views_$$corner FPC_VIEW_CORNER=$$corner FPC_VIEW_DIR=$(PORT_VIEW_DIR) \
     FPC_VIEW_SDC=$(FPC_ROOT)/constraints/fpc_port_view.sdc; \
   test -s $(PORT_VIEW_DIR)/fpc_port_$$corner.lib; \
+  sed -i '1{/generated-by: /d}' $(PORT_VIEW_DIR)/fpc_port_$$corner.lib; \
   done; \
-  test -s $(PORT_VIEW_DIR)/fpc_port.lef
+  test -s $(PORT_VIEW_DIR)/fpc_port.lef; \
+  sed -i '1{/generated-by: /d}' $(PORT_VIEW_DIR)/fpc_port.lef; \
+  test -z "$$(grep -l 'generated-by: ' $(PORT_VIEW_DIR)/fpc_port.lef $(PORT_VIEW_DIR)/fpc_port_*.lib)"
 
 .PHONY: fpc_port-views
 fpc_port-views: fpc_port-finish
 	@mkdir -p $(PORT_VIEW_DIR)
 	$(call hashed_stage,fpc_port,views,$(call flow_results,fpc_port)/6_final.odb \
 	  $(FPC_ROOT)/flow/scripts/partition_views.tcl $(call level_sdc,fpc_port) \
-	  $(FPC_ROOT)/constraints/fpc_port_view.sdc,\
+	  $(FPC_ROOT)/constraints/fpc_port_view.sdc $(FPC_ROOT)/tools/extract_timing.tcl,\
 	  $(port_view_command))
