@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 PLATFORM_LEF := /opt/orfs/flow/platforms/asap7/lef
 
-.PHONY: all ci test signoff lock function layout-checks flow early floorplan-check route-check equivalence proofs power-sources clean
+.PHONY: all ci test signoff release lock function layout-checks flow early floorplan-check route-check equivalence proofs power-sources clean
 
 all: ci
 
@@ -15,6 +15,7 @@ include $(FPC_ROOT)/tools/equivalence.mk
 -include $(FPC_ROOT)/model/model.mk
 -include $(FPC_ROOT)/flow/fpc_top/top.mk
 include $(FPC_ROOT)/scripts/checks.mk
+include $(FPC_ROOT)/scripts/handoff.mk
 
 # CI
 # The landing checks: lock, design, bench, coverage and mutants at both levels,
@@ -40,7 +41,7 @@ ci: lock
 	cat $(BUILD_DIR)/ci_function.log; \
 	test $$status -eq 0 && test "$$(cat $(BUILD_DIR)/ci_function.rc)" = 0
 
-layout-checks: flow early floorplan-check route-check equivalence proofs
+layout-checks: flow early floorplan-check route-check equivalence proofs handoff-rebuilt
 
 # PROOFS of the project's own: the flit buffer's write queue (top mutant 25)
 proofs:
@@ -103,17 +104,18 @@ route-check: $(addsuffix -finish,$(ROUTED_LEVELS))
 # about two hours.
 SIGNOFF_PORT_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff-fpc_port signoff-fpc_top signoff-top-layout
-signoff-fpc_port: fpc_port-final-def
+signoff-fpc_port: fpc_port-final-def fpc_port-views
 	@mkdir -p $(BUILD_DIR)/signoff
-	$(SIGNOFF) run signoff/fpc_port.toml -j $(SIGNOFF_PORT_JOBS) --record --out $(BUILD_DIR)/signoff/fpc_port; \
+	$(SIGNOFF) run signoff/fpc_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/fpc_port; \
 	  echo $$? > $(BUILD_DIR)/signoff/fpc_port.rc
 
 signoff-top-layout: flow fpc_top-final-def power-sources
 
 signoff-fpc_top:
-	$(SIGNOFF) run signoff/fpc_top.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(BUILD_DIR)/signoff/fpc_top; \
+	$(SIGNOFF) run signoff/fpc_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/fpc_top; \
 	  echo $$? > $(BUILD_DIR)/signoff/fpc_top.rc
 
 signoff:
@@ -129,6 +131,19 @@ signoff:
 	$(MAKE) --no-print-directory proofs || status=1; \
 	echo "sign-off runs: fpc_port exit $$(cat $(BUILD_DIR)/signoff/fpc_port.rc), fpc_top exit $$(cat $(BUILD_DIR)/signoff/fpc_top.rc); project checks exit $$status"; \
 	test "$$(cat $(BUILD_DIR)/signoff/fpc_port.rc)" = 0 && test "$$(cat $(BUILD_DIR)/signoff/fpc_top.rc)" = 0 && test $$status = 0
+
+# RELEASE
+# The sign-off runs with the release bars, under which nothing may stand open, then the
+# hand-off views and the reports that integration reads, all from the same build.
+RELEASE_REPORTS ?= handoff
+
+.PHONY: release
+release:
+	status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory $(RELEASE_REPORTS) || status=1; \
+	echo "release: exit $$status"; \
+	test $$status = 0
 
 # The top's bump feed points, written from its routed DEF; the committed copy must match.
 power-sources: fpc_top-final-def

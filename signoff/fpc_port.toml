@@ -150,3 +150,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 mode = "func100"
 workload = "test=b2b"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing views equal the ones that the flow writes now.
+[[rebuilt]]
+committed = "views/fpc_port*"
+built = "build/fpc_port/views/fpc_port*"

@@ -78,3 +78,7 @@ export POST_CTS_TCL = $(FPC_ROOT)/flow/scripts/post_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# VIEWS
+# The timing views extract the routed wires through the layout tool's own option.
+export FPC_TOOL_EXTRACT_TCL = $(FPC_ROOT)/tools/extract_timing.tcl

@@ -123,6 +123,8 @@ export POST_DETAIL_ROUTE_TCL = $(FPC_ROOT)/flow/fpc_top/route_eco.tcl
 # Repair at global route buffered 14,204 nets against neighbour noise, which no limit asks
 # for, and added 18,262 cells (runs/top_cell_growth.rst). The hook turns that off.
 export FPC_TOOL_ROUTE_TCL = $(FPC_ROOT)/tools/route_settings.tcl
+# The slew ECO extracts the routed wires for timing through the layout tool's own option.
+export FPC_TOOL_EXTRACT_TCL = $(FPC_ROOT)/tools/extract_timing.tcl
 export FPC_ROUTE_LAYER_ADJUSTMENT = 0.10
 
 # FINISH

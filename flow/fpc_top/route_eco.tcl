@@ -5,7 +5,13 @@
 # swapped for the largest one. A net still over the limit then gets a buffer halfway to its
 # load. Only the nets around the changed cells are routed again.
 proc slew_violators {} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  if {[info exists ::fpc_extract_options]} {
+    extract_parasitics {*}$::fpc_extract_options -ext_model_file $::env(RCX_RULES)
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/route_eco.spef
+    read_spef $::env(RESULTS_DIR)/route_eco.spef
+  }
   with_output_to_variable report {report_check_types -max_slew -violators}
   set pins {}
   foreach line [split $report \n] {
@@ -16,6 +22,10 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# EXTRACTION SETTINGS of the layout tool, if it has any
+if {[info exists ::env(FPC_TOOL_EXTRACT_TCL)]} {
+  source $::env(FPC_TOOL_EXTRACT_TCL)
+}
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

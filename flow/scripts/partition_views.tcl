@@ -35,8 +35,17 @@ file delete $sdc_check
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+if {[info exists ::env(FPC_TOOL_EXTRACT_TCL)]} {
+  source $::env(FPC_TOOL_EXTRACT_TCL)
+}
 source $::env(LAYER_PARASITICS_FILE)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+if {[info exists ::fpc_extract_options]} {
+  extract_parasitics {*}$::fpc_extract_options -ext_model_file $::env(RCX_RULES)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $view_dir/fpc_port_$corner.spef
+  read_spef $view_dir/fpc_port_$corner.spef
+}
 
 # VIEWS
 write_timing_model -library_name fpc_port_$corner -cell_name fpc_port $view_dir/fpc_port_$corner.lib
