@@ -190,5 +190,55 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
 	if [ $$failed -ne 0 ]; then echo "FLAT FAIL $$failed of $(words $(FLAT_SESSIONS)) sessions" | tee -a $(FLAT_DIR)/summary.txt; exit 1; fi; \
 	echo "FLAT PASS $(words $(FLAT_SESSIONS)) sessions" | tee -a $(FLAT_DIR)/summary.txt
 
+# MUX SWITCH
+# The bench's muxswitch run on the RTL, then the pictures of port 0's first switch each way.
+# matplotlib is installed in a venv of the build folder. The target fails where the log
+# lacks BENCH PASS or a figure, a figure breaks its limit, or the trace lacks a signal.
+SWITCH_DIR ?= $(BUILD_DIR)/muxswitch
+SWITCH_SEED ?= 1
+SWITCH_VENV = $(SWITCH_DIR)/venv
+MATPLOTLIB_VERSION ?= 3.11.2
+SWITCH_IMAGES ?= $(FPC_ROOT)/doc/images
+
+$(SWITCH_VENV)/installed:
+	rm -rf $(SWITCH_VENV)
+	$(PYTHON) -m venv $(SWITCH_VENV)
+	$(SWITCH_VENV)/bin/pip install --quiet matplotlib==$(MATPLOTLIB_VERSION)
+	touch $@
+
+.PHONY: muxswitch
+muxswitch: muxswitch-run $(SWITCH_VENV)/installed
+	$(SWITCH_VENV)/bin/python $(FPC_ROOT)/scripts/switch_waveform.py \
+	  $(SWITCH_DIR)/muxswitch.log $(SWITCH_DIR)/muxswitch.vcd --images $(SWITCH_IMAGES) \
+	  --run "make muxswitch, seed $(SWITCH_SEED), commit $$(git -C $(FPC_ROOT) describe --always --dirty)"
+
+# Bad copies of the run's log and trace, each of which the check must refuse. The short pulse
+# moves the falling edge at 468.53 ns of the seed 1 run to 467.99 ns, which leaves 100 ps high.
+SWITCH_BAD = $(SWITCH_DIR)/bad
+
+.PHONY: muxswitch-bad
+muxswitch-bad: muxswitch
+	@rm -rf $(SWITCH_BAD) && mkdir -p $(SWITCH_BAD)
+	cd $(SWITCH_DIR) && grep -v '^BENCH PASS' muxswitch.log > bad/no_pass.log
+	cd $(SWITCH_DIR) && grep -v '^FIGURE mux_pulse_ps' muxswitch.log > bad/no_pulse_figure.log
+	cd $(SWITCH_DIR) && sed 's/^FIGURE mux_pulse_ps .*/FIGURE mux_pulse_ps 575/' muxswitch.log > bad/pulse_575.log
+	cd $(SWITCH_DIR) && sed 's/^FIGURE mux_switch_cycles .*/FIGURE mux_switch_cycles 8.01/' muxswitch.log > bad/switch_8_01.log
+	cd $(SWITCH_DIR) && sed 's/ lo_enable / lo_gate /' muxswitch.vcd > bad/no_lo_enable.vcd
+	cd $(SWITCH_DIR) && test "$$(grep -cx '#468530' muxswitch.vcd)" -eq 1 && sed 's/^#468530$$/#467990/' muxswitch.vcd > bad/short_pulse.vcd
+	@failed=0; \
+	for case in "bad/no_pass.log muxswitch.vcd" "bad/no_pulse_figure.log muxswitch.vcd" \
+	  "bad/pulse_575.log muxswitch.vcd" "bad/switch_8_01.log muxswitch.vcd" \
+	  "muxswitch.log bad/no_lo_enable.vcd" "muxswitch.log bad/short_pulse.vcd"; do \
+	  set -- $$case; name=$$(basename $$1 .log)_$$(basename $$2 .vcd); \
+	  $(SWITCH_VENV)/bin/python $(FPC_ROOT)/scripts/switch_waveform.py $(SWITCH_DIR)/$$1 $(SWITCH_DIR)/$$2 \
+	    --images $(SWITCH_BAD)/images --run bad > $(SWITCH_BAD)/$$name.out 2>&1; status=$$?; \
+	  echo "$$name: exit $$status, $$(grep MUXSWITCH $(SWITCH_BAD)/$$name.out)"; \
+	  [ $$status -eq 1 ] && grep -q '^MUXSWITCH FAIL' $(SWITCH_BAD)/$$name.out || failed=1; \
+	done; \
+	if [ -e $(SWITCH_BAD)/images ]; then echo "MUXSWITCH BAD FAIL: a bad input drew pictures"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "MUXSWITCH BAD FAIL: a bad input was passed"; exit 1; fi; \
+	echo "MUXSWITCH BAD PASS: every bad input was refused"
+
 include $(FPC_ROOT)/tools/checks_tools.mk
 include $(FPC_ROOT)/tools/flat_tools.mk
+include $(FPC_ROOT)/tools/switch_tools.mk
