@@ -214,6 +214,7 @@ muxswitch: muxswitch-run $(SWITCH_VENV)/installed
 
 # Bad copies of the run's log and trace, each of which the check must refuse. The short pulse
 # moves the falling edge at 468.53 ns of the seed 1 run to 467.99 ns, which leaves 100 ps high.
+# The last copy gives hi_enable the code of rx_hi, so that it rises while lo_enable is high.
 SWITCH_BAD = $(SWITCH_DIR)/bad
 
 .PHONY: muxswitch-bad
@@ -225,10 +226,12 @@ muxswitch-bad: muxswitch
 	cd $(SWITCH_DIR) && sed 's/^FIGURE mux_switch_cycles .*/FIGURE mux_switch_cycles 8.01/' muxswitch.log > bad/switch_8_01.log
 	cd $(SWITCH_DIR) && sed 's/ lo_enable / lo_gate /' muxswitch.vcd > bad/no_lo_enable.vcd
 	cd $(SWITCH_DIR) && test "$$(grep -cx '#468530' muxswitch.vcd)" -eq 1 && sed 's/^#468530$$/#467990/' muxswitch.vcd > bad/short_pulse.vcd
+	cd $(SWITCH_DIR) && test "$$(grep -c ' - hi_enable ' muxswitch.vcd)" -eq 1 && sed 's/ - hi_enable / ! hi_enable /' muxswitch.vcd > bad/gates_together.vcd
 	@failed=0; \
 	for case in "bad/no_pass.log muxswitch.vcd" "bad/no_pulse_figure.log muxswitch.vcd" \
 	  "bad/pulse_575.log muxswitch.vcd" "bad/switch_8_01.log muxswitch.vcd" \
-	  "muxswitch.log bad/no_lo_enable.vcd" "muxswitch.log bad/short_pulse.vcd"; do \
+	  "muxswitch.log bad/no_lo_enable.vcd" "muxswitch.log bad/short_pulse.vcd" \
+	  "muxswitch.log bad/gates_together.vcd"; do \
 	  set -- $$case; name=$$(basename $$1 .log)_$$(basename $$2 .vcd); \
 	  $(SWITCH_VENV)/bin/python $(FPC_ROOT)/scripts/switch_waveform.py $(SWITCH_DIR)/$$1 $(SWITCH_DIR)/$$2 \
 	    --images $(SWITCH_BAD)/images --run bad > $(SWITCH_BAD)/$$name.out 2>&1; status=$$?; \

@@ -117,6 +117,13 @@ def value_at(trace, time):
 
 # SWITCHES
 
+def gates_open_together(changes):
+    for time in sorted({time for name in ("hi_enable", "lo_enable") for time, _ in changes[name]}):
+        if value_at(changes["hi_enable"], time) == 1 and value_at(changes["lo_enable"], time) == 1:
+            return time
+    return None
+
+
 def find_switches(changes):
     select = changes["cfg_rate"]
     output_rises = rising_edges(changes["rx_clk"])
@@ -258,6 +265,9 @@ def main():
             raise CheckFailure(f"mux_switch_cycles {figures['mux_switch_cycles']:.2f} is over {SWITCH_LIMIT_CYCLES:.0f}")
 
         changes = read_vcd(args.vcd, args.scope, SIGNALS)
+        both_open = gates_open_together(changes)
+        if both_open is not None:
+            raise CheckFailure(f"hi_enable and lo_enable are both high at {both_open / 1000:.3f} ns")
         switches = find_switches(changes)
         for switch in switches:
             check_switch(changes, switch)
