@@ -134,13 +134,14 @@ signoff:
 
 # RELEASE
 # The sign-off runs with the release bars, under which nothing may stand open, then the
-# hand-off views and the reports that integration reads, all from the same build.
-RELEASE_REPORTS ?= handoff
+# hand-off views and the reports that integration reads, all from the same build. A release
+# run compares its figures with runs/signoff.csv and may not write it.
+RELEASE_REPORTS ?= handoff muxswitch
 
 .PHONY: release
 release:
 	status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory $(RELEASE_REPORTS) || status=1; \
 	echo "release: exit $$status"; \
 	test $$status = 0
