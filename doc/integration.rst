@@ -1,0 +1,729 @@
+FPC integration notes
+=====================
+
+The fabric packet correlator (FPC) is one ASAP7 block, ``fpc_top``, on a die of 464 x 290 um.
+It holds eight copies of the hardened port partition ``fpc_port`` (``u_port0`` to ``u_port7``),
+each of which checks one direction of a fabric link on its own receive clock, and a
+shared top with the 8x4 crossbar, four correlation banks and their 16 SRAMs, the APB completer
+and the test clock muxes. The SerDes ports are on the north edge (ports 0 to 3) and the south
+edge (ports 4 to 7). Latency records and APB leave on the east edge, and the reset and test pins
+sit on the west edge. core_clk comes from the core PLL through a pin inside the die, at the north
+edge of the PLL keep-out. Both levels are signed off in three modes (``func100``, ``func50``,
+``shift``) on one routed database each.
+
+Figures in these notes come from the ``make signoff`` of commit ``bd4f259`` in a clean clone
+(Closure of the first full pass, The final run), which we call the final run, unless another run
+is named. We read
+its sign-off reports, its clock and scan logs and its flat timing summary, and its main figures
+are committed in ``runs/signoff.csv``. No flow, sign-off or check was run for these notes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup uncertainty
+     - Source
+   * - core_clk
+     - ``core_clk``, M5 at (152.700, 145.182) um
+     - 740.7 ps
+     - 20 ps
+     - Core PLL
+   * - rx_hi_0 to rx_hi_7
+     - ``rx_hi_<p>``, SerDes edge of port p
+     - 1280 ps
+     - 40 ps
+     - SerDes recovered clock at 100G
+   * - rx_lo_0 to rx_lo_7
+     - ``rx_lo_<p>``, SerDes edge of port p
+     - 2560 ps
+     - 75 ps
+     - SerDes second output at 50G
+   * - pclk
+     - ``pclk``, east edge
+     - 10 ns
+     - 300 ps
+     - APB
+   * - scan_clk
+     - ``scan_clk``, west edge
+     - 10 ns
+     - 300 ps
+     - Tester
+
+Hold uncertainty is 8 ps on every clock. Every receive clock is asynchronous to every other
+clock, and pclk is asynchronous to core_clk. Cells and nets are derated by 5% early and late,
+and the SRAMs, which have a typical view only, by 10%.
+
+Each level has a common SDC file (``constraints/fpc_port.sdc``, ``constraints/fpc_top.sdc``),
+arranged by clock and interface, and one file for each mode (``constraints/LEVEL_MODE.sdc``).
+A mode file sets ``fpc_mode`` and the case analysis of its mode and then reads the common file,
+which stops with an error when it is read alone. Integration should read the three mode files
+and nothing else. The other files serve the flow:
+
+- ``LEVEL_flow.sdc`` leaves every clock and the test controls free for synthesis and layout.
+- ``fpc_port_view.sdc`` is read when the partition views are written.
+- ``fpc_top_pretree.sdc`` is read only by the placed timing report of the top.
+
+.. list-table:: Case analysis of each mode
+   :header-rows: 1
+
+   * - Mode
+     - Partition (``fpc_port_MODE.sdc``)
+     - Top (``fpc_top_MODE.sdc``)
+   * - ``func100``
+     - ``scan_mode`` 0, ``scan_en`` 0, ``u_clkmux.u_or3`` inputs B (rx_lo) and C (scan_clk) at 0
+     - ``scan_mode`` 0, ``scan_en`` 0, every ``u_port*/rx_lo`` and ``u_port*/scan_clk`` at 0
+   * - ``func50``
+     - ``scan_mode`` 0, ``scan_en`` 0, OR3 inputs A (rx_hi) and C at 0
+     - ``scan_mode`` 0, ``scan_en`` 0, every ``u_port*/rx_hi`` and ``u_port*/scan_clk`` at 0
+   * - ``shift``
+     - ``scan_mode`` 1, ``scan_en`` 1, OR3 inputs A and B at 0
+     - ``scan_mode`` 1, ``scan_en`` 1, every ``u_port*/rx_hi`` and ``u_port*/rx_lo`` at 0
+
+Neither level defines a generated clock. A case value on ``cfg_rate`` would not reach the clock
+path, because the mux select passes synchroniser flops, so the idle legs are held at the OR3
+that joins the three gated clocks. The top sees each partition through its timing view, so it
+holds the idle clock pins of the partitions instead. The enable of the live gate stays free.
+
+In shift the test muxes ``u_core_clk_mux`` and ``u_pclk_mux`` put scan_clk on the core_clk and
+pclk trees, and every top interface is timed against scan_clk. Inside each partition the third
+mux gate passes scan_clk to the receive tree, and the core_clk pin carries scan_clk from the test
+mux of the top. The shift file of the partition therefore keeps the name core_clk for the clock
+on that pin but gives it the scan_clk period of 10 ns and 300 ps of setup uncertainty. Paths
+between its two trees are then timed for setup and hold as paths inside one clock, with no
+crossing exception.
+
+Note that OpenSTA passes no rising edge through a kit clock gate whose enable or test enable is
+held at 1. In shift ``scan_en`` holds the test enable of every gate at 1, so a plain OpenSTA session
+leaves the registers behind the gates untimed there. Sign-off times them (FPC constraints,
+Modes), and our flat timing reads copies of the sequential libraries without that condition
+(Flat timing, Inputs). A chip-level timing run must do the same.
+
+Every exception has its reason in a comment beside it in the SDC, and FPC constraints,
+Exceptions gives the reasoning in full. Crossings keep a maximum delay without clock latency and
+are false for hold.
+
+.. list-table:: Exceptions of the sign-off modes
+   :header-rows: 1
+
+   * - Level and modes
+     - Paths
+     - Bound
+     - Reason
+   * - Top, functional
+     - pclk to and from core_clk
+     - 740.7 ps
+     - APB command handshake with held fields and read data
+   * - Top, functional
+     - core_clk to each partition's ``st_req``, ``st_addr``, ``st_write`` and ``st_wdata``
+     - 1280 ps (``func100``), 2560 ps (``func50``)
+     - The fields are held while ``st_req`` is high and are read two receive periods after it
+       at the earliest. ``st_req`` only has to reach its synchroniser.
+   * - Top, functional
+     - To ``u_port*/cfg_en``, ``cfg_rate`` and ``cfg_port_reset``
+     - 1280 ps
+     - pclk registers synchronised in the receive domain of the partition
+   * - Top, functional
+     - ``scan_in*`` to core_clk, pclk and the live receive clocks, and from them to ``scan_out*``
+     - 10 ns
+     - The tester drives and samples the scan ports only in shift
+   * - Top, functional
+     - From ``rst_n`` and ``apb_presetn``, and to ``u_port*/rst_n``
+     - 740.7 ps
+     - Asynchronous assertion, release through the synchroniser of each domain
+   * - Top, shift
+     - From ``rst_n`` and ``apb_presetn``, and to ``u_port*/rst_n``
+     - 9000 ps
+     - Scan mode bypasses the synchronisers, and the tester drives the resets on scan_clk. The
+       hold check is false because the tester changes them only while scan_clk is stopped.
+   * - Partition, functional
+     - core_clk to and from the receive clock
+     - 740.7 ps
+     - Event FIFO Gray pointers and the status handshake
+   * - Partition, functional
+     - ``st_req``, ``st_addr``, ``st_write``, ``st_wdata`` to the receive clock
+     - One receive period
+     - As at the top
+   * - Partition, every mode
+     - rx_hi to and from rx_lo
+     - 1280 ps
+     - The select synchroniser of each mux leg waits for that of the other leg
+   * - Partition, every mode
+     - From ``cfg_en``, ``cfg_rate``, ``cfg_port_reset``, ``rst_n``
+     - 740.7 ps
+     - Asynchronous inputs into synchronisers
+
+The flow files add exclusive clock groups on the shared trees and bound ``scan_en`` and
+``scan_mode`` to 2500 ps, and the top flow file also cuts ``scan_mode`` through the test mux
+outputs. None of these is in a sign-off mode.
+
+No SDC of either level places a slew limit on clock paths. Our clock script reports the worst
+clock slew at every corner, and sign-off holds clock pins to 60 ps at TT.
+
+.. list-table:: Clock trees in the final run
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - core_clk insertion, core_clk pin to the latest register of either level
+     - 650 ps
+     - 370.5 ps
+     - 224.8 ps
+   * - core_clk skew across levels
+     - 120 ps
+     - 56.4 ps
+     - 40.5 ps
+   * - core_clk insertion and skew inside a partition
+     - 650 ps, 60 ps
+     - 70.9 ps, 2.4 ps
+     - 42.5 ps, 2.4 ps
+   * - Receive insertion from the partition pin, rx_hi and rx_lo
+     - 380 ps
+     - 281.8 ps, 284.3 ps
+     - 171.7 ps (rx_hi)
+   * - Receive skew
+     - 60 ps
+     - 19.4 ps
+     - 12.3 ps
+   * - Worst clock slew, top and partition (our script)
+     - None set
+     - 94.7 ps, 63.8 ps
+     - 82.5 ps, 47.2 ps
+   * - Clock pin slew at TT, top and partition (sign-off)
+     - 60 ps
+     - 26.4 ps, 29.9 ps
+     -
+
+The port budgets below count from the mean clock arrival at the port registers inside the block, so
+the logic outside must be clocked against that arrival and not against the clock pin.
+
+.. list-table:: Mean clock arrival at the port registers in the final run (sign-off)
+   :header-rows: 1
+
+   * - Clock, level
+     - SS
+     - TT
+     - FF
+   * - core_clk, top
+     - 313.6 ps
+     - 233.2 ps
+     - 188.1 ps
+   * - pclk, top
+     - 141.4 ps
+     - 105.6 ps
+     - 84.8 ps
+   * - scan_clk in shift, top
+     - 437.1 ps
+     - 330.2 ps
+     - 270.3 ps
+   * - core_clk, partition pin to its registers
+     - 63.8 ps
+     - 47.5 ps
+     - 38.5 ps
+
+Port budgets
+------------
+
+The budgets stand in the SDC and are held by sign-off's ``[[timing.port]]`` entries in
+``signoff/fpc_top.toml`` and ``signoff/fpc_port.toml`` with their locked limits. Every minimum
+not listed is 0. "Mean" counts from the mean clock arrival at the port registers and "pin"
+from the clock pin.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - From
+     - Maximum
+     - Minimum
+   * - ``sd<p>_flit[129:0]``, ``sd<p>_vld``, ``sd<p>_ltp_end``, ``sd<p>_ltp_crc[13:0]``,
+       ``sd<p>_ltp_seq[7:0]``
+     - in
+     - rx_hi_p (``func100``), rx_lo_p (``func50``)
+     - Pin
+     - 576 ps, 1152 ps (45%)
+     - 64 ps, 128 ps (5%)
+   * - Same
+     - in
+     - scan_clk (``shift``)
+     - Mean
+     - 4500 ps
+     - 500 ps
+   * - ``rec<b>_data[127:0]``, ``rec<b>_valid``
+     - out
+     - core_clk (scan_clk in ``shift``)
+     - Mean
+     - 295 ps
+     -
+   * - ``rec<b>_ready``
+     - in
+     - core_clk (scan_clk in ``shift``)
+     - Mean
+     - 295 ps
+     -
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - pclk (scan_clk in ``shift``)
+     - Mean
+     - 5000 ps
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - pclk (scan_clk in ``shift``)
+     - Mean
+     - 5000 ps
+     -
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - scan_clk in every mode
+     - Mean
+     - 1000 ps (10%)
+     -
+   * - ``rst_n``, ``apb_presetn``
+     - in
+     - Asynchronous
+     -
+     - Bounded as above
+     -
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - Static in each mode
+     -
+     - Case analysis
+     -
+
+Every top input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF load.
+The SerDes window counts from the receive clock pin of the same port, so the flit bus and its
+clock must reach the block pins with their skew inside that window. Each SerDes pin and receive
+clock has a buffer in the 2.16 um strip between the die edge and the partition, in pin order, and
+each SerDes pin stands on the M5 track of the partition pin that it feeds.
+
+.. list-table:: Partition pins, as the partition is signed off
+   :header-rows: 1
+
+   * - Pins
+     - Dir
+     - Clock
+     - From
+     - Maximum
+     - Minimum
+   * - ``sd_*``
+     - in
+     - rx_hi, rx_lo, scan_clk
+     - Pin
+     - 596 ps, 1172 ps, 4520 ps
+     - 44 ps, 108 ps, 480 ps
+   * - ``ev_data``, ``ev_valid``, ``st_ack``, ``st_rdata``
+     - out
+     - core_clk
+     - Mean
+     - 296 ps (40%)
+     -
+   * - ``ev_ready``, ``st_req``, ``st_addr``, ``st_write``, ``st_wdata``
+     - in
+     - core_clk
+     - Mean
+     - 296 ps
+     -
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - in, out
+     - core_clk
+     - Mean
+     - 444.4 ps (60%), 6000 ps in ``shift``
+     -
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - in, out
+     - rx_hi, rx_lo, scan_clk
+     - Mean
+     - 768 ps, 1536 ps, 6000 ps (60%)
+     -
+   * - ``cfg_en``, ``cfg_rate``, ``cfg_port_reset``, ``rst_n``
+     - in
+     - Asynchronous
+     -
+     - 740.7 ps bound
+     -
+
+The SerDes window of the partition is that of the top, widened by 20 ps on each side for the two
+strip buffers on the flit and clock nets (FPC constraints, Port budgets). Its inputs are timed
+with a ``BUFx4_ASAP7_75t_L`` driver and its outputs with 4 fF.
+
+Resets
+------
+
+The reset rules and minimum lengths are given in FPC interface, Resets, and derived from the
+synchronisers in FPC specification, Resets. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - Every domain of the block
+     - 100 ns, with every clock running
+   * - ``apb_presetn``
+     - The APB completer and its registers
+     - 4 pclk cycles (40 ns)
+   * - ``PORT_RESET`` bit p (``cfg_port_reset``)
+     - Receive domain of port p and both sides of its event FIFO
+     - 100 ns, with the selected receive clock running
+
+- Each reset is asserted at once and released through a two-stage synchroniser in each domain.
+  Integration needs no timing relation between a reset and any clock in the functional modes.
+- ``rst_n`` alone brings the block up. It also clears the pclk domain, so ``apb_presetn`` is
+  needed only to reset the APB completer on its own.
+- After ``rst_n`` every port is disabled and set to 100G. Software selects the rate before it
+  enables a port, because flits that arrive during a clock switch are lost (FPC interface,
+  Clock selection).
+- While a domain is in reset it takes no input. A port takes no flits, the APB completer holds
+  ``apb_pready`` at 0 and a bank takes no events.
+
+Test mode and scan chains
+-------------------------
+
+``scan_mode`` at 1 selects scan_clk at both test muxes and closes both receive gates in every
+partition, whose third gate then passes scan_clk to the receive tree. ``scan_en`` at 1 shifts
+the chains, and every clock gate takes ``scan_en`` on its test enable. The functional clocks may
+run or be stopped while ``scan_mode`` is 1. The test muxes are plain AND-OR cells, not
+glitch-free muxes. A tester program therefore follows these steps:
+
+#. Hold ``rst_n`` at 0 and set ``scan_mode`` to 1.
+#. With scan_clk stopped, release ``rst_n`` and keep ``apb_presetn`` at 1. Scan mode bypasses
+   the reset synchronisers, so the resets act on the registers straight from the pins, and they
+   change only while scan_clk is stopped. The scan shift check shifts with both resets at 1.
+#. Set ``scan_en`` to 1 and shift at up to 100 MHz. The tester takes 10% of the scan_clk period
+   on each side of ``scan_in`` and ``scan_out``, counted from the mean arrival of scan_clk
+   (437.1 ps at SS in the final run). The longest chain takes 6,609 cycles (66.1 us).
+#. To leave test mode, set ``rst_n`` to 0, set ``scan_mode`` to 0 and reset the block as above.
+   ``rst_n`` also clears the clock mux synchronisers, so the block starts from its reset state.
+
+The flow swaps every flop for its scan twin after the floorplan (``flow/scripts/scan_swap.tcl``)
+and stitches the chains by location after global placement, in the partition by
+``flow/scripts/scan_stitch.tcl`` and at the top by ``flow/fpc_top/scan_stitch_top.tcl``. Each
+chain stays on one clock tree, so no lockup latch is used, and no chain ends on a synchroniser's
+first stage. The kit's scan flops give only QN, and every scan flop drives its successor from QN,
+so a bit leaves a chain of odd length inverted. The reset synchronisers, which keep their
+asynchronous clear, and the clock mux synchronisers, which run on falling edges of clocks that
+scan_clk replaces, stay off the chains. These are 8 flops in each partition and 4 at the top.
+
+.. list-table:: Scan chains in the final run
+   :header-rows: 1
+
+   * - Chain
+     - Clock tree
+     - Flops
+     - Out
+     - Path, or first and last flop
+   * - 2p (p = 0 to 7)
+     - core_clk tree of ``u_port<p>``
+     - 219
+     - Inverted
+     - ``scan_in[2p]`` to ``u_port<p>/scan_in[0]``, west to east through the partition, then
+       ``u_port<p>/scan_out[0]`` to ``scan_out[2p]``
+   * - 2p+1
+     - Receive tree of ``u_port<p>`` (behind ``u_clkmux.u_or3``)
+     - 6,089
+     - Inverted
+     - ``scan_in[2p+1]`` to ``u_port<p>/scan_in[1]``, west to east, ``u_port<p>/scan_out[1]``
+       to ``scan_out[2p+1]``
+   * - 16
+     - Top core_clk tree (``u_core_clk_mux``), southern third of its flops
+     - 6,608
+     - Not inverted
+     - x 7.0 um and 8.2 um
+   * - 17
+     - Same, middle third
+     - 6,608
+     - Not inverted
+     - x 51.0 um and 54.9 um
+   * - 18
+     - Same, northern third
+     - 6,609
+     - Inverted
+     - x 7.9 um and 85.0 um
+   * - 19
+     - Top pclk tree (``u_pclk_mux``), the APB completer
+     - 114
+     - Not inverted
+     - x 343.2 um and 342.0 um
+
+In each partition the chain pins stand on the inner edge, ``scan_in[0]`` and ``scan_in[1]`` at
+x 4.08 and 4.37 um and ``scan_out[0]`` and ``scan_out[1]`` at x 74.64 and 74.93 um. A chain
+runs down and up an even number of columns between them and ends on a port buffer of its own.
+The chains of the top are cut by height into bands of their flops, and each runs east through the
+lower half of its band and back west through the upper half. Every top scan pin is on the west
+edge, on M4, 0.96 um apart and centred on the band, so the ends of the pclk chain stand about
+340 um from their pins. Each of ``scan_out[16]`` to ``scan_out[19]`` has a port buffer beside
+its chain's last flop.
+
+The flow writes the chain order into ``scan_chains.txt`` and ``scan_chains_top.txt`` beside each
+level's results, one line a flop with its position, instance and cell. The scan shift check
+(FPC layout checks, Scan shift) takes its lengths from these lists and passed in the final run
+with ``SCAN PASS: 2 chains, 12259 shift cycles`` and ``SCAN PASS: 20 chains, 13299 shift
+cycles``. The chain and port numbering is in FPC interface, Scan.
+
+The partition abstract
+----------------------
+
+The partition is handed to the top as one LEF and three Liberty views, which ``make
+fpc_port-views`` writes from the finished partition (``flow/scripts/partition_views.tcl``).
+
+- ``fpc_port.lef`` is a block of 79.056 x 111.51 um. Its signal pins are on M5, the SerDes pins
+  on the south edge (y = 0) and the rest on the inner edge (y = 111.51 um), with core_clk at its
+  middle. VDD and VSS are the M6 straps across the full width, 4.32 um apart. Its obstructions
+  cover M1 to M6 over the whole block, so the top routes over a partition on M7 alone.
+- ``fpc_port_slow.lib``, ``fpc_port_typical.lib`` and ``fpc_port_fast.lib`` are written one
+  corner a session, each with only the libraries of that corner loaded, from the routed database
+  with its extracted parasitics and propagated clocks. With several corners loaded, the fast view
+  took the slow clock-to-output and would hide hold misses at the top.
+- The views are written from ``constraints/fpc_port_view.sdc``, which is the flow file with no
+  driving cell, because the model would count the clock port's driver into every arc. The view
+  script stops if a driving cell appears.
+- Because the flow file leaves every clock free, one view holds the arcs of every mode. The
+  SerDes pins are checked against rx_hi, rx_lo and scan_clk, the event and status outputs launch
+  from core_clk and scan_clk, and ``cfg_rate`` is checked against the falling edges of both
+  receive clocks. The mode files of the top select a mode by holding the idle clock pins at 0.
+
+Synthesis and layout of the top read the LEF and the slow and fast views
+(``flow/fpc_top/config.mk``), and the tree builder takes the core_clk pins of the partitions as
+sinks with the insertion of their views. Those pins are therefore clocked about 66 ps ahead of
+the registers of the top (FPC top floorplan, Clock trunk). Sign-off times the top with the slow
+view at SS, the typical view at TT and the fast view at FF, as the session scripts of the final
+run show. The flow merges the routed GDS of the partition into the top GDS.
+
+A view does not show a path that starts in one level and ends in the other, the crossings inside
+a partition, or the mux select synchronisers. We therefore time the design flat as a
+cross-check (``make flat-timing``, Flat timing). The top netlist is linked with eight copies of
+the partition netlist, each annotated with the SPEF of the partition, in every mode at SS and
+FF. All 12 sessions passed in the final run (Flat timing of the routed top and partition, Final
+run of the closure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Flat setup at SS
+     - Flat hold at FF
+   * - ``func100``
+     - +15.5 ps
+     - +7.9 ps
+   * - ``func50``
+     - +15.5 ps
+     - +7.9 ps
+   * - ``shift``
+     - +546.6 ps
+     - +7.9 ps
+
+On r06, flat and view agreed within 10 ps on the ordinary data pins (Flat timing, Differences
+from the top's sign-off). The bounded crossings into a partition are budgeted at both levels, so
+flat they read about 215 ps (status request) and 240 ps (configuration pins) less slack than the
+view. At ``rst_n`` and ``cfg_port_reset`` the view was 370 to 390 ps pessimistic.
+
+The power grid and IR drop
+--------------------------
+
+The grid of the partition (``flow/scripts/port_pdn.tcl``) has M1 and M2 rails, vertical M5 straps
+of 0.12 um every 4.32 um, and horizontal M6 straps of 0.288 um every 4.32 um that run to the
+block edge and are its supply pins. Over each register file, M5 straps every 2.16 um reach the
+M4 supply bars of the macro. The grid of the top (``flow/fpc_top/pdn.tcl``) has these parts:
+
+- rails on M1 and M2, M5 of 0.12 um every 4.32 um and M6 of 0.288 um every 8 um for the rows
+  of the top,
+- M7 of 0.544 um every 10.8 um, which joins M6 to the mesh and lands on the partitions' M6
+  supply pins,
+- M8 and M9 of 2 um every 10.8 um over the whole die, which carry no signals,
+- for each bank SRAM its own M5 and M6 every 2.16 um and M7 every 4.32 um, joined to M8.
+
+The vias from M6 to M7 and from M8 to M9 use a set cut pitch, because the default arrays break
+the kit's cut spacing there. Note that M8 and M9 cross the PLL keep-out, whose routing
+obstructions cover M1 to M7 only. No signal wire in the final DEF of the top lies over the keep-out.
+
+Sign-off feeds the static drop of the top from bump points on M9, listed in the ``[power]`` section
+of ``signoff/fpc_top.toml``. ``scripts/power_sources.py`` writes that section from the M9 straps
+of the routed DEF, and ``make power-sources`` fails if the committed copy differs. The pattern
+puts one bump of each rail on every fourth M9 strap of that rail, 43.2 um apart, in six rows
+45 um apart from y = 22.5 um to 247.5 um. VDD bumps stand at x = 8.08 + 43.2 k um and VSS bumps
+at x = 26.68 + 43.2 k um (k = 0 to 10), and each bump feeds its strap at three points 7 um apart
+under its 16 um pad. The package must feed M9 at least this densely, or the drop below does not
+hold.
+
+The 3% per rail is split between the levels, since their drops add. The top takes 2.5% from the
+bumps to the partitions' pins, and the partition 0.5% from its M6 pins, which it takes as ideal
+supplies.
+
+.. list-table:: Static IR drop in the final run (sign-off, func100, ``test=workload`` at the top)
+   :header-rows: 1
+
+   * - Level, rail
+     - Limit
+     - Drop
+     - Worst point
+   * - Partition, VDD
+     - 0.5%
+     - 0.28% (1.96 mV)
+     - ``clkbuf_0_core_clk`` at (39.798, 110.43) um
+   * - Partition, VSS
+     - 0.5%
+     - 0.29% (2.05 mV)
+     - ``sram_clock_buffer_0`` at (64.638, 51.3) um
+   * - Top, VDD
+     - 2.5%
+     - 1.74% (12.2 mV)
+     - ``u_bank1.u_seq0.u_macro`` at (152.662, 224.304) um
+   * - Top, VSS
+     - 2.5%
+     - 1.60% (11.2 mV)
+     - ``sram_clock_buffer_9`` at (104.976, 79.38) um
+
+The sums are 2.02% on VDD and 1.89% on VSS. The drop built up at the bank register files until
+each SRAM got its own grid to M7 (fpc_top r07: static IR drop at the bank SRAMs). The block drew
+289.4 mW at TT in the final run, with each partition counted at the 19.7 mW of its own bench
+run.
+
+The register files' run-time LEF
+--------------------------------
+
+The kit's ``fakeregfile_128x64`` has its 210 signal pins on M4 at the west edge (x = 0 to
+0.024 um), while its M4 supply bars start at x = 0.048 um and its M4 blockage at 0.1 um. No wire
+or via can end on such a pin without breaking the M4 spacing to a bar or to the blockage, and the
+first routed partition had 717 router violations there (fpc_port r04: router violations at the
+register file pins). ``flow/scripts/macro_lef.py`` therefore writes a copy of the LEF in which
+the M4 supply bars and blockage start 0.3 um inside the macro. The pins, the size and every
+other shape are unchanged, and the script stops if it finds nothing to cut.
+
+The floorplan stage of each level writes the copy into ``build/LEVEL/macros`` and the flow reads
+it through ``FPC_MACRO_LEF`` (``flow/fpc_port/config.mk``, ``flow/fpc_top/config.mk``). Both
+sign-off configurations name the same copy as the LEF of the macro. The 256x64 SRAMs use the kit's
+LEF as it is. Our floorplan and layout checks read the kit's LEF, whose pins and size are the
+same. All 24 register files of the block (two in each partition and two in each bank) were
+routed against the copy, so a real macro must keep its M4 supply and blockage 0.3 um clear of
+its pin edge, or its pin access must be routed again.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views for chip integration in ``build/handoff/``. The target was
+not part of the commit that these notes were written against, so the folder was not built or
+read for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Content
+     - Use
+   * - ``gds``
+     - The top GDS with the eight partition layouts merged in
+     - Chip assembly and the DRC and LVS of the chip. The SRAM cells in it are empty, as in the
+       final run, because the kit has no layout of these macros.
+   * - ``lef``
+     - The abstract LEF of the partition
+     - Reading the top layout with its hardened partitions
+   * - ``lib``
+     - The Liberty views of the partition at slow, typical and fast
+     - Timing the top with the partitions as blocks, at SS, TT and FF
+   * - ``netlist``
+     - The final netlist of each level, with the scan chains stitched
+     - Chip-level timing, flat or with the partition views, and gate-level simulation
+   * - ``spef``
+     - The SPEF of each level at SS, TT and FF
+     - Annotating those netlists. The partition SPEF is read once for each instance (read with
+       ``-path u_port<p>``). ASAP7 has one RC set, and sign-off's three files of each level were
+       identical in the final run.
+   * - ``sdc``
+     - The three mode files of each level
+     - Clocks, case analysis, budgets and exceptions of each mode
+
+The mode files are Tcl for OpenSTA. Each sets ``fpc_mode``, reads the common file of its level and
+sources the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``.
+Once the clock tree exists they must be read with ``clock_tree_built`` set, so that the budgets
+take their reference pins. A reader without that helper cannot load them as they stand.
+
+Known weaknesses and open items
+-------------------------------
+
+These are the open items of the README (FPC: fabric packet correlator, Known weaknesses), of the
+closure (Closure of the first full pass, Not run or open) and of the run records named below,
+together with the gaps seen in the reports of the final run and in the committed files.
+
+Test, scan and equivalence:
+
+- No capture mode is signed off. Shift times every register on scan_clk with ``scan_en`` at 1,
+  and capture with ``scan_en`` at 0 is neither timed as a mode of its own nor simulated. No test
+  patterns were generated.
+- The false hold of the shift mode on ``rst_n`` and ``apb_presetn`` rests only on the rule that the
+  tester changes them while scan_clk is stopped. No proof or testbench assertion covers that
+  rule.
+- Sign-off's equivalence checks compare the netlists with ``scan_en`` and ``scan_mode`` at 0 and
+  leave out ``scan_out``. The scan shift check covers the chains without timing.
+- Sign-off's rtl check of the partition is not a full proof. In the final run 185 of its 19,437
+  compare points rested on 20,000 random cycles, most of them lane CRC and slot registers and
+  six of them register file write address pins.
+- The hand-off folder as described holds no scan chain list. The chain order stands only in the
+  flow's chain lists.
+- The hold buffers of the top grew to 17,112, most of them on scan inputs. Stitching chains by clock
+  leaf after the tree was not tried (fpc_top r06: cells added by the flow, After the change).
+
+Timing and the views:
+
+- The top is timed by the partition views as given, and sign-off's crossing check does not see
+  crossings inside a partition or search the shift mode. Flat timing is our cross-check.
+- In the final run the view session of ``func100`` at SS listed 16 unclocked register pins and
+  1,410 unconstrained endpoints in OpenSTA's ``check_setup``, against 2 unconstrained endpoints
+  flat. Sign-off's own constrained check passed. The ``st_wdata`` bits that the partition does
+  not read have no arcs in the view, and the logs of the clock script warn that the bound of the
+  top to them ends on no valid endpoint.
+- The hand-off has no abstract or Liberty view of ``fpc_top``. The chip level must read the top
+  netlist, SPEF and SDC, flat or with the partition views.
+- The placed timing view of the top misses its 5% aim. On r08 it read -5.4 ps on core_clk against
+  +41.2 ps routed, and 106 ps under the routed slack on the reset bounds (fpc_top r06: placement
+  timing against routed, The view on r08).
+- The view script (``flow/scripts/partition_views.tcl``) and ``flow/fpc_top/route_eco.tcl`` use
+  an extraction option of the team's layout tool that OpenROAD's command does not have. The
+  unused ``flow/fpc_top/partition_views.tcl`` is a second copy of the view script that no target
+  reads.
+
+SRAMs, layout and power:
+
+- Timing, power and drop at the 32 SRAMs rest on their typical views and LEF pins and are
+  estimates. Each register file draws 7.4 mW by the kit's Liberty.
+- The register files' LEF is the run-time copy described above.
+- DRC ran on 36 of the 96 windows of the partition and 273 of the 1,363 windows of the top. LVS
+  traced the GDS metal to the cells' pins, since ASAP7 has no LVS deck, and no antenna check
+  applies, since the kit has no antenna rules.
+- The power of the block counts each partition at its own bench run and leaves out glitch power.
+- M8 and M9 supply straps cross the PLL keep-out.
+
+Function:
+
+- A loss of 64 or more LTPs at one port alone, with the link's own receiver unaffected, costs a
+  whole turn of 256 LTPs and counts no gap (FPC interface, Loss at the tap).
+- Top mutants 16, 17 and 22 survive with their reasons, and mutant 25 is proved equivalent
+  (fpc_top: tests for the surviving mutants). In the partition, mutants 2 and 9 and control
+  mutant 91 survived in the final run.
+- The case of an age tick 3 cycles after a message is taken has no directed test in the bank model,
+  and the phase of the tick in functional mode is checked only to a window of four cycles.
+
+Documents that disagree with the committed settings:
+
+- FPC specification (Floorplan and Targets) still splits the drop as 2% at the top and 1% in each
+  partition. The locked limits are 2.5% and 0.5%.
+- FPC top floorplan, Power grid gives M8 and M9 as 1.6 um every 21.6 um and M6 every 8.1 um, and
+  has no SRAM grid. ``flow/fpc_top/pdn.tcl`` builds 2 um every 10.8 um, M6 every 8 um and the
+  SRAM grids.
+- The comment above the bump list in ``signoff/fpc_top.toml`` says every second M9 strap. The
+  generated points lie on every fourth strap of a rail.
+- The comment on the register file halo in ``flow/fpc_port/config.mk`` counts 211 signal pins.
+  The kit's LEF has 210.
+- FPC layout checks, Bump feed points puts VDD and VSS bumps 21.6 um apart. The generated points
+  put each VSS bump 18.6 um east of its VDD bump.
