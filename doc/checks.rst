@@ -159,7 +159,7 @@ Sign-off's static drop at the top is fed from the bumps, not from every strap.
 ``scripts/power_sources.py`` reads the M9 straps of VDD and VSS from the top's
 routed DEF and writes the ``[power]`` feed points into ``signoff/fpc_top.toml``
 between two marker lines. Each rail's bumps stand 43.2 um apart on its straps,
-with the VDD and VSS bumps 21.6 um apart, in rows 45 um apart, and each bump
+with the VDD and VSS bumps 18.6 um apart, in rows 45 um apart, and each bump
 feeds its strap at three points 7 um apart under its 16 um pad. The strap
 pitch must divide the bump pitch into an even number of steps.
 ``make power-sources`` rewrites the section and fails if the committed copy

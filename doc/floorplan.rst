@@ -154,18 +154,26 @@ Power grid
    * - M5
      - 0.12 um
      - 4.32 um
-     - Core straps, and 2.16 um over each SRAM to its M4 supply bars
+     - Core straps
    * - M6
      - 0.288 um
-     - 8.1 um
-     - Core straps, one pair in each 2.16 um edge strip
+     - 8.0 um
+     - Core straps, one pair in each row strip between a partition row and the die edge
    * - M7
      - 0.544 um
      - 10.8 um
      - Joins M6 to the mesh and lands on the partitions' M6 supply pins
+   * - M5, M6 over each SRAM
+     - 0.12 um, 0.288 um
+     - 2.16 um
+     - SRAM grid to the macros' M4 supply bars
+   * - M7 over each SRAM
+     - 0.544 um
+     - 4.32 um
+     - Joins the SRAM grid to the mesh
    * - M8, M9
-     - 1.6 um
-     - 21.6 um
+     - 2.0 um
+     - 10.8 um
      - Mesh, fed at bump points on M9
 
 Vias from M6 to M7 and from M8 to M9 use a set cut pitch, because the default arrays break the

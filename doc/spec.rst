@@ -253,7 +253,7 @@ east to column 3, and tap every partition's core_clk pin and the banks.
 Partitions route on M1 to M6 with supply pins on M6. The top routes signals on
 M1 to M7, and only on M7 over the partitions. M8 and M9 carry the top's
 supply mesh, fed at bump points on M9. The static drop of 3% per rail is
-shared out as 2% at the top and 1% in each partition.
+shared out as 2.5% at the top and 0.5% in each partition.
 
 Inside a partition the SerDes pins are on the outer edge in the SerDes
 neighbour's order, and the event, status, configuration, clock and test pins
@@ -295,7 +295,7 @@ Targets
      - 380 ps and 60 ps from the partition pin, both rates
      - Our clock script
    * - Static IR drop
-     - 2% at the top, 1% in each partition
+     - 2.5% at the top, 0.5% in each partition
      - Sign-off at each level
    * - SLVT share
      - 32% of cells or less
