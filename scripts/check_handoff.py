@@ -14,6 +14,7 @@ MARKERS = {
     ".v": [r"^module {cell}\b", r"^endmodule"],
     ".spef": [r'^\*DESIGN "{cell}"', r"^\*D_NET "],
     ".sdc": [r"^create_clock ", r"^current_design {cell}$"],
+    ".txt": [r"^# chain position instance cell", r"^\d+ \d+ \S+ SDF"],
 }
 
 
