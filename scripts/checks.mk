@@ -192,3 +192,5 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_SESSIONS)))
 
 include $(FPC_ROOT)/tools/checks_tools.mk
 include $(FPC_ROOT)/tools/flat_tools.mk
+include $(FPC_ROOT)/scripts/timing_report.mk
+include $(FPC_ROOT)/tools/timing_tools.mk

@@ -131,6 +131,7 @@ top's mutants are its longest part.
 | `make fpc_top-timing STAGE=3_place` | The top's placed view, with a setup repair on a copy |
 | `make checks` | Scan shift, clock trees and measurements on both routed levels |
 | `make flat-timing` | Both levels' final netlists and parasitics timed flat, in every mode at SS and FF |
+| `make timing-report` | Setup and hold by path group at both levels, in every mode at SS, TT and FF, from the sign-off runs that `TIMING_fpc_port_RUN` and `TIMING_fpc_top_RUN` name (`build/signoff/LEVEL` by default), written to `runs/timing_modes.rst` |
 | `make power-sources` | Rewrites the top's bump feed points from its routed DEF and fails if they changed |
 | `make model` | Murphi models of the link replay rule and the bank pipeline (needs rumur; outside CI) |
 | `make fpc_port-finish`, `make fpc_top-route` | The layout flow of a level up to a stage |
