@@ -246,4 +246,3 @@ include $(FPC_ROOT)/tools/checks_tools.mk
 include $(FPC_ROOT)/tools/flat_tools.mk
 include $(FPC_ROOT)/tools/switch_tools.mk
 include $(FPC_ROOT)/scripts/timing_report.mk
-include $(FPC_ROOT)/tools/timing_tools.mk

@@ -2,8 +2,9 @@
 # Everything that chip integration takes from the block, built from the committed files into
 # one folder: the top's GDS with the partitions merged in (and the partition's own), the
 # partition's abstract and its Liberty at three corners, each level's final netlist, SPEF at
-# each corner, the SDC of each mode at each level and the scan chain order of each level. The folder is checked at the end, and the
-# committed partition views are compared with the rebuilt ones by sign-off's rebuilt check.
+# each corner, the SDC of each mode at each level and the scan chain order of each level. The
+# folder is checked at the end, and the committed partition views are compared with the
+# rebuilt ones by sign-off's rebuilt check.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_LEVELS = fpc_port fpc_top
 HANDOFF_MODES = func100 func50 shift
@@ -39,8 +40,45 @@ handoff-rebuilt: fpc_port-views
 	@mkdir -p $(BUILD_DIR)/signoff
 	$(SIGNOFF) run signoff/fpc_port.toml --only rebuilt -v --out $(BUILD_DIR)/signoff/handoff_rebuilt
 
-# LIBERTY FOR THE SDC SESSIONS
+# SESSIONS IN OPENROAD
+# The SPEF and SDC are written by OpenROAD, the timer and extractor that sign-off runs, from
+# each level's final DEF. The layout tool's extraction gave the top 166.6 pF of wire against
+# sign-off's 151.9 pF, and its copy of the budget helper picks other reference registers (Tools,
+# Timing tables). Every file is written again on each call, whatever the dates of its inputs.
+.PHONY: handoff-always
+handoff-always:
+
+handoff_lefs = $(if $(filter fpc_port,$(1)),$(CHECK_LEFS_fpc_port),$(CHECK_LEFS_fpc_top))
+
 # The slow corner's cells and views, so that every pin that the mode files name resolves.
 handoff_libs = $(call check_libs,$(1),SS,slow)
 
-include $(FPC_ROOT)/tools/handoff_tools.mk
+# SPEF: the kit has one set of extraction rules, so one extraction of a level is written under
+# the name of each corner.
+define handoff_spef_rule
+$(HANDOFF_DIR)/spef/$(1)_SS.spef: $(1)-final-def $(if $(filter fpc_top,$(1)),fpc_port-views) handoff-always
+	@mkdir -p $$(@D)
+	@rm -f $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(1)_$(corner).spef)
+	FPC_LIBS='$$(call handoff_libs,$(1))' FPC_LEFS='$$(call handoff_lefs,$(1))' FPC_DEF=$(BUILD_DIR)/$(1)/final.def FPC_SPEF=$$@ \
+	  FPC_RC=$(FPC_ROOT)/flow/scripts/rc.tcl PLATFORM_DIR=$(KIT_DIR) FPC_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) $(FPC_ROOT)/scripts/handoff_spef.tcl \
+	  > $(HANDOFF_DIR)/spef/$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/spef/$(1).log; rm -f $$@; exit 1; }
+	test -s $$@
+	for corner in $(filter-out SS,$(HANDOFF_CORNERS)); do cp $$@ $(HANDOFF_DIR)/spef/$(1)_$$$$corner.spef || exit 1; done
+
+$(foreach corner,$(filter-out SS,$(HANDOFF_CORNERS)),$(HANDOFF_DIR)/spef/$(1)_$(corner).spef): $(HANDOFF_DIR)/spef/$(1)_SS.spef
+endef
+
+# SDC: $(1) level, $(2) mode
+define handoff_sdc_rule
+$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc: $(HANDOFF_DIR)/spef/$(1)_SS.spef $(FPC_ROOT)/constraints/$(1)_$(2).sdc handoff-always
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	FPC_LIBS='$$(call handoff_libs,$(1))' FPC_LEFS='$$(call handoff_lefs,$(1))' FPC_DEF=$(BUILD_DIR)/$(1)/final.def \
+	  FPC_SPEF=$(HANDOFF_DIR)/spef/$(1)_SS.spef FPC_SDC=$(FPC_ROOT)/constraints/$(1)_$(2).sdc FPC_OUT_SDC=$$@ \
+	  $(OPENROAD) -exit -no_init -threads 1 $(FPC_ROOT)/scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_DIR)/sdc/$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc/$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spef_rule,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))

@@ -1,7 +1,10 @@
 foreach lib $::env(FPC_LIBS) {
   read_liberty $lib
 }
-read_db $::env(FPC_DB)
+foreach lef $::env(FPC_LEFS) {
+  read_lef $lef
+}
+read_def $::env(FPC_DEF)
 
 # PARASITICS
 # The budgets take as reference the register whose clock arrival lies nearest the mean, so

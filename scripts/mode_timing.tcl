@@ -36,6 +36,9 @@ foreach lib $libs {
 foreach lib $libs {
   read_liberty $lib
 }
+foreach lef $::env(FPC_LEFS) {
+  read_lef $lef
+}
 read_verilog $netlist
 link_design $level
 
@@ -61,15 +64,16 @@ foreach line [split $annotation \n] {
   if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} {
     continue
   }
+  # A port's net is found by its name, since OpenSTA gives no net of a port.
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
     fail "unparsed line of the annotation report: $line"
   }
   incr unannotated
-  set net [get_nets -quiet -of_objects $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
     if {[incr loaded] <= 10} {
@@ -93,10 +97,12 @@ source $sdc
 set_propagated_clock [all_clocks]
 
 # ANALYSIS
-# Early and late derates come from the mode's SDC.
+# Early and late derates come from the mode's SDC. The timer adds recovery, removal and clock
+# gating checks only to a graph that it builds afterwards, so the parasitics are read again.
 set_operating_conditions -analysis_type on_chip_variation
-set ::sta_recovery_removal_checks_enabled 1
-set ::sta_gated_clock_checks_enabled 1
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_spef $spef
 
 with_output_to_variable setup_check {check_setup}
 foreach line [lsearch -all -inline -not -exact [split $setup_check \n] ""] {
@@ -170,10 +176,15 @@ foreach line $derates {
 foreach {check side} {setup max hold min} {
   foreach group [dict get $groups_of $check] {
     puts $paths_file "PATH $level $mode $corner $check $group"
-    with_output_to_variable report {
-      report_checks -path_delay $side -path_group [list $group] -group_path_count 1 -format full_clock_expanded \
-        -fields {fanout} -digits 1 -no_line_splits
-    }
+    # The report goes through a file, because OpenROAD does not hand report_checks to
+    # with_output_to_variable.
+    set report_file [file rootname $::env(FPC_PATHS)].report
+    report_checks -path_delay $side -path_group [list $group] -group_path_count 1 -format full_clock_expanded \
+      -fields {fanout} -digits 1 -no_line_splits > $report_file
+    set channel [open $report_file]
+    set report [join [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\[WARNING }] \n]
+    close $channel
+    file delete $report_file
     if {![regexp {slack \((MET|VIOLATED)\)} $report]} {
       fail "no worst $check path reported for group $group"
     }

@@ -17,8 +17,11 @@ timing_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 timing_libs = $(if $(filter fpc_port,$(1)),$(filter-out %/fakeram_256x64.lib,$(call flat_libs,$(2))), \
   $(call flat_libs,$(2)) $(TIMING_PORT_VIEWS)/fpc_port_$(call timing_role,$(2)).lib)
 
+timing_lefs = $(if $(filter fpc_port,$(1)),$(CHECK_LEFS_fpc_port),$(filter-out %/fpc_port.lef,$(CHECK_LEFS_fpc_top)) $(TIMING_PORT_VIEWS)/fpc_port.lef)
+
 # $(1) level, $(2) mode, $(3) corner
 timing_env = FPC_LEVEL=$(1) FPC_MODE=$(2) FPC_CORNER=$(3) FPC_LIBS='$(strip $(call timing_libs,$(1),$(3)))' \
+  FPC_LEFS='$(strip $(call timing_lefs,$(1)))' \
   FPC_NETLIST=$(TIMING_$(1)_RUN)/layout/final.v FPC_SPEF=$(TIMING_$(1)_RUN)/parasitics/$(3).spef \
   FPC_SDC=$(FPC_ROOT)/constraints/$(1)_$(2).sdc \
   FPC_CSV=$(TIMING_DIR)/$(1)_$(2)_$(3).csv FPC_PATHS=$(TIMING_DIR)/$(1)_$(2)_$(3).paths
@@ -27,21 +30,23 @@ TIMING_SESSIONS = $(foreach level,$(TIMING_LEVELS),$(foreach mode,$(TIMING_MODES
   $(foreach corner,$(TIMING_CORNERS),$(level)_$(mode)_$(corner))))
 
 # GROUPS EVERY SESSION MUST REPORT
-# Named by capture clock. Paths under set_max_delay fall in OpenSTA's group "path delay" and
-# recovery checks in "asynchronous", written here with an underscore for the space. In the
+# Named by capture clock. Paths under set_max_delay fall in OpenSTA's group "path delay",
+# written here with an underscore for the space, and so do the recovery checks of the reset
+# synchronisers, which every mode bounds that way. A group "asynchronous" is listed where the
+# timer reports one, and is not required. In the
 # partition the mux select synchronisers keep both receive clocks in every mode. At the top
 # the idle receive clock pins are held, and in shift every register runs on scan_clk.
-TIMING_GROUPS_fpc_port_func100_setup ?= asynchronous core_clk path_delay rx_hi rx_lo
+TIMING_GROUPS_fpc_port_func100_setup ?= core_clk path_delay rx_hi rx_lo
 TIMING_GROUPS_fpc_port_func100_hold ?= core_clk rx_hi rx_lo
-TIMING_GROUPS_fpc_port_func50_setup ?= asynchronous core_clk path_delay rx_hi rx_lo
+TIMING_GROUPS_fpc_port_func50_setup ?= core_clk path_delay rx_hi rx_lo
 TIMING_GROUPS_fpc_port_func50_hold ?= core_clk rx_hi rx_lo
-TIMING_GROUPS_fpc_port_shift_setup ?= asynchronous core_clk path_delay rx_hi rx_lo scan_clk
+TIMING_GROUPS_fpc_port_shift_setup ?= core_clk path_delay rx_hi rx_lo scan_clk
 TIMING_GROUPS_fpc_port_shift_hold ?= core_clk rx_hi rx_lo scan_clk
-TIMING_GROUPS_fpc_top_func100_setup ?= asynchronous core_clk path_delay pclk $(addprefix rx_hi_,0 1 2 3 4 5 6 7)
+TIMING_GROUPS_fpc_top_func100_setup ?= core_clk path_delay pclk $(addprefix rx_hi_,0 1 2 3 4 5 6 7)
 TIMING_GROUPS_fpc_top_func100_hold ?= core_clk pclk $(addprefix rx_hi_,0 1 2 3 4 5 6 7)
-TIMING_GROUPS_fpc_top_func50_setup ?= asynchronous core_clk path_delay pclk $(addprefix rx_lo_,0 1 2 3 4 5 6 7)
+TIMING_GROUPS_fpc_top_func50_setup ?= core_clk path_delay pclk $(addprefix rx_lo_,0 1 2 3 4 5 6 7)
 TIMING_GROUPS_fpc_top_func50_hold ?= core_clk pclk $(addprefix rx_lo_,0 1 2 3 4 5 6 7)
-TIMING_GROUPS_fpc_top_shift_setup ?= asynchronous path_delay scan_clk
+TIMING_GROUPS_fpc_top_shift_setup ?= path_delay scan_clk
 TIMING_GROUPS_fpc_top_shift_hold ?= scan_clk
 
 # $(1) level, $(2) mode, $(3) corner, $(4) check
@@ -75,3 +80,24 @@ timing-report: $(addprefix $(TIMING_DIR)/,$(addsuffix .log,$(TIMING_SESSIONS)))
 	$(PYTHON) $(FPC_ROOT)/scripts/timing_tables.py --out $(TIMING_RST) \
 	  --run fpc_port=$(TIMING_fpc_port_RUN) --run fpc_top=$(TIMING_fpc_top_RUN) --views $(TIMING_PORT_VIEWS) \
 	  $(TIMING_DIR)/timing_modes.csv $(addprefix $(TIMING_DIR)/,$(addsuffix .paths,$(TIMING_SESSIONS)))
+
+# TIMING SESSIONS in OpenROAD, one per level, mode and corner
+# OpenROAD is the timer that sign-off runs. The budget helper that the SDC sources picks the
+# reference register of the port budgets in its own way under the layout tool, which moved the
+# top's port-referenced setup by up to 2 ps against sign-off's figures (bd4f259 run). A failing
+# session leaves its log, which ends with the exit status, for timing-report.
+define timing_session
+$(TIMING_DIR)/$(1)_$(2)_$(3).log: $(foreach vt,LVT RVT SLVT,$(call FLAT_SEQ,$(3),$(vt))) timing-report-always
+	@mkdir -p $(TIMING_DIR)
+	@rm -f $(TIMING_DIR)/$(1)_$(2)_$(3).csv $(TIMING_DIR)/$(1)_$(2)_$(3).paths
+	@echo "timing report: $(1) $(2) $(3)"
+	@$(call timing_env,$(1),$(2),$(3)) \
+	  $(OPENROAD) -exit -no_init -threads $(TIMING_THREADS) $(FPC_ROOT)/scripts/mode_timing.tcl > $$@ 2>&1; \
+	  echo "TIMING EXIT $$$$?" >> $$@
+endef
+
+.PHONY: timing-report-always
+timing-report-always:
+
+$(foreach level,$(TIMING_LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
+  $(eval $(call timing_session,$(level),$(mode),$(corner))))))

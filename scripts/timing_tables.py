@@ -403,8 +403,8 @@ def main():
         verdict = spoken(f"verdict {verdicts[level]} at {level}" for level in LEVELS)
     out.append(
         f"These tables give setup and hold slack by path group at both levels, in the modes "
-        f"{spoken(MODES)} and at the corners {spoken(CORNERS)}. They were timed in the router's "
-        f"timer on the sign-off runs in ``{shown(runs['fpc_port'])}`` and ``{shown(runs['fpc_top'])}`` "
+        f"{spoken(MODES)} and at the corners {spoken(CORNERS)}. They were timed in OpenROAD, "
+        f"the timer that sign-off runs, on the sign-off runs in ``{shown(runs['fpc_port'])}`` and ``{shown(runs['fpc_top'])}`` "
         f"(sign-off {reports['fpc_top'].get('version', 'of unknown version')}, {verdict}). Each session "
         f"read the run's netlist (``layout/final.v``) and the parasitics of its corner "
         f"(``parasitics/SS.spef``, ``TT.spef`` or ``FF.spef``), and the mode's SDC "
@@ -422,8 +422,9 @@ def main():
         f"{derate_text['fpc_port']}. At the top, {derate_text['fpc_top']}.")
     out.append("")
     out.append(
-        "Groups are named by capture clock. Paths under set_max_delay are in the group ``path delay`` and "
-        "recovery checks in ``asynchronous``, which have no hold side. TNS sums the negative slack of "
+        "Groups are named by capture clock. Paths under set_max_delay are in the group ``path delay``, "
+        "which has no hold side. The recovery checks of the reset synchronisers are bounded that way in "
+        "every mode, so they are counted there. TNS sums the negative slack of "
         "every endpoint of a group. The last two columns give sign-off's own worst setup and hold item "
         "of the mode and corner. Pulse width and minimum period are not in these tables.")
     out.append("")
