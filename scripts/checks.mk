@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 CHECK_LEVELS ?= fpc_port fpc_top
 CHECKS_DIR ?= $(BUILD_DIR)/checks
 CHECK_THREADS ?= 3
-CHECK_MODES ?= func100 func50
+CHECK_MODES ?= func100 func50 shift
 CHECK_CORNERS ?= ss ff tt
 
 .PHONY: checks
@@ -80,40 +80,65 @@ SCAN_MACRO_MODELS_fpc_top = $(FPC_ROOT)/rtl/macros/fakeregfile_128x64.sv $(FPC_R
 SCAN_DEFINES_fpc_top = -D FPC_TOP
 
 # CLOCK TREES
-# Each mode and corner in a session of its own. The top adds each partition's own spread of
-# core_clk arrivals behind its core_clk pin, read from the logs of clock-fpc_port, which must
-# have run first.
+# Each mode and corner in a session of its own, at most CLOCK_JOBS at once. The top adds each
+# partition's own spread of core_clk and receive arrivals behind its pins, read from the logs
+# of clock-fpc_port, which must have run first. A sign-off run's layout and parasitics are read
+# where that run exists, else the flow's.
 CORE_INSERTION_PS = 650
 CORE_SKEW_PS_fpc_port = 60
 CORE_SKEW_PS_fpc_top = 120
 RX_INSERTION_PS = 380
 RX_SKEW_PS = 60
+CLOCK_JOBS ?= 4
+CLOCK_THREADS ?= 1
+CLOCK_fpc_port_RUN ?= $(BUILD_DIR)/signoff/fpc_port
+CLOCK_fpc_top_RUN ?= $(BUILD_DIR)/signoff/fpc_top
 
-partition_core = $$$$(sed -n "s/^FIGURE $(1)_$(2)_core_clk_min_ps //p" $(CHECKS_DIR)/fpc_port/clock_$(1)_$(2).log 2>/dev/null) \
-  $$$$(sed -n "s/^FIGURE $(1)_$(2)_core_clk_max_ps //p" $(CHECKS_DIR)/fpc_port/clock_$(1)_$(2).log 2>/dev/null)
+clock_from_run = $(wildcard $(CLOCK_$(1)_RUN)/layout/final.def)
+clock_def = $(if $(call clock_from_run,$(1)),$(CLOCK_$(1)_RUN)/layout/final.def,$(CHECKS_DIR)/$(1)/layout.def)
+clock_spef = $(if $(call clock_from_run,$(1)),$(CLOCK_$(1)_RUN)/parasitics/$(2).spef,$($(1)_CHECK_SPEF))
 
-define clock_run
-	FPC_LEVEL=$(1) FPC_MODE=$(2) FPC_CORNER=$(3) FPC_DEF=$(CHECKS_DIR)/$(1)/layout.def \
-	  FPC_SPEF='$($(1)_CHECK_SPEF)' FPC_SDC=$(FPC_ROOT)/constraints/$(1)_$(2).sdc \
-	  FPC_LIBS='$(call check_libs,$(1),$(4),$(5))' FPC_LEFS='$(CHECK_LEFS_$(1))' \
-	  FPC_RC=$(FPC_ROOT)/flow/scripts/rc.tcl PLATFORM_DIR=$(KIT_DIR) \
-	  FPC_PARTITION_CORE="$(call partition_core,$(2),$(3))" \
-	  FPC_CORE_INSERTION_PS=$(CORE_INSERTION_PS) FPC_CORE_SKEW_PS=$(CORE_SKEW_PS_$(1)) \
-	  FPC_RX_INSERTION_PS=$(RX_INSERTION_PS) FPC_RX_SKEW_PS=$(RX_SKEW_PS) \
-	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) $(FPC_ROOT)/scripts/clock_report.tcl \
-	  > $(CHECKS_DIR)/$(1)/clock_$(2)_$(3).log 2>&1 || status=1; \
-	grep -E '^(CLOCK|FIGURE)|^Error' $(CHECKS_DIR)/$(1)/clock_$(2)_$(3).log; \
-	grep -q '^CLOCK PASS' $(CHECKS_DIR)/$(1)/clock_$(2)_$(3).log || status=1;
-endef
+partition_figures = $$$$(sed -n -e "s/^FIGURE $(1)_$(2)_$(3)_min_ps //p" -e "s/^FIGURE $(1)_$(2)_$(3)_max_ps //p" \
+  $(CHECKS_DIR)/fpc_port/clock_$(1)_$(2).log 2>/dev/null)
+receive_clock = $(if $(filter func50,$(1)),rx_lo,rx_hi)
 
 corner_names = ss:SS:slow ff:FF:fast tt:TT:typical
+corner_word = $(word $(2),$(subst :, ,$(filter $(1):%,$(corner_names))))
+clock_sessions = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),clock_$(mode)_$(corner)))
 
+# $(1) level, $(2) mode, $(3) corner (ss, ff, tt). A session always ends well; clock-LEVEL reads its log.
+define clock_session
+.PHONY: clock-$(1)-$(2)-$(3)
+clock-$(1)-$(2)-$(3):
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@echo "clock trees: $(1) $(2) $(3)"
+	@FPC_LEVEL=$(1) FPC_MODE=$(2) FPC_CORNER=$(3) FPC_DEF=$(call clock_def,$(1)) \
+	  FPC_SPEF='$(call clock_spef,$(1),$(call corner_word,$(3),2))' FPC_SDC=$(FPC_ROOT)/constraints/$(1)_$(2).sdc \
+	  FPC_LIBS='$(call check_libs,$(1),$(call corner_word,$(3),2),$(call corner_word,$(3),3))' FPC_LEFS='$(CHECK_LEFS_$(1))' \
+	  FPC_RC=$(FPC_ROOT)/flow/scripts/rc.tcl PLATFORM_DIR=$(KIT_DIR) \
+	  FPC_PARTITION_CORE="$(call partition_figures,$(2),$(3),core_clk)" \
+	  FPC_PARTITION_RX="$(call partition_figures,$(2),$(3),$(call receive_clock,$(2)))" \
+	  FPC_CORE_INSERTION_PS=$(CORE_INSERTION_PS) FPC_CORE_SKEW_PS=$(CORE_SKEW_PS_$(1)) \
+	  FPC_RX_INSERTION_PS=$(RX_INSERTION_PS) FPC_RX_SKEW_PS=$(RX_SKEW_PS) \
+	  FPC_SLEW_CSV=$(CHECKS_DIR)/$(1)/clock_slew_$(2)_$(3).csv \
+	  $(OPENROAD) -exit -no_init -threads $(CLOCK_THREADS) $(FPC_ROOT)/scripts/clock_report.tcl \
+	  > $(CHECKS_DIR)/$(1)/clock_$(2)_$(3).log 2>&1 || true
+endef
+
+# Every session runs, and the target fails afterwards if any log lacks its PASS line. The
+# sessions' slew files are joined into clock_slew.csv.
 define clock_rules
 .PHONY: clock-$(1)
-clock-$(1): $(CHECKS_DIR)/$(1)/layout.def
-	@status=0; \
-	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(filter $(addsuffix :%,$(CHECK_CORNERS)),$(corner_names)),\
-	  $(call clock_run,$(1),$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner)))))) \
+clock-$(1): $(if $(call clock_from_run,$(1)),,$(CHECKS_DIR)/$(1)/layout.def)
+	@rm -f $(addprefix $(CHECKS_DIR)/$(1)/,$(addsuffix .log,$(clock_sessions)) clock_slew.csv)
+	@$(MAKE) --no-print-directory -j $(CLOCK_JOBS) $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),clock-$(1)-$(mode)-$(corner)))
+	@status=0; cd $(CHECKS_DIR)/$(1) && \
+	echo "level,mode,corner,tree,pin,slew_ps" > clock_slew.csv && \
+	for session in $(clock_sessions); do \
+	  grep -E '^(CLOCK|FIGURE)|^Error' $$$$session.log; \
+	  grep -q '^CLOCK PASS' $$$$session.log || { echo "CLOCK FAIL $$$$session (log $(CHECKS_DIR)/$(1)/$$$$session.log)"; status=1; }; \
+	  if [ -s $$$$(echo $$$$session | sed 's/^clock_/clock_slew_/').csv ]; then tail -n +2 $$$$(echo $$$$session | sed 's/^clock_/clock_slew_/').csv >> clock_slew.csv; fi; \
+	done; \
 	if [ $$$$status -ne 0 ]; then echo "CLOCK FAIL $(1)"; exit 1; fi; echo "CLOCK PASS $(1)"
 
 # MEASUREMENT: area, utilization, cells and Vt mix
@@ -128,6 +153,22 @@ checks-$(1): scan-$(1) clock-$(1) measure-$(1)
 endef
 
 $(foreach level,$(CHECK_LEVELS),$(eval $(call clock_rules,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(eval $(call clock_session,$(level),$(mode),$(corner))))))
+
+# CLOCK-TREE REPORTS
+# Both levels' clock runs, then runs/clock_trees.rst from their logs and slew files. The tables
+# are written even when a run fails, and the target fails afterwards.
+CLOCK_RUN_NAME ?= the build of commit $(shell git -C $(FPC_ROOT) rev-parse --short HEAD)
+
+.PHONY: clock-reports
+clock-reports:
+	@status=0; \
+	$(MAKE) --no-print-directory clock-fpc_port || status=1; \
+	$(MAKE) --no-print-directory clock-fpc_top || status=1; \
+	$(PYTHON) $(FPC_ROOT)/scripts/clock_tables.py --checks $(CHECKS_DIR) --modes '$(CHECK_MODES)' \
+	  --corners '$(CHECK_CORNERS)' --run '$(CLOCK_RUN_NAME)' --output $(FPC_ROOT)/runs/clock_trees.rst || status=1; \
+	exit $$status
 
 # FLAT TIMING
 # Both levels' final netlists, with the partition's SPEF read under each of its instances, in
