@@ -305,22 +305,20 @@ def write(sessions, modes, corners, arguments):
         # SLEW BY TREE
         lines += [f"Clock slew by tree, in ps. The pins are the ports, buffer, gate and mux pins and the "
                   f"sinks' clock pins of each tree, and the last column counts the sinks (register, SRAM "
-                  f"and partition clock pins) among the pins over the reference. No SDC of ours sets ``set_max_transition -clock_path``, "
-                  f"so the kit's {KIT_SLEW_PS:.0f} ps at typical is the reference at every corner, although "
-                  "sign-off judges it at register clock pins at TT only. The 99th percentile is the "
-                  "nearest rank.", ""]
+                  f"and partition clock pins) among the pins over the reference. Where no SDC sets "
+                  f"``set_max_transition -clock_path``, the kit's {KIT_SLEW_PS:.0f} ps at typical is the "
+                  "reference at every corner, although sign-off judges it at register clock pins at TT "
+                  "only. The 99th percentile is the nearest rank.", ""]
         rows = []
         for mode in modes:
             for corner in corners:
                 session = sessions[level, mode, corner]
                 for tree, summary in session["slew"].items():
-                    if summary["reference"] != KIT_SLEW_PS:
-                        raise Missing(f"{level} {mode} {corner}: slew reference {summary['reference']} ps, "
-                                      f"not the kit's {KIT_SLEW_PS:.0f} ps")
                     rows.append([mode, corner.upper(), tree, summary["pins"], ps(summary["worst"]),
-                                 ps(summary["p99"]), summary["over"], summary["sinks_over"]])
-        lines += table(["Mode", "Corner", "Tree", "Pins", "Worst", "99th percentile",
-                        f"Over {KIT_SLEW_PS:.0f} ps", "Sinks over"], rows)
+                                 ps(summary["p99"]), f"{summary['reference']:.0f}", summary["over"],
+                                 summary["sinks_over"]])
+        lines += table(["Mode", "Corner", "Tree", "Pins", "Worst", "99th percentile", "Reference",
+                        "Over", "Sinks over"], rows)
 
     # FAILURES
     failures = [f"{' '.join(key)}: {line}" for key, session in sessions.items() for line in session["failures"]]
