@@ -26,6 +26,10 @@ non-zero on a failure. A missing database, report or figure fails the check.
        120 ps across levels, receive insertion 380 ps, receive skew 60 ps,
        clock slew under the SDC's clock-path limit
      - ``scripts/clock_report.tcl``
+   * - Clock-tree reports
+     - ``clock-reports``
+     - Both levels' clock runs, then the tables of ``runs/clock_trees.rst``
+     - ``scripts/clock_tables.py``
    * - Measurement
      - ``measure-<level>``
      - SLVT 32% of the cells or less
@@ -42,9 +46,16 @@ The checks read the newest of ``6_final.odb``, ``5_route.odb``, ``4_cts.odb``
 and ``3_place.odb`` of a level. Only the router reads its own database, so a
 copy of it is written out as ``layout.def`` and ``layout.v`` in
 ``build/checks/<level>`` (``CHECKS_DIR``), where every log and result of the
-checks is kept. The clock script reads the level's ``6_final.spef`` when it
-runs on the final database, and otherwise estimates the parasitics from the
-placement with the flow's own RC values (``flow/scripts/rc.tcl``).
+checks is kept.
+
+The clock runs read the layout and parasitics of the level's sign-off run
+when one exists (``build/signoff/<level>``, with ``layout/final.def`` and
+``parasitics/SS.spef``, ``FF.spef`` and ``TT.spef``). Note that a run folder
+left from an older layout is read all the same, so it must be removed or
+``CLOCK_<level>_RUN`` set empty after a new layout. Without a run they read
+``layout.def`` and the level's ``6_final.spef`` when it runs on the final
+database, and otherwise estimate the parasitics from the placement with the
+flow's own RC values (``flow/scripts/rc.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +70,17 @@ placement with the flow's own RC values (``flow/scripts/rc.tcl``).
      - ``scan_chains.txt`` and ``scan_chains_top.txt`` of the level's results
    * - ``SCAN_NETLIST_<level>``
      - ``layout.v`` of the level (and of the partition, for the top)
+   * - ``CLOCK_<level>_RUN``
+     - ``build/signoff/<level>``
    * - ``CHECK_MODES``, ``CHECK_CORNERS``
-     - ``func100 func50`` and ``ss ff tt``
+     - ``func100 func50 shift`` and ``ss ff tt``
    * - ``CHECK_THREADS``
      - 3
+   * - ``CLOCK_JOBS``, ``CLOCK_THREADS``
+     - 4 clock sessions at once, 1 thread each
+   * - ``CLOCK_RUN_NAME``
+     - The run named in ``runs/clock_trees.rst``, by default the build of the
+       checked-out commit
 
 Scan shift
 ----------
@@ -97,11 +115,29 @@ chain 1 with its walking one after 6,088 cycles, uninverted, and 3,083 of
 Clock trees
 -----------
 
-The clock script runs in OpenROAD, once for each mode (func100, func50) and
-corner (SS, FF and TT), on the mode's SDC with every clock propagated. It
-walks each tree from its pin through buffers, inverters, the mux cells and the
-clock gates' CLK to GCLK arcs, and stops at register clock pins. Arrivals are
-the late ones, with the SDC's derates, measured from the clock pin.
+The clock script runs in OpenROAD, once for each mode (func100, func50,
+shift) and corner (SS, FF and TT), on the mode's SDC with every clock
+propagated. Each session is a make target of its own
+(``clock-<level>-<mode>-<corner>``), and ``clock-<level>`` runs them four at
+a time and then reads their logs. The script walks each tree from its pin
+through buffers, inverters, the mux cells and the clock gates' CLK to GCLK
+arcs, and stops at register clock pins. Arrivals are the late ones, with the
+SDC's derates, measured from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Trees in func100 and func50
+     - Trees in shift
+   * - Partition
+     - core_clk, and rx_hi (func100) or rx_lo (func50) through the mux
+     - core_clk, and scan_clk through the mux
+   * - Top
+     - core_clk, pclk, and rx_hi_0 to rx_hi_7 (func100) or rx_lo_0 to
+       rx_lo_7 (func50), each from its port to the partition pin
+     - scan_clk, which the test muxes put on the core_clk and pclk trees and
+       on every partition pin
 
 .. list-table::
    :header-rows: 1
@@ -124,20 +160,56 @@ the late ones, with the SDC's derates, measured from the clock pin.
      - The same, latest less earliest
      - 60 ps
    * - Clock slew
-     - Every pin of the trees, at every corner
+     - Every pin of the trees, at every corner and in every mode
      - The SDC's ``set_max_transition -clock_path``
 
 The mux's own select synchronisers are clocked before the OR3 and are listed,
 but not counted. A clock that reaches a register's data pin fails the check.
 The partition's figures are a share of the top's insertion. The top run adds
 them behind each partition pin, from the partition's logs of the same mode
-and corner.
+and corner. Shift has no insertion or skew target, so only the slew of its
+trees is read.
 
-No SDC of ours sets a clock-path slew limit, and the script says so. It still
-reports the worst clock slew at each corner, and at TT it marks the result
-against the kit's 60 ps. ``FPC_CLOCK_SLEW_PS`` can tighten the limit. We saw the
-check fail with ``FPC_CLOCK_SLEW_PS=50`` and ``RX_INSERTION_PS=280`` on the
-routed partition.
+The top also reports each partition instance on its own: the arrival at its
+core_clk pin, the total with the partition's own earliest and latest arrival,
+and the skew of that range against the top's own registers. For each port it
+reports the receive arrival from the top port (``rx_hi_<k>`` or ``rx_lo_<k>``)
+to the partition pin, the total insertion with the partition's latest arrival
+behind the mux, and the spread of that total across the eight ports. These
+receive figures are not judged, because the 380 ps limit runs from the
+partition pin and the eight receive clocks are asynchronous to each other. A
+top session fails when the partition's figures are missing from its log or
+when a port's clock reaches anything but its own partition pin.
+
+No SDC of ours sets a clock-path slew limit, and the script says so. The
+kit's 60 ps at typical, which sign-off judges at register clock pins, is then
+the reference, and every session counts the pins over it in each tree and
+how many of them are sinks. ``FPC_CLOCK_SLEW_PS`` can tighten the limit. Every
+pin's slew is written to ``clock_slew_<mode>_<corner>.csv``, and
+``clock-<level>`` joins them into ``clock_slew.csv`` (level, mode, corner,
+tree, pin, slew_ps).
+
+``make clock-reports`` runs the partition's sessions, then the top's, and then
+``scripts/clock_tables.py``, which writes ``runs/clock_trees.rst`` from the
+logs and slew files. The script fails on a missing log or slew file, a log
+without its verdict, a CLOCK or FIGURE line that it cannot read, a slew row it
+cannot read, and a tree whose pin count or worst slew differs between the log
+and the slew file. It computes the 99th percentile of each tree's slew by
+nearest rank.
+
+We saw these fail on bad inputs, each in a build folder of its own, with the
+layouts of the bd4f259 sign-off run:
+
+- The partition in func100 and shift at SS, with ``RX_INSERTION_PS=280`` and
+  ``FPC_CLOCK_SLEW_PS=50``. func100 failed on its receive insertion of
+  283.7 ps and on 7 pins over 50 ps, and shift on 6 pins over 50 ps.
+- The top in func100 at FF, given a partition log without its rx_hi
+  figures. It failed with ``CLOCK FAIL the ports' rx_hi insertion has no
+  partition figures (FPC_PARTITION_RX)``.
+- ``clock_tables.py`` on a copy of the logs with one ``slew of`` line
+  altered, which it rejected as an unparsed line, on a copy without one slew
+  file, and on the top's logs while its sessions were still running, which
+  had no verdict yet.
 
 Measurement
 -----------
@@ -175,8 +247,9 @@ What the checks leave out
   shift mode. Capture is not simulated.
 - Insertion and skew use the late arrivals only. OCV between the launch and
   capture branches is left to sign-off.
-- The shift mode's trees are not measured. Their slew is covered by sign-off's
-  own limit.
+- In shift only the slew of the trees is measured.
+- The receive figures of each port at the top rest on the partition's own
+  arrivals, measured with the partition's driving cell on its receive pin.
 - Without a SPEF the clock figures rest on estimated parasitics. The SRAMs
   have a typical view only, so figures at their clock pins are estimates.
 - The top's across-level figures assume that every partition copy sees its

@@ -130,6 +130,7 @@ top's mutants are its longest part.
 | `make proofs` | The flit buffer write-queue proof (top mutant 25) |
 | `make fpc_top-timing STAGE=3_place` | The top's placed view, with a setup repair on a copy |
 | `make checks` | Scan shift, clock trees and measurements on both routed levels |
+| `make clock-reports` | Both levels' clock trees in every mode and corner, then the tables of `runs/clock_trees.rst` |
 | `make flat-timing` | Both levels' final netlists and parasitics timed flat, in every mode at SS and FF |
 | `make power-sources` | Rewrites the top's bump feed points from its routed DEF and fails if they changed |
 | `make model` | Murphi models of the link replay rule and the bank pipeline (needs rumur; outside CI) |
