@@ -104,9 +104,10 @@ receive_clock = $(if $(filter func50,$(1)),rx_lo,rx_hi)
 
 corner_names = ss:SS:slow ff:FF:fast tt:TT:typical
 corner_word = $(word $(2),$(subst :, ,$(filter $(1):%,$(corner_names))))
-clock_sessions = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),clock_$(mode)_$(corner)))
+clock_sessions = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
 
-# $(1) level, $(2) mode, $(3) corner (ss, ff, tt). A session always ends well; clock-LEVEL reads its log.
+# $(1) level, $(2) mode, $(3) corner (ss, ff, tt). The session's exit is ignored, because
+# clock-LEVEL judges its log.
 define clock_session
 .PHONY: clock-$(1)-$(2)-$(3)
 clock-$(1)-$(2)-$(3):
@@ -130,14 +131,14 @@ endef
 define clock_rules
 .PHONY: clock-$(1)
 clock-$(1): $(if $(call clock_from_run,$(1)),,$(CHECKS_DIR)/$(1)/layout.def)
-	@rm -f $(addprefix $(CHECKS_DIR)/$(1)/,$(addsuffix .log,$(clock_sessions)) clock_slew.csv)
-	@$(MAKE) --no-print-directory -j $(CLOCK_JOBS) $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),clock-$(1)-$(mode)-$(corner)))
+	@rm -f $(addprefix $(CHECKS_DIR)/$(1)/,$(foreach session,$(clock_sessions),clock_$(session).log clock_slew_$(session).csv) clock_slew.csv)
+	@$(MAKE) --no-print-directory -j $(CLOCK_JOBS) $(foreach session,$(clock_sessions),clock-$(1)-$(subst _,-,$(session)))
 	@status=0; cd $(CHECKS_DIR)/$(1) && \
 	echo "level,mode,corner,tree,pin,slew_ps" > clock_slew.csv && \
 	for session in $(clock_sessions); do \
-	  grep -E '^(CLOCK|FIGURE)|^Error' $$$$session.log; \
-	  grep -q '^CLOCK PASS' $$$$session.log || { echo "CLOCK FAIL $$$$session (log $(CHECKS_DIR)/$(1)/$$$$session.log)"; status=1; }; \
-	  if [ -s $$$$(echo $$$$session | sed 's/^clock_/clock_slew_/').csv ]; then tail -n +2 $$$$(echo $$$$session | sed 's/^clock_/clock_slew_/').csv >> clock_slew.csv; fi; \
+	  grep -E '^(CLOCK|FIGURE)|^Error' clock_$$$$session.log; \
+	  grep -q '^CLOCK PASS' clock_$$$$session.log || { echo "CLOCK FAIL $$$$session (log $(CHECKS_DIR)/$(1)/clock_$$$$session.log)"; status=1; }; \
+	  if [ -s clock_slew_$$$$session.csv ]; then tail -n +2 clock_slew_$$$$session.csv >> clock_slew.csv; fi; \
 	done; \
 	if [ $$$$status -ne 0 ]; then echo "CLOCK FAIL $(1)"; exit 1; fi; echo "CLOCK PASS $(1)"
 
