@@ -612,42 +612,59 @@ its pin edge, or its pin access must be routed again.
 Hand-off views
 --------------
 
-``make handoff`` collects the views for chip integration in ``build/handoff/``. The target was
-not part of the commit that these notes were written against, so the folder was not built or
-read for them.
+``make handoff`` builds the views below from a clean checkout into ``build/handoff/``, with
+the flow of both levels first where it has not run. It ends with a check that fails on a
+missing or empty view, or on a view that lacks its design's name or its main sections, and
+writes ``MANIFEST.txt`` with the size and SHA-256 of each file. The partition's LEF and
+Liberty are also committed in ``views/``, and sign-off's rebuilt check compares them with the
+ones just built. The record of the release run gives the manifest (Hand-off views of release
+1.0).
 
 .. list-table::
    :header-rows: 1
 
-   * - Folder
+   * - File
      - Content
      - Use
-   * - ``gds``
+   * - ``gds/fpc_top.gds``
      - The top GDS with the eight partition layouts merged in
-     - Chip assembly and the DRC and LVS of the chip. The SRAM cells in it are empty, as in the
-       final run, because the kit has no layout of these macros.
-   * - ``lef``
-     - The abstract LEF of the partition
+     - Chip assembly and the DRC and LVS of the chip. The SRAM cells in it are empty, because
+       the kit has no layout of these macros.
+   * - ``gds/fpc_port.gds``
+     - The partition on its own
+     - Reference for the partition's LEF
+   * - ``lef/fpc_port.lef``
+     - The abstract of the partition
      - Reading the top layout with its hardened partitions
-   * - ``lib``
-     - The Liberty views of the partition at slow, typical and fast
-     - Timing the top with the partitions as blocks, at SS, TT and FF
-   * - ``netlist``
+   * - ``lib/fpc_port_{slow,typical,fast}.lib``
+     - The partition's timing views at SS, TT and FF
+     - Timing the top with the partitions as blocks
+   * - ``netlist/fpc_port.v``, ``netlist/fpc_top.v``
      - The final netlist of each level, with the scan chains stitched
      - Chip-level timing, flat or with the partition views, and gate-level simulation
-   * - ``spef``
-     - The SPEF of each level at SS, TT and FF
-     - Annotating those netlists. The partition SPEF is read once for each instance (read with
-       ``-path u_port<p>``). ASAP7 has one RC set, and sign-off's three files of each level were
-       identical in the final run.
-   * - ``sdc``
-     - The three mode files of each level
+   * - ``spef/LEVEL_{SS,TT,FF}.spef``
+     - The parasitics of each level
+     - Annotating those netlists. The partition SPEF is read once for each instance
+       (``read_spef -path u_port<p>``).
+   * - ``sdc/LEVEL_{func100,func50,shift}.sdc``
+     - The constraints of each mode, expanded
      - Clocks, case analysis, budgets and exceptions of each mode
+   * - ``scan/fpc_port_chains.txt``, ``scan/fpc_top_chains.txt``
+     - The order of every chain: chain, position, flop, cell
+     - Pattern generation and chain diagnosis
 
-The mode files are Tcl for OpenSTA. Each sets ``fpc_mode``, reads the common file of its level and
-sources the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``.
-Once the clock tree exists they must be read with ``clock_tree_built`` set, so that the budgets
-take their reference pins. A reader without that helper cannot load them as they stand.
+The SPEF and SDC are written by OpenROAD from each level's final DEF, as sign-off writes and
+reads them. ASAP7 has one set of extraction rules, so one extraction of each level is written
+under each corner's name. It equals sign-off's, with 151.892 pF of wire at the top and
+31.680 pF in the partition on the bd4f259 layout.
+
+The committed mode files are Tcl for OpenSTA. Each sets ``fpc_mode``, reads the common file of
+its level and sources the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``. The hand-off SDC is the timer's own expansion of them, written with
+``clock_tree_built`` set after the slow corner's SPEF is read, so every budget names its
+reference register (``-reference_pin``) and the clocks are propagated. It needs neither the
+common file nor the helper. The reference registers are those that sign-off chose at SS. A
+chip-level run at another corner may take others, about 2 ps of clock arrival apart.
 
 Known weaknesses and open items
 -------------------------------
@@ -669,8 +686,6 @@ Test, scan and equivalence:
 - Sign-off's rtl check of the partition is not a full proof. In the final run 185 of its 19,437
   compare points rested on 20,000 random cycles, most of them lane CRC and slot registers and
   six of them register file write address pins.
-- The hand-off folder as described holds no scan chain list. The chain order stands only in the
-  flow's chain lists.
 - The hold buffers of the top grew to 17,112, most of them on scan inputs. Stitching chains by clock
   leaf after the tree was not tried (fpc_top r06: cells added by the flow, After the change).
 
@@ -688,10 +703,8 @@ Timing and the views:
 - The placed timing view of the top misses its 5% aim. On r08 it read -5.4 ps on core_clk against
   +41.2 ps routed, and 106 ps under the routed slack on the reset bounds (fpc_top r06: placement
   timing against routed, The view on r08).
-- The view script (``flow/scripts/partition_views.tcl``) and ``flow/fpc_top/route_eco.tcl`` use
-  an extraction option of the team's layout tool that OpenROAD's command does not have. The
-  unused ``flow/fpc_top/partition_views.tcl`` is a second copy of the view script that no target
-  reads.
+- The flow reads the mode files in the layout tool, whose copy of the budget helper may take
+  another reference register than sign-off's (about 2 ps of clock arrival at the top's ports).
 
 SRAMs, layout and power:
 
@@ -714,16 +727,10 @@ Function:
 - The case of an age tick 3 cycles after a message is taken has no directed test in the bank model,
   and the phase of the tick in functional mode is checked only to a window of four cycles.
 
-Documents that disagree with the committed settings:
+Comments that disagree with the committed settings, left as they are because the files are
+inputs of the signed-off run:
 
-- FPC specification (Floorplan and Targets) still splits the drop as 2% at the top and 1% in each
-  partition. The locked limits are 2.5% and 0.5%.
-- FPC top floorplan, Power grid gives M8 and M9 as 1.6 um every 21.6 um and M6 every 8.1 um, and
-  has no SRAM grid. ``flow/fpc_top/pdn.tcl`` builds 2 um every 10.8 um, M6 every 8 um and the
-  SRAM grids.
 - The comment above the bump list in ``signoff/fpc_top.toml`` says every second M9 strap. The
   generated points lie on every fourth strap of a rail.
 - The comment on the register file halo in ``flow/fpc_port/config.mk`` counts 211 signal pins.
   The kit's LEF has 210.
-- FPC layout checks, Bump feed points puts VDD and VSS bumps 21.6 um apart. The generated points
-  put each VSS bump 18.6 um east of its VDD bump.
