@@ -19,7 +19,9 @@ HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),
 HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
 .PHONY: handoff handoff-copies handoff-check handoff-rebuilt
-handoff: handoff-check handoff-rebuilt
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-check handoff-rebuilt
 
 handoff-copies: fpc_port-final-def fpc_port-views fpc_top-final-def
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc scan)
