@@ -16,7 +16,7 @@ Run
    make muxswitch
    make muxswitch-bad
 
-The run used commit ``a9056c3`` and seed 1, on two threads. The simulator ran the RTL and
+The run used commit ``f5629b4`` in a clean clone and seed 1, on two threads. The simulator ran the RTL and
 the top bench, four-state and without timing, with the kit's behavioural cell models. It took
 about a second. A second top traced port 0's own mux (``dut.u_port0.u_clkmux``) and the
 bench's probe copy of it to a VCD for the whole run. Both the log and the VCD are kept in
@@ -73,7 +73,7 @@ closes on a falling edge of its own clock, and the new one opens 2 to 3 ns later
 
 .. image:: ../doc/images/muxswitch_50g_to_100g.png
 
-Both pictures were made by ``make muxswitch`` at commit ``a9056c3`` and are rewritten by each
+Both pictures were made by ``make muxswitch`` at commit ``f5629b4`` and are rewritten by each
 run of it.
 
 Bad inputs
