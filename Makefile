@@ -146,6 +146,11 @@ release:
 	echo "release: exit $$status"; \
 	test $$status = 0
 
+# README PICTURE: the routed top at 560 px wide, from the flow's picture of the final DEF
+.PHONY: readme-picture
+readme-picture: fpc_top-final-image
+	convert $(BUILD_DIR)/fpc_top/final.png -resize 560x $(FPC_ROOT)/doc/images/fpc_top_small.png
+
 # The top's bump feed points, written from its routed DEF; the committed copy must match.
 power-sources: fpc_top-final-def
 	$(PYTHON) scripts/power_sources.py $(BUILD_DIR)/fpc_top/results/asap7/fpc_top/base/6_final.def signoff/fpc_top.toml
