@@ -27,3 +27,5 @@ top_r11,2026-12-25,fpc_top,signoff,14.8,0.0,7.9,,0,,"held bound ends at the part
 top_r12,2026-12-25,fpc_top,finish,,,,,0,,"slew margin 35%: 9 pins over in the flow's final report; dropped"
 top_r13,2026-12-25,fpc_top,finish,,,,,0,,"BUFx2 and BUFx3 barred: 21 pins over in the flow's final report; dropped"
 top_r14,2026-12-25,fpc_top,signoff,15.0,0.0,7.9,,0,,"r11 with the slew ECO in the route stage: slack and electrical pass; the final make signoff rebuilt this layout"
+release_port,2026-12-25,fpc_port,signoff,79.5,0.0,13.7,,0,8815.5,"make release of 4f6b12c in a clean clone: signoff --release PASS, 29 checks; layout equal to r12"
+release_top,2026-12-25,fpc_top,signoff,15.0,0.0,7.9,,0,134560.0,"make release of 4f6b12c in a clean clone: signoff --release PASS, 30 checks; layout equal to r14"
