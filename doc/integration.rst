@@ -15,7 +15,9 @@ Figures in these notes come from the ``make signoff`` of commit ``bd4f259`` in a
 (Closure of the first full pass, The final run), which we call the final run, unless another run
 is named. We read
 its sign-off reports, its clock and scan logs and its flat timing summary, and its main figures
-are committed in ``runs/signoff.csv``. No flow, sign-off or check was run for these notes.
+are committed in ``runs/signoff.csv``. The release run (Release 1.0), a ``make release`` of
+commit ``4f6b12c`` on the same layout, gave the same sign-off figures. No flow, sign-off or
+check was run for these notes.
 
 Clocks and modes
 ----------------
