@@ -132,8 +132,8 @@ The control survivors are those of r06 (95, 99, 107 and 109). Mutant 26, which
 Not run or not passed
 ---------------------
 
-- ``lock`` fails in this worktree: it looks for ``../shared/lock`` beside the
-  checkout, and there is none. The two limits files equal the locked copies.
+- ``lock`` fails in this worktree, which has no copy of the locked limits beside
+  it. The two limits files equal the locked copies.
 - ``gatesim`` and ``coverage`` were not run on the new bench. The scan run is
   longer (37 us of simulated time against 5 us) and runs the ageing part on
   scan_clk alone.
