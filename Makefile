@@ -136,7 +136,7 @@ signoff:
 # The sign-off runs with the release bars, under which nothing may stand open, then the
 # hand-off views and the reports that integration reads, all from the same build. A release
 # run compares its figures with runs/signoff.csv and may not write it.
-RELEASE_REPORTS ?= handoff timing-report clock-reports muxswitch
+RELEASE_REPORTS ?= handoff handoff-timing timing-report clock-reports muxswitch
 
 .PHONY: release
 release:

@@ -8,7 +8,7 @@ read_def $::env(FPC_DEF)
 
 # PARASITICS
 # The budgets take as reference the register whose clock arrival lies nearest the mean, so
-# the wires are read first. The slow corner's choice is written.
+# the wires are read first, with the corner's Liberty.
 read_spef $::env(FPC_SPEF)
 
 # MODE CONSTRAINTS
