@@ -648,8 +648,8 @@ ones just built. The record of the release run gives the manifest (Hand-off view
      - The parasitics of each level
      - Annotating those netlists. The partition SPEF is read once for each instance
        (``read_spef -path u_port<p>``).
-   * - ``sdc/LEVEL_{func100,func50,shift}.sdc``
-     - The constraints of each mode, expanded
+   * - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - The constraints of each mode, expanded, for each corner
      - Clocks, case analysis, budgets and exceptions of each mode
    * - ``scan/fpc_port_chains.txt``, ``scan/fpc_top_chains.txt``
      - The order of every chain: chain, position, flop, cell
@@ -663,10 +663,16 @@ under each corner's name. It equals sign-off's, with 151.892 pF of wire at the t
 The committed mode files are Tcl for OpenSTA. Each sets ``fpc_mode``, reads the common file of
 its level and sources the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for
 ``at_mean_arrival``. The hand-off SDC is the timer's own expansion of them, written with
-``clock_tree_built`` set after the slow corner's SPEF is read, so every budget names its
-reference register (``-reference_pin``) and the clocks are propagated. It needs neither the
-common file nor the helper. The reference registers are those that sign-off chose at SS. A
-chip-level run at another corner may take others, about 2 ps of clock arrival apart.
+``clock_tree_built`` set after the SPEF is read, so every budget names its reference register
+(``-reference_pin``) and the clocks are propagated. It needs neither the common file nor the
+helper. Sign-off takes the reference register at each corner, so each mode has one file for each
+corner. The sessions read the kit's sequential Liberty without the condition that stops a clock
+gate's rising edge while its test enable is held at 1, as sign-off does, or shift mode finds no
+register behind the gates.
+
+``make handoff-timing`` times the hand-off's own netlists, SPEF and SDC in every mode and corner
+and compares each worst setup and hold with sign-off's item. On the release build all 36 agree
+within 1 ps (Release 1.0, Hand-off and tables).
 
 Known weaknesses and open items
 -------------------------------

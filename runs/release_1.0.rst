@@ -69,30 +69,50 @@ Hand-off and tables
 
 After a ``git pull`` to ``f5629b4``, which changes no input of the layout or of sign-off, we
 ran ``make handoff``, ``make -j4 timing-report``, ``make clock-reports`` and ``make muxswitch
-muxswitch-bad`` on the same build. Every one passed. ``make handoff`` took 9 min 35 s,
-checked 22 views and held the committed partition views to the rebuilt ones (sign-off's
-rebuilt check, 4 of 4). Its manifest, with the hashes cut short:
+muxswitch-bad`` on the same build. Every one passed. Timing the hand-off's own netlists, SPEF
+and SDC against sign-off's items then showed that one SDC a mode, written at SS from the kit's
+Liberty, missed in 10 of 36 items: by 1.5 to 3.5 ps of setup at the top's TT and FF, where
+sign-off takes other reference registers for the port budgets, and by 134 ps of hold in the
+partition's shift mode, where the kit's clock gates passed no scan clock and ``scan_in[1]`` lost
+its reference register. From ``0c5b303`` each mode has an SDC for each corner, read with the
+timing tables' Liberty. ``make handoff`` then took 6 min 35 s, checked 34 views and held the
+committed partition views to the rebuilt ones (sign-off's rebuilt check, 4 of 4), and ``make
+-j6 handoff-timing`` passed in 4 min 5 s:
 
 .. code-block:: text
 
-   ba4547f62fc3     191561686  gds/fpc_top.gds
-   df6183f218db      44534940  gds/fpc_port.gds
-   9bffe336fb1b         68404  lef/fpc_port.lef
-   52faab5aa3d6       2287838  lib/fpc_port_slow.lib
-   4b101686a71f       2258909  lib/fpc_port_typical.lib
-   b7d7371def5a       2204417  lib/fpc_port_fast.lib
-   291c95e80ab4       4112246  netlist/fpc_port.v
-   b2d1143ad5c4      12357429  netlist/fpc_top.v
-   cf75d634ed32        427255  scan/fpc_port_chains.txt
-   978a938b1069       1540772  scan/fpc_top_chains.txt
-   0ea6773bd41f      56889759  spef/fpc_port_SS.spef (TT and FF the same file)
-   4b706673b8c5     174326760  spef/fpc_top_SS.spef (TT and FF the same file)
-   582827c68f17        150955  sdc/fpc_port_func100.sdc
-   16632fa7c210        151265  sdc/fpc_port_func50.sdc
-   003dfce11d85        150030  sdc/fpc_port_shift.sdc
-   3310a4b3fe40        707086  sdc/fpc_top_func100.sdc
-   bc64981d09b6        709550  sdc/fpc_top_func50.sdc
-   faf37f05191b        873421  sdc/fpc_top_shift.sdc
+   level     mode     corner check   hand-off   sign-off
+   fpc_port  func100  SS     setup       79.5       79.5
+   fpc_port  func100  FF     hold        13.7       13.7
+   fpc_port  shift    SS     hold        40.2       40.2
+   fpc_top   func100  SS     setup       15.0       15.0
+   fpc_top   func100  TT     setup      150.7      150.7
+   fpc_top   func100  FF     hold         7.9        7.9
+   fpc_top   shift    SS     setup     4101.0     4101.0
+   HANDOFF TIMING PASS: every worst setup and hold lies within 1 ps of sign-off's item
+
+The manifest, with the hashes cut short (the SPEF and GDS carry a date, so their hashes change
+from run to run):
+
+.. code-block:: text
+
+   ba4547f62fc3    191561686  gds/fpc_top.gds
+   df6183f218db     44534940  gds/fpc_port.gds
+   9bffe336fb1b        68404  lef/fpc_port.lef
+   52faab5aa3d6      2287838  lib/fpc_port_slow.lib
+   4b101686a71f      2258909  lib/fpc_port_typical.lib
+   b7d7371def5a      2204417  lib/fpc_port_fast.lib
+   291c95e80ab4      4112246  netlist/fpc_port.v
+   b2d1143ad5c4     12357429  netlist/fpc_top.v
+   cf75d634ed32       427255  scan/fpc_port_chains.txt
+   978a938b1069      1540772  scan/fpc_top_chains.txt
+   4ed216956e3d     56889759  spef/fpc_port_SS.spef (TT and FF the same file)
+   ed3a2ab54145    174326760  spef/fpc_top_SS.spef (TT and FF the same file)
+   582827c68f17       150955  sdc/fpc_port_func100_SS.sdc
+   e6844dca6471       150302  sdc/fpc_port_shift_SS.sdc
+   3310a4b3fe40       707086  sdc/fpc_top_func100_SS.sdc
+   ef857d7f58df       892151  sdc/fpc_top_shift_SS.sdc
+   (and the TT and FF files of every mode, 18 SDC files in all)
 
 The top GDS holds the partition cell with its own shapes, and the SRAM cells empty. The SPEF of
 the top has 151.892 pF of wire, as sign-off's extraction of the same layout.

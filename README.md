@@ -89,9 +89,11 @@ Open, none of which a sign-off check judges:
 `make handoff` builds every view that chip integration takes into
 `build/handoff/`, from a clean checkout: the top GDS with the eight partitions
 merged in, the partition's LEF and its Liberty at SS, TT and FF, each level's
-final netlist, SPEF at each corner, the SDC of each mode at each level, and the
-scan chain order of both levels. It fails on a missing, empty or wrong view and
-writes a manifest. The partition's LEF and Liberty are also committed in
+final netlist, SPEF at each corner, the SDC of each mode at each level and
+corner, and the scan chain order of both levels. It fails on a missing, empty
+or wrong view and writes a manifest. `make handoff-timing` times the hand-off's
+own netlists, SPEF and SDC: on the release build every worst setup and hold of
+the 18 modes and corners equals sign-off's within 1 ps. The partition's LEF and Liberty are also committed in
 `views/`, and sign-off's rebuilt check holds them to a rebuild. The FPC
 integration notes (`doc/integration.rst`) cover clocks and modes, port budgets,
 resets, test mode and scan, the abstract, the power grid and bumps, the register
@@ -184,8 +186,9 @@ while other runs shared the cores; the top's mutants are its longest part.
 | Target | Purpose |
 |---|---|
 | `make signoff` | Every level from a clean checkout to GDS, both whole `signoff` runs with `--record`, and the project's own checks (about two hours) |
-| `make release` | The same with `signoff run --release` (which compares with `runs/signoff.csv` and writes nothing to it), then `make handoff`, the timing and clock-tree tables and the mux switch run (98 minutes for the part up to the hand-off) |
+| `make release` | The same with `signoff run --release` (which compares with `runs/signoff.csv` and writes nothing to it), then `make handoff`, `make handoff-timing`, the timing and clock-tree tables and the mux switch run (98 minutes for the part up to the hand-off) |
 | `make handoff` | The hand-off views in `build/handoff/`, checked, and the committed partition views held to the rebuilt ones |
+| `make handoff-timing` | The hand-off's netlists, SPEF and SDC timed in every mode and corner against the sign-off runs' worst slacks |
 | `make muxswitch` | The top bench's `muxswitch` run on the RTL, its checks and the two waveform pictures (`runs/muxswitch.rst`) |
 | `make proofs` | The flit buffer write-queue proof (top mutant 25) |
 | `make fpc_top-timing STAGE=3_place` | The top's placed view, with a setup repair on a copy |
