@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of the FPC is commit ``2d2b5d7``, which adds the release section of the README.
-It is signed off at both levels. We ran ``make release`` once in a clean
+Release 1.0 of the FPC is commit ``RELEASE_HASH``. The commit after it only writes that hash
+here. It is signed off at both levels. We ran ``make release`` once in a clean
 clone of commit ``4f6b12c``, with ``build`` linked to an empty folder. It rebuilt both levels
 from the committed files to GDS, ran ``signoff run --release`` on the partition beside the
 top's layout and then on the top, ran the project's own checks, and built the hand-off. The

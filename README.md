@@ -13,10 +13,10 @@ port, and three modes (`func100`, `func50`, `shift`) timed on one database.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, whose hash the release record
-(`runs/release_1.0.rst`) gives. Its figures come from one `make release`
-in a clean clone of commit `4f6b12c`, which rebuilt both levels from the
-committed files to GDS and ran `make signoff` with the release bars
+Release 1.0 is the commit whose hash the release record (`runs/release_1.0.rst`)
+gives; the commit after it only writes that hash there. Its figures come from
+one `make release` in a clean clone of commit `4f6b12c`, which rebuilt both
+levels from the committed files to GDS and ran `make signoff` with the release bars
 (`signoff run --release`), the project's own checks and the hand-off
 (`runs/release_1.0.rst`). The commits after `4f6b12c` change no RTL, testbench,
 constraint, layout script, sign-off configuration or committed view. They add
@@ -93,8 +93,9 @@ final netlist, SPEF at each corner, the SDC of each mode at each level and
 corner, and the scan chain order of both levels. It fails on a missing, empty
 or wrong view and writes a manifest. `make handoff-timing` times the hand-off's
 own netlists, SPEF and SDC: on the release build every worst setup and hold of
-the 18 modes and corners equals sign-off's within 1 ps. The partition's LEF and Liberty are also committed in
-`views/`, and sign-off's rebuilt check holds them to a rebuild. The FPC
+the 18 modes and corners equals sign-off's within 1 ps. The partition's LEF and
+Liberty are also committed in `views/`, and sign-off's rebuilt check holds them
+to a rebuild. The FPC
 integration notes (`doc/integration.rst`) cover clocks and modes, port budgets,
 resets, test mode and scan, the abstract, the power grid and bumps, the register
 files' LEF and every open item.
@@ -150,7 +151,7 @@ flags are flops. Hold buffers are now the largest share that the flow adds
 - The flow reads the mode files in the layout tool, whose copy of sign-off's
   budget helper may take another reference register than sign-off does (about
   2 ps of clock arrival at the top's ports). The hand-off SDC names sign-off's
-  registers at SS.
+  registers, in one file for each mode and corner.
 - The simulator refuses one line of the top bench's `errors` run (an
   assignment pattern that holds a queue), so `make muxswitch` compiles a copy
   with that line rewritten. Sign-off's Verilator accepts the line.
