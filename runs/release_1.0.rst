@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of the FPC is commit ``RELEASE_HASH``. The commit after it only writes that hash
-here. It is signed off at both levels. We ran ``make release`` once in a clean
+Release 1.0 of the FPC is the commit that carries this record and the release section of the
+README. It is signed off at both levels. We ran ``make release`` once in a clean
 clone of commit ``4f6b12c``, with ``build`` linked to an empty folder. It rebuilt both levels
 from the committed files to GDS, ran ``signoff run --release`` on the partition beside the
 top's layout and then on the top, ran the project's own checks, and built the hand-off. The
@@ -137,8 +137,9 @@ What was not run
 ----------------
 
 - ``.ci/run`` ran in a clean clone of ``f5629b4`` with an empty HOME, while the reports above
-  shared the cores: exit 0 in 1,669 s. The later commits add the tables, pictures and
-  documents only, and were not run through CI here.
+  shared the cores (exit 0 in 1,669 s), and again in a clean clone of ``2a315d4`` with no other
+  run on the machine (exit 0 in 1,567 s). The release commit differs from ``2a315d4`` in the
+  README and this record only.
 - DRC ran on a sample of windows at both levels (36 of 96 and 273 of 1,363), as in every
   sign-off run of this project.
 - No timed netlist simulation of the mux switch was run.

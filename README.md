@@ -13,9 +13,8 @@ port, and three modes (`func100`, `func50`, `shift`) timed on one database.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose hash the release record (`runs/release_1.0.rst`)
-gives; the commit after it only writes that hash there. Its figures come from
-one `make release` in a clean clone of commit `4f6b12c`, which rebuilt both
+Release 1.0 is the commit that carries this README. Its figures come from one
+`make release` in a clean clone of commit `4f6b12c`, which rebuilt both
 levels from the committed files to GDS and ran `make signoff` with the release bars
 (`signoff run --release`), the project's own checks and the hand-off
 (`runs/release_1.0.rst`). The commits after `4f6b12c` change no RTL, testbench,
@@ -66,7 +65,7 @@ mode and corner are in `runs/timing_modes.rst` and `runs/clock_trees.rst`.
 | Power, `test=workload` at TT | none set | 289.4 mW with the partitions (19.7 mW a partition) | release run |
 | Line and branch coverage | 90% | 98.9% and 99.5% partition; 99.3% and 99.3% top | release run |
 | Mutants caught | 85%, control 70% | 28 of 30 and 19 of 20 partition; 26 of 30 and 16 of 20 top | release run |
-| CI, `.ci/run` in a clean clone | about 30 minutes | 1,669 s, exit 0, while the release reports shared the cores | `.ci/run` of `f5629b4`, `runs/release_1.0.rst` |
+| CI, `.ci/run` in a clean clone | about 30 minutes | 1,567 s, exit 0, with no other run on the machine | `.ci/run` of `2a315d4`, `runs/release_1.0.rst` |
 
 ## Closed and open
 
@@ -181,8 +180,9 @@ size through detailed routing and GDS. Each level's early sign-off starts once
 it is placed. The floorplan and scan target check, the routed-level check
 (router violations and flow slack against `signoff/pending`), the equivalence
 proof of each level's last netlist, the flit buffer proof and sign-off's
-rebuilt check of the committed partition views follow. It took 28 minutes in a clean clone of `f5629b4`
-while other runs shared the cores; the top's mutants are its longest part.
+rebuilt check of the committed partition views follow. It took 26 minutes in a
+clean clone of `2a315d4` with no other run on the machine; the top's mutants are
+its longest part.
 
 | Target | Purpose |
 |---|---|
