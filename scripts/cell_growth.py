@@ -21,6 +21,7 @@ CAUSES = [
     ("SRAM clock leaf", re.compile(r"^sram_clock_buffer_\d+$"), None),
     ("clock tree", re.compile(r"^(clkbuf|clkload|clkinv|delaybuf)"), None),
     ("hold", re.compile(r"^hold\d+$"), None),
+    ("scan lockup latch", re.compile(r"^scan_lockup_\d+_\d+$"), None),
     ("slew, load and length", re.compile(r"^(load_slew|max_length|max_cap|fanout|split|wire)\d+$"), None),
     ("timing buffer", re.compile(r"^rebuffer\d+$"), None),
     ("rebuilt logic", re.compile(r"^(remap|clone|gate_clone)\d+"), None),
