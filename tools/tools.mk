@@ -55,7 +55,7 @@ level_sdc = $(sort $(call flow_var,$(1),SDC_FILE) $(wildcard $(dir $(call flow_v
 flow_hooks = $(FPC_ROOT)/flow/$(1)/config.mk $(FPC_ROOT)/flow/serdes_pins.tcl \
   $(filter-out %/partition_views.tcl,$(wildcard $(FPC_ROOT)/flow/$(1)/*.tcl)) \
   $(if $(filter fpc_top,$(1)),$(wildcard $(BUILD_DIR)/fpc_port/views/fpc_port*.lef $(BUILD_DIR)/fpc_port/views/fpc_port*.lib)) \
-  $(FPC_ROOT)/tools/route_settings.tcl $(FPC_ROOT)/tools/extract_timing.tcl \
+  $(FPC_ROOT)/tools/route_settings.tcl $(FPC_ROOT)/tools/repair_settings.tcl $(FPC_ROOT)/tools/extract_timing.tcl \
   $(FPC_ROOT)/flow/scripts/macro_lef.py $(filter-out %/write_def.tcl %/save_image.tcl %/report_timing.tcl %/partition_views.tcl,$(wildcard $(FPC_ROOT)/flow/scripts/*.tcl))
 
 define level_rules
@@ -109,6 +109,11 @@ $(1)-route: $(1)-cts
 	$$(call hashed_stage,$(1),route,$(call flow_results,$(1))/4_cts.odb \
 	  $(call flow_results,$(1))/4_cts.sdc $$(call flow_hooks,$(1)),\
 	  $$(call flow_make,$(1)) do-route)
+
+# GLOBAL ROUTE alone, to judge a change before detailed routing; the route stage redoes it.
+.PHONY: $(1)-grt
+$(1)-grt: $(1)-cts
+	$$(call flow_make,$(1)) do-5_1_grt
 
 .PHONY: $(1)-finish
 $(1)-finish: $(1)-route
@@ -179,6 +184,11 @@ $(1)-cell-growth:
 	cat $(BUILD_DIR)/$(1)/cells/cell_growth.txt
 
 endef
+
+# CELL LIST of one saved database: $(1) database, $(2) list, $(3) threads. The log stands
+# beside the list, and the list counts only if the script says that it was written.
+tool_cell_list = FPC_DB=$(1) FPC_CELLS=$(2) $(LAYPNR) -exit -no_init -threads $(3) $(FPC_ROOT)/scripts/cell_list.tcl \
+  > $(basename $(2)).log 2>&1 && grep -q 'instances written' $(basename $(2)).log
 
 # Saved stages that the cell growth compares, in flow order
 CELL_STAGES = 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_2_place_iop 3_3_place_gp \
