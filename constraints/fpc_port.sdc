@@ -26,7 +26,9 @@ create_clock -name rx_hi -period 1280 [get_ports rx_hi]
 create_clock -name rx_lo -period 2560 [get_ports rx_lo]
 # In shift the top's one scan_clk drives both pins. The sign-off modes name the core_clk pin's
 # clock core_clk; the flow, which times every mode in one session, adds scan_clk to that pin.
-if {$fpc_mode eq "flow"} {
+# The timing views leave scan_clk on its own pin, or their core-side arcs would start at the
+# scan_clk pin, ahead of the test mux and the tree that clock the core side at the top.
+if {$fpc_mode eq "flow" && !([info exists view_clocks] && $view_clocks)} {
   create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk core_clk}]
 } else {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -80,21 +82,21 @@ set_output_delay {*}$outside -max 296 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # SCAN CHAINS
-# Chain 0 runs on the core_clk tree and chain 1 on the receive tree. The top's scan nets cross
-# the die, so the top takes 60% of the period on each side.
+# Chain 1 runs on the receive tree. Chain 0 starts on the core_clk tree and crosses to the
+# receive tree through a lockup latch, so its input is timed on core_clk and its output on the
+# receive clocks. The top's scan nets cross the die, so the top takes 60% of the period on
+# each side.
 set share [expr {[dict get $period core_clk] * 60 / 100.0}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max $share [get_ports {scan_in[0]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$outside -max $share [get_ports {scan_out[0]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
 foreach clock $receive_clocks {
   set share [expr {[dict get $period $clock] * 60 / 100.0}]
   set outside [at_mean_arrival $clock]
   set_input_delay {*}$outside -add_delay -max $share [get_ports {scan_in[1]}]
   set_input_delay {*}$outside -add_delay -min 0 [get_ports {scan_in[1]}]
-  set_output_delay {*}$outside -add_delay -max $share [get_ports {scan_out[1]}]
-  set_output_delay {*}$outside -add_delay -min 0 [get_ports {scan_out[1]}]
+  set_output_delay {*}$outside -add_delay -max $share [get_ports {scan_out[0] scan_out[1]}]
+  set_output_delay {*}$outside -add_delay -min 0 [get_ports {scan_out[0] scan_out[1]}]
 }
 
 # ASYNCHRONOUS INPUTS

@@ -23,7 +23,7 @@ set_output_delay {*}$outside -add_delay -min 0 $core_outputs
 # sign-off modes keep.
 set_clock_groups -physically_exclusive -group rx_hi -group rx_lo -group scan_clk
 # The groups leave the rx_hi and rx_lo maximum delays of the common file in force, and those
-# would time rx_hi flops against scan_out[1]'s rx_lo budget. False paths outrank them.
+# would time rx_hi flops against the scan ports' rx_lo budgets. False paths outrank them.
 foreach from {rx_hi rx_lo scan_clk} {
   foreach to {rx_hi rx_lo scan_clk} {
     if {$from ne $to} {

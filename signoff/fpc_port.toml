@@ -143,7 +143,12 @@ reason = "writes reach only CAP_CTRL and CAP_INDEX, so the status port reads st_
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement and again by clock leaf after the tree"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from one clock tree to another; they pass a shift bit on the low phase of the tree before them"
 
 # POWER
 # The partition is fed over its M6 supply pins.

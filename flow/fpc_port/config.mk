@@ -38,7 +38,7 @@ export FPC_SYNTH_DONT_USE_CELLS = $(FPC_DONT_USE_CELLS) SDF*
 export DIE_AREA = 0 0 79.056 111.51
 export CORE_AREA = 1.08 1.08 77.976 110.43
 export MACRO_PLACEMENT_TCL = $(FPC_ROOT)/flow/scripts/macro_place.tcl
-# The register files' 211 signal pins stand in one M4 column, 0.144 um apart. A halo of
+# The register files' 210 signal pins stand in one M4 column, 0.144 um apart. A halo of
 # 4.32 um on that side leaves tracks for their escapes and room for hold buffers on the inputs.
 export MACRO_ROWS_HALO_X = 4.32
 export MACRO_ROWS_HALO_Y = 2.16
@@ -53,6 +53,14 @@ export PDN_TCL = $(FPC_ROOT)/flow/scripts/port_pdn.tcl
 # clock's falling edge while the mux switches.
 export POST_FLOORPLAN_TCL = $(FPC_ROOT)/flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FPC_ROOT)/flow/scripts/scan_stitch.tcl
+# After the tree the chains are stitched again by clock leaf into two of equal length. The
+# core_clk tree's flops head chain 0, which crosses to the receive tree through a lockup latch.
+export FPC_SCAN_RESTITCH_TCL = $(FPC_ROOT)/flow/scripts/scan_restitch.tcl
+export FPC_RESTITCH_CHAINS = 0 1
+export FPC_RESTITCH_TREES = core_clk u_clkmux.u_or3
+export FPC_RESTITCH_PORT_EDGE = north
+export FPC_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export FPC_SCAN_CHAIN_FILE = scan_chains.txt
 export FPC_SCAN_EXCLUDE = u_clkmux.* *rstsync.*
 export FPC_SCAN_ENABLE = scan_en
 export FPC_SCAN_IN = scan_in
@@ -63,7 +71,12 @@ export FPC_SYNC_FIRST_STAGES = *.stage1* *_sync_stage1*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
-export HOLD_SLACK_MARGIN = 15
+# Timed global placement weights nets only. Its buffers all served paths with 200 ps of
+# slack or more after routing in release 1.0, so the repair after the tree adds what is needed.
+export GPL_KEEP_OVERFLOW = 0
+# Hold margin from the spread between the flow's and sign-off's hold slack in release 1.0
+# (runs/hold_margin.rst): 7.9 ps at most on global routes, plus 6 ps for flat timing.
+export HOLD_SLACK_MARGIN = 14
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
@@ -78,6 +91,10 @@ export POST_CTS_TCL = $(FPC_ROOT)/flow/scripts/post_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# Hold repair after the tree and at global route takes the kit's delay cells and keeps
+# nothing in hand beyond the margin.
+export FPC_TOOL_REPAIR_TCL = $(FPC_ROOT)/tools/repair_settings.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FPC_TOOL_REPAIR_TCL)
 
 # VIEWS
 # The timing views extract the routed wires through the layout tool's own option.

@@ -82,6 +82,15 @@ export FPC_SCAN_OUT = scan_out
 export FPC_TOP_FIRST_CHAIN = 16
 export FPC_TOP_CHAIN_ROOTS = u_core_clk_mux.u_mux u_core_clk_mux.u_mux u_core_clk_mux.u_mux u_pclk_mux.u_mux
 export FPC_SYNC_FIRST_STAGES = *.stage1*
+# After the tree the chains are stitched again by clock leaf into four of equal length, each
+# a band of the core_clk tree from the west edge and back. The pclk tree's flops head chain
+# 16, which crosses to the core_clk tree through a lockup latch.
+export FPC_SCAN_RESTITCH_TCL = $(FPC_ROOT)/flow/scripts/scan_restitch.tcl
+export FPC_RESTITCH_CHAINS = 16 17 18 19
+export FPC_RESTITCH_TREES = u_pclk_mux.u_mux u_core_clk_mux.u_mux
+export FPC_RESTITCH_PORT_EDGE = west
+export FPC_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export FPC_SCAN_CHAIN_FILE = scan_chains_top.txt
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FPC_ROOT)/flow/fpc_top/global_place.tcl
@@ -89,7 +98,16 @@ export FPC_PORT_BUFFERS_TCL = $(FPC_ROOT)/flow/fpc_top/port_buffers.tcl
 export FPC_CLOCK_ROOTS = core_clk:u_core_clk_mux pclk:u_pclk_mux
 export FPC_PORT_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export PLACE_DENSITY = 0.50
+# 7,616 of the 7,629 buffers of timed global placement in release 1.0 served paths with
+# 200 ps of setup slack or more after routing. They are kept through placement, where they
+# hold room in the crossbar (without them global routing overflowed 958 tracks against 234),
+# and after the tree those on paths with more than 50 ps of slack are taken out.
+export FPC_TIMING_BUFFER_KEEP_PS = 50
+# Hold margins from the spread between the flow's and sign-off's hold slack in release 1.0
+# (runs/hold_margin.rst): 14.3 ps at most on global routes, and on the routed view 11.9 ps at
+# most plus 4.5 ps that the partitions' boundary loses in flat timing.
 export HOLD_SLACK_MARGIN = 15
+export FPC_ECO_HOLD_MARGIN = 17
 # r07 missed setup by 4.9 ps on a bank path and the slew limit by 46 ps on one long repair
 # net, which the flow read as met: repair aims 15 ps and 15% inside the limits.
 export SETUP_SLACK_MARGIN = 15
@@ -123,6 +141,9 @@ export POST_DETAIL_ROUTE_TCL = $(FPC_ROOT)/flow/fpc_top/route_eco.tcl
 # Repair at global route buffered 14,204 nets against neighbour noise, which no limit asks
 # for, and added 18,262 cells (runs/top_cell_growth.rst). The hook turns that off.
 export FPC_TOOL_ROUTE_TCL = $(FPC_ROOT)/tools/route_settings.tcl
+# Hold repair after the tree and at global route takes the kit's delay cells and keeps
+# nothing in hand beyond the margin.
+export FPC_TOOL_REPAIR_TCL = $(FPC_ROOT)/tools/repair_settings.tcl
 # The slew ECO extracts the routed wires for timing through the layout tool's own option.
 export FPC_TOOL_EXTRACT_TCL = $(FPC_ROOT)/tools/extract_timing.tcl
 export FPC_ROUTE_LAYER_ADJUSTMENT = 0.10

@@ -10,3 +10,6 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 if {[info exists ::env(FPC_TOOL_ROUTE_TCL)]} {
   source $::env(FPC_TOOL_ROUTE_TCL)
 }
+if {[info exists ::env(FPC_TOOL_REPAIR_TCL)]} {
+  source $::env(FPC_TOOL_REPAIR_TCL)
+}

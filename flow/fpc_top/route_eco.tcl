@@ -31,6 +31,25 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# HOLD ECO
+# Detailed routing and the top's long nets take up to 37 ps of hold slack after the last
+# repair on global routes (runs/hold_margin.rst). The routed wires are extracted, and hold is
+# repaired again to its own margin, with the flow's repair settings.
+if {[info exists ::env(FPC_TOOL_REPAIR_TCL)]} {
+  source $::env(FPC_TOOL_REPAIR_TCL)
+}
+set holds_before [llength [get_cells hold*]]
+slew_violators
+global_route -start_incremental
+repair_timing_helper -hold -hold_margin $::env(FPC_ECO_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+set hold_eco [expr {[llength [get_cells hold*]] - $holds_before}]
+if {$hold_eco > 0} {
+  detailed_route {*}$::all_args
+}
+puts "hold ECO: $hold_eco hold buffers inserted"
+
 # LARGER DRIVERS
 set pins [slew_violators]
 set swaps {}

@@ -75,6 +75,9 @@ dict for {inst_name pins} $sram_pins {
 }
 global_connect
 
+# SCAN CHAINS by clock leaf, before hold repair
+source $::env(FPC_SCAN_RESTITCH_TCL)
+
 # Port delays follow the built tree, so the constraints are read again once it stands.
 # Their per-clock delays are added (-add_delay) against a reference pin, so the ideal ones of
 # placement are removed first, or both would be timed.
@@ -87,6 +90,29 @@ read_sdc $::env(FPC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+
+# TIMING BUFFERS OF GLOBAL PLACEMENT
+# Timed global placement buffers paths before the tree exists. Once the tree stands, each of
+# its buffers whose paths keep more setup slack than FPC_TIMING_BUFFER_KEEP_PS is taken out,
+# and the design repair puts back only what slew and load need.
+if {[info exists ::env(FPC_TIMING_BUFFER_KEEP_PS)]} {
+  set placed_buffers [get_cells rebuffer*]
+  set unneeded {}
+  foreach inst $placed_buffers {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    if {[get_property $output slack_max] > $::env(FPC_TIMING_BUFFER_KEEP_PS)} {
+      lappend unneeded $inst
+    }
+  }
+  remove_buffers $unneeded
+  puts "timing buffers of global placement: [llength $unneeded] of [llength $placed_buffers] removed"
+  repair_design_helper
+  estimate_parasitics -placement
+}
+
+if {[info exists ::env(FPC_TOOL_REPAIR_TCL)]} {
+  source $::env(FPC_TOOL_REPAIR_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
