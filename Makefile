@@ -16,6 +16,8 @@ include $(FPC_ROOT)/tools/equivalence.mk
 -include $(FPC_ROOT)/flow/fpc_top/top.mk
 include $(FPC_ROOT)/scripts/checks.mk
 include $(FPC_ROOT)/scripts/handoff.mk
+include $(FPC_ROOT)/scripts/targets.mk
+include $(FPC_ROOT)/scripts/hold_spread.mk
 
 # CI
 # The landing checks: lock, design, bench, coverage and mutants at both levels,
@@ -73,13 +75,18 @@ early-%: %-placed-def
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD_DIR)/$*/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/ci_early_$*
 
 # FLOORPLAN AND SCAN TARGETS
-floorplan-check: fpc_port-placed-def fpc_top-placed-def
+# The floorplan items read the placed database. The chains are stitched again after the tree,
+# so the scan items read the routed database and the chain lists that the hand-off delivers.
+floorplan-check: fpc_port-placed-def fpc_top-placed-def fpc_port-final-def fpc_top-final-def
+	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_floorplan.py fpc_port $(BUILD_DIR)/fpc_port/placed.def flow/fpc_port/config.mk \
 	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  $(PLATFORM_LEF)/fakeregfile_128x64.lef
+	  $(PLATFORM_LEF)/fakeregfile_128x64.lef \
+	  --routed $(BUILD_DIR)/fpc_port/final.def --chains $(fpc_port_CHAINS)
 	$(PYTHON) scripts/check_floorplan.py fpc_top $(BUILD_DIR)/fpc_top/placed.def flow/fpc_top/config.mk \
 	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram_256x64.lef $(BUILD_DIR)/fpc_port/views/fpc_port.lef
+	  $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram_256x64.lef $(BUILD_DIR)/fpc_port/views/fpc_port.lef \
+	  --routed $(BUILD_DIR)/fpc_top/final.def --chains $(fpc_top_CHAINS) --partition-chains $(fpc_port_CHAINS)
 
 # EQUIVALENCE of each level's last netlist with its RTL
 equivalence: flow
@@ -129,6 +136,8 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory proofs || status=1; \
+	$(MAKE) --no-print-directory area-targets-self-test || status=1; \
+	$(MAKE) --no-print-directory area-targets || status=1; \
 	echo "sign-off runs: fpc_port exit $$(cat $(BUILD_DIR)/signoff/fpc_port.rc), fpc_top exit $$(cat $(BUILD_DIR)/signoff/fpc_top.rc); project checks exit $$status"; \
 	test "$$(cat $(BUILD_DIR)/signoff/fpc_port.rc)" = 0 && test "$$(cat $(BUILD_DIR)/signoff/fpc_top.rc)" = 0 && test $$status = 0
 

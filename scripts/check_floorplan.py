@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
+import argparse
 import math
+import os
+import tempfile
 import re
 import sys
 
@@ -65,7 +68,7 @@ def read_def(path):
             if not entry.startswith("-"):
                 continue
             name = entry.split()[1]
-            head = entry.split("+ ROUTED")[0]
+            head = re.split(r"\s\+\s", entry, maxsplit=1)[0]
             design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
     return design
 
@@ -157,92 +160,229 @@ def facing(orient, side):
     return flips.get(orient)
 
 
-def next_scan_pin(design, pin_net, net, skip):
-    """The SI pin or port that a scan net reaches, through buffers and inverters."""
+# SCAN CHAINS
+# Balance and length targets of the re-stitched chains. Each partition's two chains feed
+# top scan ports 0 to 15, two for each of the eight instances.
+CHAIN_BALANCE = 1.05
+LONGEST_CHAIN = 5100
+PORT_CHAINS = (0, 1)
+TOP_CHAINS = (16, 17, 18, 19)
+CHAIN_KINDS = ("rise", "fall", "lockup")
+PASS_THROUGH = r"(BUF|INV|HB|CKINV)"
+
+
+def read_chain_list(path):
+    """Chain number to its members in order: (position, instance, cell, kind)."""
+    chains = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            problem = None
+            if len(fields) != 5 or not fields[0].isdigit() or fields[4] not in CHAIN_KINDS:
+                problem = "expected CHAIN POSITION INSTANCE CELL KIND"
+            else:
+                chain, position, instance, cell, kind = fields
+                members = chains.setdefault(int(chain), [])
+                flops = sum(1 for member in members if member[3] != "lockup")
+                if kind == "lockup" and (position != "-" or not cell.startswith("DLL")):
+                    problem = "a lockup line needs position - and a DLL cell"
+                elif kind != "lockup" and (position != str(flops) or not cell.startswith("SDF")):
+                    problem = f"a flop line needs position {flops} and an SDF cell"
+                else:
+                    members.append((position, instance, cell, kind))
+            if problem:
+                raise ValueError(f"{path} line {number}: {problem}: {line.strip()!r}")
+    if not chains:
+        raise ValueError(f"{path}: no chain members")
+    return chains
+
+
+def flop_count(members):
+    return sum(1 for member in members if member[3] != "lockup")
+
+
+def chain_targets(own, partition=None):
+    """Balance of the level's own chains and the longest chain on any scan port of the level."""
+    shortest, longest = min(own.values()), max(own.values())
+    results = [("balance", longest <= CHAIN_BALANCE * shortest,
+                f"own chains of {shortest} to {longest} flops, limit {CHAIN_BALANCE:.2f} x shortest = {CHAIN_BALANCE * shortest:.1f}")]
+    ports = dict(own)
+    if partition is not None:
+        for instance in range(8):
+            for chain, flops in partition.items():
+                ports[len(PORT_CHAINS) * instance + chain] = flops
+    port, flops = max(ports.items(), key=lambda item: item[1])
+    results.append(("longest", flops <= LONGEST_CHAIN,
+                    f"{flops} flops on scan port {port} of {len(ports)}, limit {LONGEST_CHAIN}"))
+    return results
+
+
+def scan_members(design, pin_net, net):
+    """Every SI pin, lockup latch D pin and scan_out port that a net reaches through buffers and inverters."""
     frontier = [net]
     visited = set()
+    hits = []
     while frontier:
         current = frontier.pop(0)
         if current in visited:
             continue
         visited.add(current)
         for inst, pin in design["nets"].get(current, []):
-            if (inst, pin) == skip:
-                continue
-            if pin == "SI" or (inst == "PIN" and pin.startswith("scan_out")):
-                return inst, pin
-        for inst, pin in design["nets"].get(current, []):
             master = design["components"].get(inst, ("",))[0]
-            if pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master):
+            if pin == "SI" or (pin == "D" and master.startswith("DLL")) or (inst == "PIN" and pin.startswith("scan_out")):
+                hits.append((inst, pin))
+            elif pin == "A" and re.match(PASS_THROUGH, master):
                 output = pin_net.get((inst, "Y"))
                 if output:
                     frontier.append(output)
-    return None
+    return hits
 
 
 def clock_root(design, pin_net, inst):
-    """The port or mux cell at the root of a flop's clock, through buffers and gates."""
+    """The port or mux cell at the root of a clock pin, through buffers, inverters and gates,
+    and the number of inversions on the way."""
     net = pin_net.get((inst, "CLK"))
+    inversions = 0
     for _ in range(64):
         if net is None:
-            return None
+            return None, inversions
         drivers = [(i, p) for i, p in design["nets"].get(net, []) if i == "PIN" or p in ("Y", "GCLK")]
         if not drivers:
-            return None
+            return None, inversions
         cell, pin = drivers[0]
         if cell == "PIN":
-            return pin
+            return pin, inversions
         master = design["components"].get(cell, ("",))[0]
         if pin == "GCLK":
             net = pin_net.get((cell, "CLK"))
-        elif re.match(r"(BUF|INV|HB|CKINV)", master):
+        elif re.match(PASS_THROUGH, master):
+            inversions += 1 if re.match(r"(INV|CKINV)", master) else 0
             net = pin_net.get((cell, "A"))
         else:
-            return cell
-    return None
+            return cell, inversions
+    return None, inversions
 
 
-def check_scan(design, chains):
+def trace_chain(design, pin_net, chain):
+    """The flops and lockup latches from scan_in[chain] to scan_out[chain], and what broke the trace."""
+    members = []
+    seen = set()
+    net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+    while True:
+        after = members[-1] if members else f"scan_in[{chain}]"
+        if net is None:
+            return members, f"no net after {after}"
+        hits = scan_members(design, pin_net, net)
+        if len(hits) != 1:
+            return members, f"{len(hits)} scan pins after {after}: {hits[:3]}"
+        inst, pin = hits[0]
+        if inst == "PIN":
+            return members, None if pin == f"scan_out[{chain}]" else f"reaches {pin}"
+        if inst in seen:
+            return members, f"loops back to {inst}"
+        seen.add(inst)
+        members.append(inst)
+        latch = design["components"][inst][0].startswith("DLL")
+        net = pin_net.get((inst, "Q" if latch else "QN"))
+
+
+def cell_family(master):
+    return re.sub(r"x\d+(p\d+)?_ASAP7_75t_\w+$", "", master)
+
+
+def check_scan(design, chains, listed, partition=None):
     pin_net = {}
     for net, conns in design["nets"].items():
         for inst, pin in conns:
             pin_net[(inst, pin)] = net
-    found = 0
-    for chain in range(chains):
-        start = ("PIN", f"scan_in[{chain}]")
-        net = pin_net.get(start)
-        length = 0
-        seen = set()
-        ends_ok = False
-        roots = set()
-        last = None
-        while net:
-            hit = next_scan_pin(design, pin_net, net, start)
-            if hit is None:
+    on_chains = set()
+    lengths = {}
+    check("scan/list", sorted(listed) == list(chains),
+          f"chains {sorted(listed)} in the list, {list(chains)} expected")
+    for chain in chains:
+        members, problem = trace_chain(design, pin_net, chain)
+        on_chains.update(members)
+        roots = {}
+        kinds = []
+        for inst in members:
+            master = design["components"][inst][0]
+            root, inversions = clock_root(design, pin_net, inst)
+            roots[inst] = root
+            if master.startswith("DLL"):
+                kinds.append("lockup")
+            else:
+                kinds.append("fall" if (master[3] == "L") != (inversions % 2 == 1) else "rise")
+        flops = sum(1 for kind in kinds if kind != "lockup")
+        latches = len(members) - flops
+        lengths[chain] = flops
+        check(f"scan/chain{chain}", problem is None and flops > 0,
+              f"scan_in[{chain}] reaches scan_out[{chain}] through {flops} scan flops and {latches} lockup latches"
+              if problem is None else f"chain {chain} broken after {flops} flops: {problem}")
+
+        # order against the chain list
+        expected = listed.get(chain, [])
+        mismatch = None
+        for line, (entry, inst) in enumerate(zip(expected, members), 1):
+            _, name, cell, kind = entry
+            master = design["components"][inst][0]
+            if (name, cell_family(cell), kind) != (inst, cell_family(master), kinds[line - 1]):
+                mismatch = f"member {line} is {name} {cell} {kind} in the list, {inst} {master} {kinds[line - 1]} in the layout"
                 break
-            inst, pin = hit
-            if inst == "PIN":
-                ends_ok = pin == f"scan_out[{chain}]"
-                break
-            if inst in seen:
-                break
-            seen.add(inst)
-            roots.add(clock_root(design, pin_net, inst))
-            last = inst
-            length += 1
-            start = (inst, "QN")
-            net = pin_net.get((inst, "QN")) or pin_net.get((inst, "Q"))
-        check(f"scan/chain{chain}", ends_ok and length > 0,
-              f"scan_in[{chain}] reaches scan_out[{chain}] through {length} scan flops" if ends_ok
-              else f"chain {chain} broken after {length} flops")
-        check(f"scan/chain{chain}_clock", len(roots) == 1 and None not in roots,
-              f"one clock root: {sorted(map(str, roots))}")
-        check(f"scan/chain{chain}_end", last is not None and not re.search(r"stage1", last),
-              f"last flop {last}")
-        found += length
+        if mismatch is None and len(expected) != len(members):
+            mismatch = f"{len(expected)} members in the list, {len(members)} traced"
+        check(f"scan/chain{chain}_order", mismatch is None,
+              f"{len(members)} members equal the chain list in order" if mismatch is None else mismatch)
+
+        # clock trees: a change of root only across a lockup latch clocked from the flop before it
+        faults = []
+        crossings = 0
+        previous = None
+        latch = None
+        for inst, kind in zip(members, kinds):
+            if roots[inst] is None:
+                faults.append(f"{inst} has no clock root")
+            elif kind == "lockup":
+                if previous is None:
+                    faults.append(f"{inst} has no flop before it")
+                elif roots[inst] != roots[previous]:
+                    faults.append(f"{inst} clocked from {roots[inst]}, the flop before it from {roots[previous]}")
+                latch = inst
+            else:
+                if previous is not None and roots[inst] != roots[previous]:
+                    if latch is None:
+                        faults.append(f"{previous} ({roots[previous]}) to {inst} ({roots[inst]}) without a lockup latch")
+                    crossings += 1
+                previous = inst
+                latch = None
+        tree_names = sorted({str(root) for root in roots.values()})
+        check(f"scan/chain{chain}_clock", members and not faults,
+              f"roots {tree_names}, {crossings} tree changes, each through a lockup latch" if not faults
+              else f"{len(faults)} faults, e.g. {faults[:2]}")
+
+        last = members[-1] if members else None
+        end_ok = last is not None and kinds[-1] != "lockup" and not re.search(r"stage1", last)
+        check(f"scan/chain{chain}_end", end_ok, f"last member {last}")
+
     flops = [n for n, c in design["components"].items() if c[0].startswith("SDF")]
+    found = sum(lengths.values())
     check("scan/coverage", found == len(flops),
           f"{found} of {len(flops)} scan flops on the chains")
+    lockups = [n for n in design["components"] if n.startswith("scan_lockup_")]
+    stray = [n for n in lockups if n not in on_chains]
+    check("scan/lockups", not stray, f"{len(lockups)} lockup latches, all on the chains" if not stray
+          else f"{len(stray)} of {len(lockups)} off the chains, e.g. {stray[:3]}")
+
+    if min(lengths.values()) == 0:
+        check("scan/balance", False, f"a chain traced no flops: {lengths}")
+        return
+    top = chains == TOP_CHAINS
+    if top and partition is None:
+        check("scan/longest", False, "no partition chain list, so scan ports 0 to 15 are unknown")
+    for name, ok, detail in chain_targets(lengths, partition if top else None):
+        if not (name == "longest" and top and partition is None):
+            check(f"scan/{name}", ok, detail)
 
 
 # PARTITION
@@ -280,7 +420,6 @@ def check_port(design, config, sizes):
         towards = "W" if mid > centre_x else "E"
         check(f"macros/{name}", side == towards, f"{orient} at ({x:.2f}, {y:.2f}), pins face {side}, logic lies {towards}")
 
-    check_scan(design, 2)
 
 
 # TOP
@@ -357,18 +496,152 @@ def check_top(design, config, sizes):
     check("routing/layers", config.get("MAX_ROUTING_LAYER") == "M7", f"MAX_ROUTING_LAYER = {config.get('MAX_ROUTING_LAYER')}")
 
 
-def main():
-    if len(sys.argv) < 4 or sys.argv[1] not in ("fpc_port", "fpc_top"):
-        print("usage: check_floorplan.py fpc_port|fpc_top PLACED.DEF CONFIG.MK LEF...")
-        return 2
-    level, def_path, config_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+# SELF-TEST
+# Made-up layouts: a hold buffer on each scan_in, flops on the core_clk tree and on the
+# receive tree behind u_clkmux.u_or3, a lockup latch where chain 0 changes tree, and one
+# buffer before each scan_out.
+def made_up_layout(folder, lengths, latch="core", partition_lengths=None, edit=None):
+    components = {"u_clkmux.u_or3": "OR3x1_ASAP7_75t_R", "clkbuf_core": "BUFx4_ASAP7_75t_R",
+                  "clkbuf_rx": "BUFx4_ASAP7_75t_R"}
+    nets = {"core_clk": [("PIN", "core_clk"), ("clkbuf_core", "A")], "core_leaf": [("clkbuf_core", "Y")],
+            "rx_root": [("u_clkmux.u_or3", "Y"), ("clkbuf_rx", "A")], "rx_leaf": [("clkbuf_rx", "Y")]}
+    pins = ["core_clk"]
+    lines = ["# chain position instance cell kind"]
+    for chain, length in lengths.items():
+        pins += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+        nets[f"scan_in_{chain}"] = [("PIN", f"scan_in[{chain}]"), (f"hold_{chain}", "A")]
+        components[f"hold_{chain}"] = "BUFx2_ASAP7_75t_R"
+        previous = (f"hold_{chain}", "Y")
+        crossing = length // 2 if chain == min(lengths) else None
+        for index in range(length):
+            if index == crossing and latch != "none":
+                name = f"scan_lockup_{chain}"
+                components[name] = "DLLx1_ASAP7_75t_L"
+                nets[f"{name}_d"] = [previous, (name, "D")]
+                nets[f"{latch}_leaf"].append((name, "CLK"))
+                lines.append(f"{chain} - {name} DLLx1_ASAP7_75t_L lockup")
+                previous = (name, "Q")
+            name = f"u_core.flop_{chain}_{index}"
+            components[name] = "SDFHx1_ASAP7_75t_R"
+            nets[f"{name}_si"] = [previous, (name, "SI")]
+            tree = "rx" if crossing is not None and index >= crossing else "core"
+            nets[f"{tree}_leaf"].append((name, "CLK"))
+            lines.append(f"{chain} {index} {name} SDFHx1_ASAP7_75t_R rise")
+            previous = (name, "QN")
+        components[f"output_{chain}"] = "BUFx2_ASAP7_75t_R"
+        nets[f"scan_tail_{chain}"] = [previous, (f"output_{chain}", "A")]
+        nets[f"scan_out_{chain}"] = [(f"output_{chain}", "Y"), ("PIN", f"scan_out[{chain}]")]
+
+    def net_line(name, conns):
+        return f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in conns) + " + USE SIGNAL ;"
+
+    text = ["VERSION 5.8 ;", "DESIGN made_up ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 100000 100000 ) ;",
+            f"COMPONENTS {len(components)} ;"]
+    text += [f"    - {name} {master} + PLACED ( 0 0 ) N ;" for name, master in components.items()]
+    text += ["END COMPONENTS", f"PINS {len(pins)} ;"]
+    text += [f"    - {pin} + NET {pin} + DIRECTION INPUT + USE SIGNAL ;" for pin in pins]
+    text += ["END PINS", f"NETS {len(nets)} ;"] + [net_line(n, c) for n, c in nets.items()] + ["END NETS", "END DESIGN"]
+    routed = os.path.join(folder, "routed.def")
+    with open(routed, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    if edit:
+        lines = edit(lines)
+    chains = os.path.join(folder, "chains.txt")
+    with open(chains, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    partition = None
+    if partition_lengths:
+        partition = os.path.join(folder, "partition_chains.txt")
+        with open(partition, "w") as handle:
+            handle.write("# chain position instance cell kind\n")
+            for chain, length in partition_lengths.items():
+                for index in range(length):
+                    handle.write(f"{chain} {index} u_core.flop_{chain}_{index} SDFHx1_ASAP7_75t_R rise\n")
+    return routed, chains, partition
+
+
+def swap_members(lines):
+    first, second = lines[2].split(), lines[3].split()
+    first[2], second[2] = second[2], first[2]
+    lines[2], lines[3] = " ".join(first), " ".join(second)
+    return lines
+
+
+def self_test():
+    port = {0: 6, 1: 6}
+    top = {16: 6, 17: 6, 18: 6, 19: 6}
+    cases = [
+        ("good partition", port, {}, set()),
+        ("good top", top, {"partition_lengths": {0: 5, 1: 5}}, set()),
+        ("two members swapped", port, {"edit": swap_members}, {"scan/chain0_order"}),
+        ("chains over the length target", {0: LONGEST_CHAIN + 1, 1: LONGEST_CHAIN + 1}, {}, {"scan/longest"}),
+        ("partition chain over the length target", top, {"partition_lengths": {0: 6, 1: LONGEST_CHAIN + 1}},
+         {"scan/longest"}),
+        ("chains out of balance", {0: 20, 1: 22}, {}, {"scan/balance"}),
+        ("tree change without a lockup latch", port, {"latch": "none"}, {"scan/chain0_clock"}),
+        ("lockup latch on the next flop's tree", port, {"latch": "rx"}, {"scan/chain0_clock"}),
+        ("line the parser cannot read", port, {"edit": lambda lines: lines + ["0 7 u_core.extra SDFHx1_ASAP7_75t_R"]},
+         {"read/scan"}),
+    ]
+    outcomes = []
+    for name, lengths, options, expected in cases:
+        with tempfile.TemporaryDirectory() as folder:
+            routed, chains, partition = made_up_layout(folder, lengths, **options)
+            results.clear()
+            print(f"--- {name}")
+            try:
+                listed = read_chain_list(chains)
+                partition_lengths = None
+                if partition:
+                    partition_lengths = {c: flop_count(m) for c, m in read_chain_list(partition).items()}
+                check_scan(read_def(routed), tuple(sorted(lengths)), listed, partition_lengths)
+            except ValueError as error:
+                check("read/scan", False, f"{type(error).__name__}: {error}")
+            failed = {check_name for check_name, ok in results if not ok}
+            ok = failed == expected
+            print(f"{'PASS' if ok else 'FAIL'} self-test/{name}: failed {sorted(failed) or 'nothing'}, "
+                  f"expected {sorted(expected) or 'nothing'}")
+            outcomes.append(ok)
+    print(f"self-test: {sum(outcomes)} passed, {len(outcomes) - sum(outcomes)} failed")
+    return 0 if all(outcomes) else 1
+
+
+def check_level(level, placed, config_path, lefs, routed, chain_list, partition_list):
     try:
-        design = read_def(def_path)
+        design = read_def(placed)
         config = read_config(config_path)
         sizes = read_lef_sizes(lefs)
         (check_port if level == "fpc_port" else check_top)(design, config, sizes)
     except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
-        check("read", False, f"{type(error).__name__}: {error}")
+        check("read/floorplan", False, f"{type(error).__name__}: {error}")
+
+    try:
+        listed = read_chain_list(chain_list)
+        partition = None
+        if partition_list:
+            partition = {chain: flop_count(members) for chain, members in read_chain_list(partition_list).items()}
+            if sorted(partition) != list(PORT_CHAINS):
+                raise ValueError(f"{partition_list}: chains {sorted(partition)}, expected {list(PORT_CHAINS)}")
+        check_scan(read_def(routed), PORT_CHAINS if level == "fpc_port" else TOP_CHAINS, listed, partition)
+    except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
+        check("read/scan", False, f"{type(error).__name__}: {error}")
+
+
+def main():
+    if sys.argv[1:] == ["--self-test"]:
+        return self_test()
+    parser = argparse.ArgumentParser(description="Floorplan items of the placed level and scan chains of the routed level")
+    parser.add_argument("level", choices=("fpc_port", "fpc_top"))
+    parser.add_argument("placed", help="placed DEF, for the floorplan items")
+    parser.add_argument("config", help="the level's config.mk")
+    parser.add_argument("lefs", nargs="+", help="technology, cell and block LEFs")
+    parser.add_argument("--routed", required=True, help="routed DEF, for the scan chains")
+    parser.add_argument("--chains", required=True, help="the level's chain list")
+    parser.add_argument("--partition-chains", help="the partition's chain list, for the top's longest chain")
+    parser.add_argument("--self-test", action="store_true", help="run the scan check on made-up layouts and stop")
+    arguments = parser.parse_args()
+    check_level(arguments.level, arguments.placed, arguments.config, arguments.lefs,
+                arguments.routed, arguments.chains, arguments.partition_chains)
     failed = sum(1 for _, ok in results if not ok)
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed or not results else 0

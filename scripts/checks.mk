@@ -58,7 +58,7 @@ $(CHECKS_DIR)/cells.v: $(KIT_MODELS)
 # SCAN CHAIN LENGTHS from the layout's chain lists, as the bench's plusargs
 # The top's scan ports 0 to 15 carry the partitions' chains (two a partition, in instance
 # order) and ports 16 to 19 its own four, which its list numbers by port.
-chain_lengths = awk -v offset=$(2) '!/^\#/ { count[$$1]++ } END { for (chain in count) printf "+length%d=%d\n", chain + offset, count[chain] }' $(1)
+chain_lengths = awk -v offset=$(2) '/^\#/ { next } NF == 5 && $$1 ~ /^[0-9]+$$/ && $$2 ~ /^[0-9]+$$/ && ($$5 == "rise" || $$5 == "fall") { count[$$1]++; next } NF == 5 && $$1 ~ /^[0-9]+$$/ && $$2 == "-" && $$5 == "lockup" { next } { printf "%s line %d: not a chain list line: %s\n", FILENAME, FNR, $$0 > "/dev/stderr"; failed = 1; exit 1 } END { if (failed) exit 1; for (chain in count) printf "+length%d=%d\n", chain + offset, count[chain] }' $(1)
 
 $(CHECKS_DIR)/fpc_port/scan_lengths.txt: $(fpc_port_CHAINS)
 	@mkdir -p $(@D)
