@@ -95,9 +95,11 @@ the chain is odd, since every scan flop drives its successor from QN. A chain
 fails on any wrong or unknown bit, and also when its first known bit is not
 the lone one at exactly its length.
 
-The chain lengths come from the layout's chain lists, so the check ties the
-netlist to the order that the flow wrote. At the top, scan ports 0 to 15 carry
-the partitions' chains and ports 16 to 19 the top's own.
+The chain lengths come from the layout's chain lists, which count the scan
+flops and leave out the lockup latches, since a latch adds no shift cycle. A
+line of a list that is neither a flop nor a latch stops the check. At the
+top, scan ports 0 to 15 carry the partitions' chains and ports 16 to 19 the
+top's own.
 
 The simulation is four-state and has no timing. The kit's behavioural models
 cover RVT cells only, so they are copied under their LVT and SLVT names in the
@@ -223,6 +225,31 @@ the partition's own line, so the SLVT share is that of the whole block. The
 script writes one CSV line a level (``measure.csv``) for the run table in
 ``runs/``. We saw it fail on a copy of the partition DEF in which every third
 RVT cell was renamed to SLVT (33.5%).
+
+Area and scan targets
+---------------------
+
+``make area-targets`` (``scripts/area_targets.py``) holds release 1.1's targets. It writes a
+cell list of each level's synthesized and final databases and counts the own placed cells
+without taps, endcaps, fill and decap, and the hold buffers, by the causes of
+``scripts/cell_growth.py``. The partition may add at most 2,986 cells to its synthesized ones
+(40% fewer than the 4,977 of release 1.0), and the top may have at most 87,000 own placed
+cells and 5,000 hold buffers. From the chain lists it checks that each partition's two
+chains and the top's four own chains are within 5% of each other, and that no chain on the
+top's 20 scan ports is longer than 5,100 flops. It also prints the SLVT share of the top's
+own cells and of the whole block, each partition counted eight times. ``make signoff`` runs
+it with its self-test, which feeds it made-up inputs over each target, an unreadable cell
+list and a missing chain list, and passes only if each of them fails and the good inputs
+pass.
+
+The scan part of the floorplan check (``scripts/check_floorplan.py``, run in CI) reads the
+routed DEF, since the chains are stitched again after the tree. It traces each chain from
+``scan_in`` through buffers, inverters and lockup latches to ``scan_out``, and the traced
+order must equal the chain list line by line. A chain may change clock tree only across a
+lockup latch that takes its clock from the tree before it. Its self-test builds small
+layouts and chain lists, and shows the check failing on a list with two entries swapped, on
+chains over the length and balance targets, on a tree change without a latch, on a latch on
+the wrong tree and on a line it cannot read.
 
 Bump feed points
 ----------------

@@ -161,8 +161,10 @@ The event and status pins give the top 40% of the core_clk cycle on each
 side (296 ps), which covers the top's short wire to the register at the
 partition edge. The scan nets run across the die from the west edge, so the
 top takes 60% of the chain's period at the partition pins and the tester 10%
-at the top's ports. Chains 2p and 2p+1 run through port p, chains 16 to 18 on
-the top's core_clk tree and chain 19 on its pclk tree.
+at the top's ports. Chains 2p and 2p+1 run through port p and chains 16 to 19
+on the top's own trees. In a partition chain 0 starts on the core_clk tree and
+ends on the receive tree, so ``scan_in[0]`` is timed on core_clk and both
+``scan_out`` pins on the receive clocks.
 
 The tester drives ``scan_in`` and samples ``scan_out`` on scan_clk, so the
 top's scan ports are timed against scan_clk in every mode. In shift that is

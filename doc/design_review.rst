@@ -4,8 +4,9 @@ FPC design review
 The plan was reviewed against the requirements before any RTL, by working
 concrete cases through it. Findings R1 to R10 came from that review and were
 fixed in the plan. Findings R11 to R16 came from a second reading of the plan
-and are fixed in the specification and the RTL. Each row names the test or
-run that covers it. A state of "open" means that the covering run has not
+and are fixed in the specification and the RTL. Findings R17 to R22 came with
+release 1.1 (area recovery) and the SRAM clock gates planned after it. Each row
+names the test or run that covers it. A state of "open" means that the covering run has not
 passed yet, and the row says why.
 
 .. list-table::
@@ -165,3 +166,56 @@ passed yet, and the row says why.
      - Top bench ``test=backpressure``: hold checked every cycle,
        ``REC_DROP`` compared with the model
      - passes
+   * - R17
+     - Gated SRAMs fall below the IR drop's assumed macro power (about 2.8 mW
+       for a bank register file and 2.5 mW for a 256x64 RAM at the workload's
+       access rate, against the 3 and 4 mW that the check must assume)
+     - Major
+     - SRAM clock gates move to a release of their own, which first measures
+       each SRAM's gated charge and sets the locked macro power from it
+     - Whole sign-off of that release, ``ir``, with each macro's charge read
+       from ``power/instances.tsv``
+     - open: release 1.1 gates no SRAM clock, so the release 1.0 charges stand
+   * - R18
+     - Gating on the exact enable makes the SRAM's own enable pin redundant, so
+       a mutant that ties ``wen_in`` to 1 survives
+     - Minor
+     - Gate on an earlier superset of the enable where the exact one is late,
+       and keep the exact enable on the pin
+     - Mutants of that release
+     - open: no SRAM clock gate in release 1.1
+   * - R19
+     - The floorplan and scan target check reads chains that are no longer
+       delivered, since the chains are stitched again after the tree
+     - Minor
+     - The chain part of the check reads the routed database and the chain
+       lists of the hand-off
+     - ``make floorplan-check`` in CI (``--routed``, ``--chains``), and its
+       self-test, which fails on a chain list with two entries swapped
+     - RESULT_R19
+   * - R20
+     - The top cell target does not follow from the hold target (98,135 less
+       17,112 plus 5,000 is 86,023, over the 86,000 first planned, before any
+       lockup latch)
+     - Minor
+     - Cell target set to 87,000 or fewer, derived from the hold target
+     - ``make area-targets`` in ``make signoff``
+     - RESULT_R20
+   * - R21
+     - A short write queue in front of each flit buffer SRAM never drains at
+       full rate if preemption by an even-length packet shifts the preempted
+       lane's flits to the other SRAM
+     - Checked, no fault
+     - The lane marker before the preempted lane's next flit is not written,
+       and the unbounded proof of the flit buffer shows that no entry waits
+       beside a second write for its SRAM
+     - ``make proofs``
+     - RESULT_R21
+   * - R22
+     - The SLVT share rises as cells are removed (12,000 fewer cells raise it
+       about 1.14 times)
+     - Checked, no fault
+     - The share was 6.6% of the top's own cells and 1.9% of the block in
+       release 1.0, far from 32%
+     - ``make area-targets`` (SLVT share of the top and of the block)
+     - RESULT_R22

@@ -405,74 +405,66 @@ glitch-free muxes. A tester program therefore follows these steps:
    change only while scan_clk is stopped. The scan shift check shifts with both resets at 1.
 #. Set ``scan_en`` to 1 and shift at up to 100 MHz. The tester takes 10% of the scan_clk period
    on each side of ``scan_in`` and ``scan_out``, counted from the mean arrival of scan_clk
-   (437.1 ps at SS in the final run). The longest chain takes 6,609 cycles (66.1 us).
+   (437.1 ps at SS in release 1.0). The longest chain takes 4,985 cycles (49.9 us).
 #. To leave test mode, set ``rst_n`` to 0, set ``scan_mode`` to 0 and reset the block as above.
    ``rst_n`` also clears the clock mux synchronisers, so the block starts from its reset state.
 
 The flow swaps every flop for its scan twin after the floorplan (``flow/scripts/scan_swap.tcl``)
 and stitches the chains by location after global placement, in the partition by
-``flow/scripts/scan_stitch.tcl`` and at the top by ``flow/fpc_top/scan_stitch_top.tcl``. Each
-chain stays on one clock tree, so no lockup latch is used, and no chain ends on a synchroniser's
-first stage. The kit's scan flops give only QN, and every scan flop drives its successor from QN,
-so a bit leaves a chain of odd length inverted. The reset synchronisers, which keep their
-asynchronous clear, and the clock mux synchronisers, which run on falling edges of clocks that
-scan_clk replaces, stay off the chains. These are 8 flops in each partition and 4 at the top.
+``flow/scripts/scan_stitch.tcl`` and at the top by ``flow/fpc_top/scan_stitch_top.tcl``. Once
+the clock tree is built, ``flow/scripts/scan_restitch.tcl`` cuts them and stitches them again
+by clock leaf, so that neighbours in a chain share a leaf where they can, into chains of equal
+length. Where a chain crosses from one tree to the other it passes a lockup latch
+(``DLLx1_ASAP7_75t_L``, named ``scan_lockup_*``), clocked from the leaf of the flop before it.
+The latch is open while that clock is low, so the next tree's flop takes the old bit at its
+edge however late that tree's clock arrives, and it adds no shift cycle. No chain ends on a
+synchroniser's first stage. The kit's scan flops give only QN, and every scan flop drives its
+successor from QN, so a bit leaves a chain of odd length inverted. The reset synchronisers,
+which keep their asynchronous clear, and the clock mux synchronisers, which run on falling
+edges of clocks that scan_clk replaces, stay off the chains. These are 8 flops in each
+partition and 4 at the top.
 
-.. list-table:: Scan chains in the final run
+.. list-table:: Scan chains of release 1.1
    :header-rows: 1
 
    * - Chain
-     - Clock tree
+     - Clock trees
      - Flops
      - Out
-     - Path, or first and last flop
    * - 2p (p = 0 to 7)
-     - core_clk tree of ``u_port<p>``
-     - 219
-     - Inverted
-     - ``scan_in[2p]`` to ``u_port<p>/scan_in[0]``, west to east through the partition, then
-       ``u_port<p>/scan_out[0]`` to ``scan_out[2p]``
+     - ``u_port<p>``: its 219 core_clk flops, a lockup latch, then its receive tree
+       (behind ``u_clkmux.u_or3``)
+     - 3,154
+     - Not inverted
    * - 2p+1
-     - Receive tree of ``u_port<p>`` (behind ``u_clkmux.u_or3``)
-     - 6,089
-     - Inverted
-     - ``scan_in[2p+1]`` to ``u_port<p>/scan_in[1]``, west to east, ``u_port<p>/scan_out[1]``
-       to ``scan_out[2p+1]``
+     - ``u_port<p>``: receive tree
+     - 3,154
+     - Not inverted
    * - 16
-     - Top core_clk tree (``u_core_clk_mux``), southern third of its flops
-     - 6,608
+     - Top: the 114 pclk flops of the APB completer, a lockup latch, then the core_clk tree
+     - 4,984
      - Not inverted
-     - x 7.0 um and 8.2 um
-   * - 17
-     - Same, middle third
-     - 6,608
-     - Not inverted
-     - x 51.0 um and 54.9 um
-   * - 18
-     - Same, northern third
-     - 6,609
+   * - 17 to 19
+     - Top: core_clk tree
+     - 4,985
      - Inverted
-     - x 7.9 um and 85.0 um
-   * - 19
-     - Top pclk tree (``u_pclk_mux``), the APB completer
-     - 114
-     - Not inverted
-     - x 343.2 um and 342.0 um
 
-In each partition the chain pins stand on the inner edge, ``scan_in[0]`` and ``scan_in[1]`` at
-x 4.08 and 4.37 um and ``scan_out[0]`` and ``scan_out[1]`` at x 74.64 and 74.93 um. A chain
-runs down and up an even number of columns between them and ends on a port buffer of its own.
-The chains of the top are cut by height into bands of their flops, and each runs east through the
-lower half of its band and back west through the upper half. Every top scan pin is on the west
-edge, on M4, 0.96 um apart and centred on the band, so the ends of the pclk chain stand about
-340 um from their pins. Each of ``scan_out[16]`` to ``scan_out[19]`` has a port buffer beside
-its chain's last flop.
+Each level's main tree is cut into bands of leaves, one a chain, sized so that every chain
+ends within one flop of its share. A band runs out from the edge that holds the level's scan
+pins through one half and back through the other, in slices about two leaf pitches wide, and
+within a leaf the flops follow each other nearest first. In each partition the scan pins stand
+on the inner edge, ``scan_in[0]`` and ``scan_in[1]`` at x 4.08 and 4.37 um and ``scan_out[0]``
+and ``scan_out[1]`` at x 74.64 and 74.93 um, and the two bands lie west and east. At the top
+every scan pin is on the west edge, on M4, 0.96 um apart, and the four bands lie one above
+the other. Each chain ends on an output buffer of its own beside its last flop.
 
 The flow writes the chain order into ``scan_chains.txt`` and ``scan_chains_top.txt`` beside each
-level's results, one line a flop with its position, instance and cell. The scan shift check
-(FPC layout checks, Scan shift) takes its lengths from these lists and passed in the final run
-with ``SCAN PASS: 2 chains, 12259 shift cycles`` and ``SCAN PASS: 20 chains, 13299 shift
-cycles``. The chain and port numbering is in FPC interface, Scan.
+level's results, one line a flop with its position, instance, cell and clock edge, and one line
+for each lockup latch (position ``-``, kind ``lockup``). The hand-off copies both lists. The
+floorplan and scan check in CI traces every chain in the routed database and holds it to its
+list, and the scan shift check (FPC layout checks, Scan shift) takes its lengths from the lists.
+It passed in the release 1.1 run with RESULT_SCAN. The chain and port numbering is in FPC
+interface, Scan.
 
 The partition abstract
 ----------------------
@@ -694,8 +686,6 @@ Test, scan and equivalence:
 - Sign-off's rtl check of the partition is not a full proof. In the final run 185 of its 19,437
   compare points rested on 20,000 random cycles, most of them lane CRC and slot registers and
   six of them register file write address pins.
-- The hold buffers of the top grew to 17,112, most of them on scan inputs. Stitching chains by clock
-  leaf after the tree was not tried (fpc_top r06: cells added by the flow, After the change).
 
 Timing and the views:
 

@@ -210,11 +210,14 @@ Scan
 Every flop is a scan flop except the reset synchronisers (which must keep
 their asynchronous assertion) and the four clock mux synchronisers (which
 run on falling edges of clocks that scan_clk replaces). Each partition has
-two chains: chain 0 on the core_clk tree and chain 1 on the receive tree. The
-top has four chains of its own: three on the core_clk tree and one on the
-pclk tree. No chain crosses a clock tree, so no lockup latch is needed. The
-flops are swapped for scan flops after the floorplan and stitched by location
-after global placement. Clock gates take ``scan_en`` on their test enable.
+two chains of equal length: chain 0 takes the core_clk tree's flops and
+crosses to the receive tree through a lockup latch, and chain 1 stays on the
+receive tree. The top has four chains of its own, within one flop of each
+other: chain 16 takes the pclk tree's flops and crosses to the core_clk tree
+through a lockup latch, and chains 17 to 19 stay on the core_clk tree. The
+flops are swapped for scan flops after the floorplan, stitched by location
+after global placement and stitched again by clock leaf once the tree is
+built. Clock gates take ``scan_en`` on their test enable.
 
 Floorplan
 ---------

@@ -74,5 +74,23 @@ last row is the finished layout.
 - The hold ECO on the routed top (margin 17 ps, runs/hold_margin.rst) added 408 hold
   buffers.
 
+First clean-clone run
+---------------------
+
+The first ``make signoff`` of the release 1.1 flow in a clean clone (commit f93485a) passed
+the partition's whole run (28 checks), but the top's slack check failed on one endpoint:
+
+.. code-block:: text
+
+   fail setup/func100/SS: -0.007295 ns (at least 0), u_bank1.s4_pick_way1$_SDFF_PP1_/QN to
+   u_bank1.s5_data[111]$_DFF_P_/D; 1 of 42475 endpoints miss, by 0.007295 ns in all
+
+The repair at global route had put two delay cells (``HB4xp67``, ``HB1xp67``) on that D pin for
+a short path from ``s4_ack_time[15]``. They cost the long path from ``s4_pick_way1`` 148 ps at
+SS, which global routes still allowed, and the routed wires then took the rest. The flow's own
+extraction read -16.1 ps on the routed top. The route stage now repairs setup after its hold
+ECO on the same extraction, to 5 ps on the flow's view. Rerouted from the same global route,
+it resized 6 cells (4 of them to another threshold voltage) and the flow read +5.4 ps.
+
 What was not tried: a lower limit than 50 ps for the placement buffers, and stitching the
 chains before the tree in leaf order of a virtual tree.

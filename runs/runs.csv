@@ -29,3 +29,13 @@ top_r13,2026-12-25,fpc_top,finish,,,,,0,,"BUFx2 and BUFx3 barred: 21 pins over i
 top_r14,2026-12-25,fpc_top,signoff,15.0,0.0,7.9,,0,,"r11 with the slew ECO in the route stage: slack and electrical pass; the final make signoff rebuilt this layout"
 release_port,2026-12-25,fpc_port,signoff,79.5,0.0,13.7,,0,8815.5,"make release of 4f6b12c in a clean clone: signoff --release PASS, 29 checks; layout equal to r12"
 release_top,2026-12-25,fpc_top,signoff,15.0,0.0,7.9,,0,134560.0,"make release of 4f6b12c in a clean clone: signoff --release PASS, 30 checks; layout equal to r14"
+port_1.1_t1,2026-12-25,fpc_port,grt,,,,,,,"chains by leaf after the tree, placement buffers not kept, margin 5 ps: 2,110 hold buffers; receive tree at the head of chain 0 timed on core_clk: scan_out[1] -866 ps setup"
+port_1.1_t2,2026-12-25,fpc_port,finish,,,,,,,"chain order corrected, delay cells free for every step: 1,322 hold, 3,380 cells added"
+port_1.1_t3,2026-12-25,fpc_port,finish,,,,,,,"hold repair to the margin alone: 795 hold, 2,772 added; port buffers became HB1xp67"
+port_1.1_t4,2026-12-25,fpc_port,finish,,,,,,,"delay cells for hold only: 740 hold, 2,705 added"
+port_1.1_t5,2026-12-25,fpc_port,signoff,83.6,0.0,11.0,,0,8815.5,"derived margin 14 ps: 814 hold, 2,779 added; whole sign-off passes but rebuilt (old views) and record"
+top_1.1_t1,2026-12-25,fpc_top,grt,,,,1779,,,"chains by leaf, placement buffers not kept, margin 8 ps, release 1.0 views: 5,651 hold at global route"
+top_1.1_t2,2026-12-25,fpc_top,grt,,,,,,,"delay cells free, views with scan_clk on its own pin: 2,629 hold, 83,284 cells at global route; detailed route stopped at 175 violations"
+top_1.1_t3,2026-12-25,fpc_top,grt,,,,958,,,"margin 15 ps, hold to the margin alone: 1,913 hold; detailed route stopped at 7,974 violations after pass 4"
+top_1.1_t4,2026-12-25,fpc_top,grt,,,,234,,,"placement buffers kept: 1,826 hold"
+top_1.1_t5,2026-12-25,fpc_top,signoff,41.6,0.0,6.0,165,0,134560.0,"placement buffers over 50 ps of slack taken out after the tree, hold ECO after routing: 2,481 hold, 83,446 cells; sign-off slack, electrical, sdc and logic groups pass"

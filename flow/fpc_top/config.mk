@@ -108,6 +108,9 @@ export FPC_TIMING_BUFFER_KEEP_PS = 50
 # most plus 4.5 ps that the partitions' boundary loses in flat timing.
 export HOLD_SLACK_MARGIN = 15
 export FPC_ECO_HOLD_MARGIN = 17
+# The setup ECO on the routed top aims 5 ps above zero on the flow's extraction, which read
+# 8.8 ps below sign-off on the one path that it missed in the first release 1.1 run.
+export FPC_ECO_SETUP_MARGIN = 5
 # r07 missed setup by 4.9 ps on a bank path and the slew limit by 46 ps on one long repair
 # net, which the flow read as met: repair aims 15 ps and 15% inside the limits.
 export SETUP_SLACK_MARGIN = 15

@@ -31,10 +31,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# HOLD ECO
+# HOLD AND SETUP ECO
 # Detailed routing and the top's long nets take up to 37 ps of hold slack after the last
 # repair on global routes (runs/hold_margin.rst). The routed wires are extracted, and hold is
-# repaired again to its own margin, with the flow's repair settings.
+# repaired again to its own margin, with the flow's repair settings. Hold cells on a pin that
+# also ends a long path can take that path's setup slack once it is routed (first release 1.1
+# run: -16.1 ps here and -7.3 ps at sign-off on u_bank1.s5_data[111]), so setup is repaired
+# after them on the same extraction.
 if {[info exists ::env(FPC_TOOL_REPAIR_TCL)]} {
   source $::env(FPC_TOOL_REPAIR_TCL)
 }
@@ -42,13 +45,11 @@ set holds_before [llength [get_cells hold*]]
 slew_violators
 global_route -start_incremental
 repair_timing_helper -hold -hold_margin $::env(FPC_ECO_HOLD_MARGIN)
+repair_timing_helper -setup -setup_margin $::env(FPC_ECO_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
-set hold_eco [expr {[llength [get_cells hold*]] - $holds_before}]
-if {$hold_eco > 0} {
-  detailed_route {*}$::all_args
-}
-puts "hold ECO: $hold_eco hold buffers inserted"
+detailed_route {*}$::all_args
+puts "hold ECO: [expr {[llength [get_cells hold*]] - $holds_before}] hold buffers inserted"
 
 # LARGER DRIVERS
 set pins [slew_violators]
