@@ -38,4 +38,5 @@ top_1.1_t1,2026-12-25,fpc_top,grt,,,,1779,,,"chains by leaf, placement buffers n
 top_1.1_t2,2026-12-25,fpc_top,grt,,,,,,,"delay cells free, views with scan_clk on its own pin: 2,629 hold, 83,284 cells at global route; detailed route stopped at 175 violations"
 top_1.1_t3,2026-12-25,fpc_top,grt,,,,958,,,"margin 15 ps, hold to the margin alone: 1,913 hold; detailed route stopped at 7,974 violations after pass 4"
 top_1.1_t4,2026-12-25,fpc_top,grt,,,,234,,,"placement buffers kept: 1,826 hold"
-top_1.1_t5,2026-12-25,fpc_top,signoff,41.6,0.0,6.0,165,0,134560.0,"placement buffers over 50 ps of slack taken out after the tree, hold ECO after routing: 2,481 hold, 83,446 cells; sign-off slack, electrical, sdc and logic groups pass"
+top_1.1_t5,2026-12-25,fpc_top,signoff,41.6,0.0,6.0,165,0,134560.0,"placement buffers over 50 ps of slack taken out after the tree, hold ECO after routing: 2,481 hold, 83,446 cells; sign-off slack, electrical, structure and crossings pass"
+top_1.1_t6,2026-12-25,fpc_top,signoff,38.0,0.0,10.4,,0,134560.0,"first clean-clone run (f93485a) missed setup by 7.3 ps at u_bank1.s5_data[111] behind two delay cells; rerouted from its global route with the setup ECO after the hold ECO: slack and electrical pass"
