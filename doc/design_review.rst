@@ -192,7 +192,8 @@ passed yet, and the row says why.
        lists of the hand-off
      - ``make floorplan-check`` in CI (``--routed``, ``--chains``), and its
        self-test, which fails on a chain list with two entries swapped
-     - RESULT_R19
+     - passes: CI of ``5659b18`` read the routed chains of both levels
+       (3,154 and 3,154 flops in the partition, 4,984 to 4,985 at the top)
    * - R20
      - The top cell target does not follow from the hold target (98,135 less
        17,112 plus 5,000 is 86,023, over the 86,000 first planned, before any
@@ -200,7 +201,8 @@ passed yet, and the row says why.
      - Minor
      - Cell target set to 87,000 or fewer, derived from the hold target
      - ``make area-targets`` in ``make signoff``
-     - RESULT_R20
+     - passes: 83,012 own placed cells and 2,334 hold buffers in the
+       release 1.1 run
    * - R21
      - A short write queue in front of each flit buffer SRAM never drains at
        full rate if preemption by an even-length packet shifts the preempted
@@ -210,7 +212,7 @@ passed yet, and the row says why.
        and the unbounded proof of the flit buffer shows that no entry waits
        beside a second write for its SRAM
      - ``make proofs``
-     - RESULT_R21
+     - passes in the record run and the release run of 1.1
    * - R22
      - The SLVT share rises as cells are removed (12,000 fewer cells raise it
        about 1.14 times)
@@ -218,4 +220,5 @@ passed yet, and the row says why.
      - The share was 6.6% of the top's own cells and 1.9% of the block in
        release 1.0, far from 32%
      - ``make area-targets`` (SLVT share of the top and of the block)
-     - RESULT_R22
+     - passes: 6.4% of the top's own cells and 2.0% of the block in the
+       release 1.1 run

@@ -15,9 +15,15 @@ Figures in these notes come from the ``make signoff`` of commit ``bd4f259`` in a
 (Closure of the first full pass, The final run), which we call the final run, unless another run
 is named. We read
 its sign-off reports, its clock and scan logs and its flat timing summary, and its main figures
-are committed in ``runs/signoff.csv``. The release run (Release 1.0), a ``make release`` of
+were committed in ``runs/signoff.csv``. The release run (Release 1.0), a ``make release`` of
 commit ``4f6b12c`` on the same layout, gave the same sign-off figures. No flow, sign-off or
 check was run for these notes.
+
+Release 1.1 changed the layout of both levels (README, Release 1.1; Release 1.1 record). The
+section on scan below gives its figures. The timing, clock and power figures of
+the other sections are those of release 1.0 unless they name release 1.1, and the release 1.1
+run's own figures are in the README, its release record, the timing tables and the clock-tree
+tables.
 
 Clocks and modes
 ----------------
@@ -463,7 +469,8 @@ level's results, one line a flop with its position, instance, cell and clock edg
 for each lockup latch (position ``-``, kind ``lockup``). The hand-off copies both lists. The
 floorplan and scan check in CI traces every chain in the routed database and holds it to its
 list, and the scan shift check (FPC layout checks, Scan shift) takes its lengths from the lists.
-It passed in the release 1.1 run with RESULT_SCAN. The chain and port numbering is in FPC
+It passed in the release 1.1 run with ``SCAN PASS: 2 chains, 6389 shift cycles`` and
+``SCAN PASS: 20 chains, 10051 shift cycles``. The chain and port numbering is in FPC
 interface, Scan.
 
 The partition abstract
@@ -683,9 +690,9 @@ Test, scan and equivalence:
   rule.
 - Sign-off's equivalence checks compare the netlists with ``scan_en`` and ``scan_mode`` at 0 and
   leave out ``scan_out``. The scan shift check covers the chains without timing.
-- Sign-off's rtl check of the partition is not a full proof. In the final run 185 of its 19,437
-  compare points rested on 20,000 random cycles, most of them lane CRC and slot registers and
-  six of them register file write address pins.
+- Sign-off's rtl check of the partition is not a full proof. In the record run of release 1.1,
+  582 of its 19,437 compare points rested on 20,000 random cycles (185 in release 1.0), among
+  them register file write address pins.
 
 Timing and the views:
 
