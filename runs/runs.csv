@@ -40,3 +40,7 @@ top_1.1_t3,2026-12-25,fpc_top,grt,,,,958,,,"margin 15 ps, hold to the margin alo
 top_1.1_t4,2026-12-25,fpc_top,grt,,,,234,,,"placement buffers kept: 1,826 hold"
 top_1.1_t5,2026-12-25,fpc_top,signoff,41.6,0.0,6.0,165,0,134560.0,"placement buffers over 50 ps of slack taken out after the tree, hold ECO after routing: 2,481 hold, 83,446 cells; sign-off slack, electrical, structure and crossings pass"
 top_1.1_t6,2026-12-25,fpc_top,signoff,38.0,0.0,10.4,,0,134560.0,"first clean-clone run (f93485a) missed setup by 7.3 ps at u_bank1.s5_data[111] behind two delay cells; rerouted from its global route with the setup ECO after the hold ECO: slack and electrical pass"
+record_port_1.1,2026-12-25,fpc_port,signoff,83.6,0.0,11.0,,0,8815.5,"make signoff of 5659b18 in a clean clone with --record: SIGNOFF PASS, 28 checks; 2,779 cells added, 814 hold buffers"
+record_top_1.1,2026-12-25,fpc_top,signoff,13.0,0.0,10.4,,0,134560.0,"make signoff of 5659b18 in a clean clone with --record: SIGNOFF PASS, 29 checks; 83,012 cells, 2,334 hold buffers; project checks and 1.1 targets pass"
+release_port_1.1,2026-12-25,fpc_port,signoff,83.6,0.0,11.0,,0,8815.5,"make release of 1174b9b in a clean clone: signoff --release PASS, 29 checks, record 18 of 18; layout equal to record_port_1.1"
+release_top_1.1,2026-12-25,fpc_top,signoff,13.0,0.0,10.4,,0,134560.0,"make release of 1174b9b in a clean clone: signoff --release PASS, 30 checks, record 19 of 19; layout equal to record_top_1.1"
