@@ -18,12 +18,14 @@ include $(FPC_ROOT)/scripts/checks.mk
 include $(FPC_ROOT)/scripts/handoff.mk
 include $(FPC_ROOT)/scripts/targets.mk
 include $(FPC_ROOT)/scripts/hold_spread.mk
+include $(FPC_ROOT)/tests/cases/gates.mk
 
 # CI
 # The landing checks: lock, design, bench, coverage and mutants at both levels,
 # the flow at full size through detailed routing, the early sign-off on each
-# placed level, the floorplan and scan targets, the routed levels and the
-# equivalence proofs. The function checks run beside the layout, since the
+# placed level, the floorplan and scan targets, the routed levels, the
+# equivalence proofs, our own proofs and the four-state runs of the SRAM clock
+# gates. The function checks run beside the layout, since the
 # top's mutants alone take about 40 minutes on four jobs.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # Both levels' function checks start at once; the top's mutants are the longest of all.
@@ -43,9 +45,10 @@ ci: lock
 	cat $(BUILD_DIR)/ci_function.log; \
 	test $$status -eq 0 && test "$$(cat $(BUILD_DIR)/ci_function.rc)" = 0
 
-layout-checks: flow early floorplan-check route-check equivalence proofs handoff-rebuilt
+layout-checks: flow early floorplan-check route-check equivalence proofs gates-fourstate handoff-rebuilt
 
-# PROOFS of the project's own: the flit buffer's write queue (top mutant 25)
+# PROOFS of the project's own: the flit buffer's write queue (top mutant 25), and the SRAM
+# gate enables (tests/cases/gates.mk)
 proofs:
 	sby -f --prefix $(BUILD_DIR)/proof/flitbuf_queue tests/cases/flitbuf_queue.sby
 
@@ -136,6 +139,7 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory proofs || status=1; \
+	$(MAKE) --no-print-directory gates-fourstate || status=1; \
 	$(MAKE) --no-print-directory area-targets-self-test || status=1; \
 	$(MAKE) --no-print-directory area-targets || status=1; \
 	echo "sign-off runs: fpc_port exit $$(cat $(BUILD_DIR)/signoff/fpc_port.rc), fpc_top exit $$(cat $(BUILD_DIR)/signoff/fpc_top.rc); project checks exit $$status"; \

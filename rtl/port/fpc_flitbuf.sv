@@ -6,6 +6,7 @@ module fpc_flitbuf
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [1:0]       flit_pkt,
   input  logic [1:0]       flit_tail,
@@ -207,6 +208,7 @@ module fpc_flitbuf
 
   fpc_rf128x64 u_ram0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write_en   (ram_write[0]),
     .write_addr (ram_write_addr[0]),
     .write_data (ram_write_data[0]),
@@ -217,6 +219,7 @@ module fpc_flitbuf
 
   fpc_rf128x64 u_ram1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write_en   (ram_write[1]),
     .write_addr (ram_write_addr[1]),
     .write_data (ram_write_data[1]),

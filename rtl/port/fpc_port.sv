@@ -171,6 +171,7 @@ module fpc_port
   fpc_flitbuf #(.NUM_VL(NUM_VL)) u_flitbuf (
     .clk           (rx_clk),
     .rst_n         (rx_rst_n),
+    .scan_en       (scan_en),
     .flit_pkt      (flit_pkt),
     .flit_tail     (flit_tail),
     .flit_lane     (flit_lane),

@@ -157,6 +157,7 @@ module fpc_bank
 
   fpc_rf128x64 u_seq0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write_en   (seq_write[0]),
     .write_addr (s2_key[7:1]),
     .write_data ({48'd0, expected_next}),
@@ -167,6 +168,7 @@ module fpc_bank
 
   fpc_rf128x64 u_seq1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write_en   (seq_write[1]),
     .write_addr (s2_key[7:1]),
     .write_data ({48'd0, expected_next}),
@@ -429,6 +431,7 @@ module fpc_bank
 
   fpc_ram256x64 u_way0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (way_enable[0]),
     .write_en   (way_write),
     .addr       (way_addr),
@@ -438,6 +441,7 @@ module fpc_bank
 
   fpc_ram256x64 u_way1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (way_enable[1]),
     .write_en   (way_write),
     .addr       (way_addr),

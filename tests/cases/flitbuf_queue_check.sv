@@ -30,7 +30,7 @@ module flitbuf_queue_check (
   );
 
   fpc_flitbuf #(.NUM_VL(14)) u_flitbuf (
-    .clk, .rst_n, .flit_pkt, .flit_tail, .flit_lane, .flit_index, .flit_head_pos, .flit_word,
+    .clk, .rst_n, .scan_en (1'b0), .flit_pkt, .flit_tail, .flit_lane, .flit_index, .flit_head_pos, .flit_word,
     .tail_good, .tail_length, .tail_long, .cap_lane, .cap_arm, .cap_release,
     .cap_armed (), .cap_held (), .cap_held_lane (), .cap_length (), .cap_long (),
     .cap_read_en, .cap_read_flit, .cap_read_data ()
@@ -38,29 +38,37 @@ module flitbuf_queue_check (
 
   // RESET FIRST
   logic started = 1'b0;
+  logic reset_first;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
   end
 
-  always_comb begin
-    if (!started) assume (!rst_n);
-  end
+  assign reset_first = started || !rst_n;
 
   // PROPERTIES
+  // The formal front end cannot read the wrappers' concurrent assertions, so
+  // the RTL is read without assertions and the script turns each wire below
+  // into one. The flit buffer's own write rule is among them.
+  logic checking;
+  logic sram0_write_rule;
+  logic sram1_write_rule;
+  logic sram0_lone_flit0;
+  logic sram1_lone_flit0;
+  logic sram1_never_waits;
+
+  assign checking = started && rst_n;
+
+  assign sram0_write_rule = !checking || !(u_flitbuf.pend_valid[0] && u_flitbuf.want0[0] && u_flitbuf.want1[0]);
+  assign sram1_write_rule = !checking || !(u_flitbuf.pend_valid[1] && u_flitbuf.want0[1] && u_flitbuf.want1[1]);
+
   // A waiting entry comes only from a pair whose second flit is a head in
-  // SRAM 1, and the next written flit 0 then goes to SRAM 0. So no entry
-  // ever waits beside a lone flit 0 for its own SRAM.
-`ifdef REACH
-  always_comb begin
-    if (started && rst_n) assert (!u_flitbuf.pend_valid[1]);
-  end
-`else
-  for (genvar sram = 0; sram < 2; sram++) begin : g_sram
-    always_comb begin
-      if (started && rst_n) assert (!(u_flitbuf.pend_valid[sram] && u_flitbuf.want0[sram] && !u_flitbuf.want1[sram]));
-    end
-  end
-`endif
+  // SRAM 1, and the next written flit 0 then goes to SRAM 0. So no entry ever
+  // waits beside a lone flit 0 for its own SRAM.
+  assign sram0_lone_flit0 = !checking || !(u_flitbuf.pend_valid[0] && u_flitbuf.want0[0] && !u_flitbuf.want1[0]);
+  assign sram1_lone_flit0 = !checking || !(u_flitbuf.pend_valid[1] && u_flitbuf.want0[1] && !u_flitbuf.want1[1]);
+
+  // Expected to fail, since an entry does wait in SRAM 1
+  assign sram1_never_waits = !checking || !u_flitbuf.pend_valid[1];
 
 endmodule
