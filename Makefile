@@ -19,6 +19,7 @@ include $(FPC_ROOT)/scripts/handoff.mk
 include $(FPC_ROOT)/scripts/targets.mk
 include $(FPC_ROOT)/scripts/hold_spread.mk
 include $(FPC_ROOT)/tests/cases/gates.mk
+include $(FPC_ROOT)/scripts/sram_gates.mk
 
 # CI
 # The landing checks: lock, design, bench, coverage and mutants at both levels,
@@ -142,6 +143,8 @@ signoff:
 	$(MAKE) --no-print-directory gates-fourstate || status=1; \
 	$(MAKE) --no-print-directory area-targets-self-test || status=1; \
 	$(MAKE) --no-print-directory area-targets || status=1; \
+	$(MAKE) --no-print-directory sram-gates-self-test || status=1; \
+	$(MAKE) --no-print-directory sram-gates || status=1; \
 	echo "sign-off runs: fpc_port exit $$(cat $(BUILD_DIR)/signoff/fpc_port.rc), fpc_top exit $$(cat $(BUILD_DIR)/signoff/fpc_top.rc); project checks exit $$status"; \
 	test "$$(cat $(BUILD_DIR)/signoff/fpc_port.rc)" = 0 && test "$$(cat $(BUILD_DIR)/signoff/fpc_top.rc)" = 0 && test $$status = 0
 

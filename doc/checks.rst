@@ -283,3 +283,242 @@ What the checks leave out
   own tree as measured in the partition.
 - Utilization does not take the PLL keep-out or other placement blockages off
   the core.
+
+SRAM clock gates
+----------------
+
+From release 1.2 every SRAM clock pin sits behind a clock gate of its own: the write and read
+clocks of each register file and the clock of each RAM. That is 4 pins in the partition and 24
+at the top, 56 in the block with the partition counted eight times. ``make sram-gates``
+(``scripts/sram_gates.py``) reads the sign-off runs of both levels (``SRAM_GATES_PORT_RUN`` and
+``SRAM_GATES_TOP_RUN``, by default ``build/signoff/fpc_port`` and ``build/signoff/fpc_top``) and
+the checkout's ``signoff/<level>.toml`` with the limits files that it includes. It writes its
+tables as reStructuredText for a run record to ``build/sram_gates/sram_gates.rst``, then a FAIL
+line for each miss and a closing PASS or FAIL line. A file, figure, report item or activity
+entry that it cannot read fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Read from
+     - Limit
+   * - Gated pins
+     - ``layout/final.v``
+     - Each SRAM clock pin is driven by the GCLK of an ICG cell that drives nothing else, and the
+       gate's CLK reaches a clock of the run through buffers, inverters, clock gates and muxes.
+       4 pins in the partition, 24 at the top.
+   * - Open share over access share
+     - ``activity/activity.tcl``
+     - At most 5 points over, and at most 0.5 points under beyond the clock's stopped time
+   * - Charge of each SRAM
+     - ``power/instances.tsv``, ``ir/VDD.tcl``
+     - The drop must charge each SRAM its Liberty charge plus the limits' ``power.macro_mw``
+   * - Block power at TT under ``test=workload``
+     - ``report.json`` and the limits
+     - 225 mW or less without the added macro power
+   * - Static drop and SLVT share
+     - ``report.json``, ``layout/final.v``
+     - Reported only. Sign-off judges the drop, and ``measure.py`` the SLVT share.
+
+Open and access share
+~~~~~~~~~~~~~~~~~~~~~
+
+The open share of a pin is the toggle rate of the macro's clock pin over that of its gate's CLK,
+and a pin without a gate counts as open in every cycle. The access share is the static
+probability of the pin's enable (``wen_in``, ``ren_in`` or ``ce_in``). A gate on its access
+enable opens in exactly the cycles of an access, so the two differ only by the counting at the
+ends of the window, which is under 0.1 points in the partition's 1,175 receive cycles.
+
+The partition's receive clock runs only once the mux's synchronisers let it through, about 7% into
+the partition's run, and the activity covers the whole run. The enable's share of time is
+therefore divided by the share of time in which the gate's clock runs, taken as twice the static
+probability at the gate's CLK, which holds for a clock that stops low. This assumes that the
+enable is low while the clock is stopped. It may not be, because the receive flops keep their
+first state until the clock starts, so the lower limit is widened by the stopped time (7.3 points
+in the partition, none at the top). A lost access within that margin is left to the testbench.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Sign-off's ``power_mw`` of the top counts each partition at its own run (``test=b2b``) and
+includes the macro power that the limits add (``power.macro_mw`` of each master times its
+instances, the partition's eight times). The check takes that power off for the block's Liberty
+charge, which the 1.2 target holds to 225 mW. It fails unless the clock, sequential,
+combinational, macro and pad groups add up to ``power_mw``, the macro group holds exactly the
+partitions, the SRAMs' Liberty charge and the added power, and the drop charged each SRAM its
+Liberty charge plus the added power. A run made under other limits fails for that reason, so
+``--before-config`` names the checkout of an earlier release when its limits differ.
+
+Each SRAM's internal, switching, leakage and total charge is listed, and for each master at each
+level the least and the most charged instance. Where the least charged instance with its added
+power falls below the specification's 3 mW for a register file or 4 mW for a 256x64 RAM, the
+level's drop is marked as charged below the assumption. The drop of each rail comes from the ir
+check's items. The SLVT share is counted on the signed netlist without macros, partitions, taps
+and fill. On release 1.1 it gave the cell counts and, to rounding, the shares of ``area-targets``
+(0.5% in the partition, 6.4% of the top's own cells and 2.0% of the block).
+
+``SRAM_GATES_BEFORE='PORT_RUN TOP_RUN'`` adds a before-and-after table against the runs of an
+earlier release (``SRAM_GATES_BEFORE_LABEL`` names it).
+
+Release 1.1 and the self-test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the sign-off runs of release 1.1 the check fails, as it must. None of the 56 pins has a gate,
+and every pin opens in every cycle, 45.5 points over its accesses on the partition's write clocks
+and 62 to 91 points at the top. The block charges 282.2 mW without the 3.2 mW that the limits add
+to the RAMs. The figures read there are listed below.
+
+==========================================  =====================  ======================
+Figure                                      Partition (``b2b``)    Top (``workload``)
+==========================================  =====================  ======================
+``power_mw``                                19.35 mW               285.45 mW
+Clock, sequential, combinational groups     2.57, 5.97, 2.72 mW    12.23, 21.45, 4.39 mW
+Macro group                                 8.09 mW                247.38 mW
+Register file, least and most               4.05 mW                7.40 mW
+256x64 RAM, least and most                  -                      3.77 and 3.78 mW
+Static drop, VDD and VSS                    0.28% and 0.33%        1.75% and 1.62%
+SLVT share                                  0.53%                  6.35% (block 1.98%)
+==========================================  =====================  ======================
+
+``make sram-gates-self-test`` writes a small made-up partition and top, one good pair and copies
+each broken in one way: a pin driven by a buffer at either level, a gate clocked from a flop, a
+gate opened in every cycle, a gate open in fewer cycles than its accesses, a missing SRAM, a block
+over 225 mW, limits that differ from what the run added, an enable missing from the activity, no
+power by instance, no ``power_mw`` and no limits file. It passes only if the good pair passes and
+each copy fails on the item that was broken. It then copies the runs that ``sram-gates`` reads,
+with every gate opened in every cycle in the activity file, and each gated pin must fail. Runs
+without a gate must fail on every pin as they stand. We saw it pass on the release 1.1 runs,
+which failed on all 28 pins, and on a copy of them with a made-up gate in front of every pin,
+where all 28 pins failed with their gates opened.
+
+The check does not look at where the gates are placed, at the insertion that they add (the clock
+tree checks measure it), or at their test enable, which the equivalence checks cover.
+
+Gate enable proofs and four-state runs
+--------------------------------------
+
+Each SRAM wrapper asserts that its access enable implies its gate enable, which every bench run
+checks in the cycles that the run reaches. Two more checks of ours cover the rest: a proof over
+every reachable state of the units that drive the wrappers, and a four-state run that looks for
+unknown SRAM clocks after reset.
+
+Proofs
+~~~~~~
+
+``make proofs`` runs ``tests/cases/flitbuf_gates.sby`` and ``tests/cases/bank_gates.sby``
+(``tests/cases/gates.mk``) ahead of the write queue proof. Each reads one unit with free inputs,
+``fpc_flitbuf`` or ``fpc_bank``, with rst_n assumed low in the first cycle. For every wrapper
+instance in the unit, the checker states that the macro's enable pin (``wen_in``, ``ren_in`` or
+``ce_in``) implies the enable pin of the gate cell in front of it. That is 4 properties in the flit
+buffer and 6 in the bank. abc pdr proves them unbounded, one task at a time on one core, and a
+task that runs past 300 s fails.
+
+The formal front end cannot read the wrappers' concurrent assertions (it rejects ``|->`` as an
+unsupported SVA feature), so every proof reads the RTL with ``--ignore-assertions``. The checkers
+give each property as a wire, and the proof script makes it an assertion with ``add -assert``.
+The write queue proof (``flitbuf_queue.sby``) now reads the RTL the same way, and its checker
+states the flit buffer's own write rule beside the queue properties, so that the proof still
+covers it. ``fpc_bank.sv`` uses ``s3_set`` ahead of its declaration and needs
+``--allow-use-before-declare``.
+
+The kit's ICG cell is replaced by ``tests/cases/icg_formal.sv``, which passes its clock through.
+Every flop steps on the one formal clock, so a gate would change nothing in the proof. An AND
+of the clock with the enables is refused by the single-clock flow as soon as a flop behind a gate
+is in a property's cone, as the bank's ``pend_data`` behind ``u_pend_gate`` is in the bad-input
+task below.
+
+Each .sby file has a second task, ``narrow``, which runs the same proof on a copy of a wrapper
+whose gate enable is narrowed, and which must fail. Before the proofs, ``gates.mk`` checks that
+each copy differs from its wrapper in the first line and the gate enable only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Task
+     - Input
+     - Result
+     - Time
+   * - ``flitbuf_gates``
+     - prove
+     - RTL
+     - pass
+     - under 1 s
+   * - ``flitbuf_gates``
+     - narrow
+     - ``fpc_rf128x64_narrow.sv``, write gate on ``write_en & write_addr[0]``
+     - fails, as it must, on ``ram0_write_covered``
+     - under 1 s
+   * - ``bank_gates``
+     - prove
+     - RTL
+     - pass
+     - 18 s
+   * - ``bank_gates``
+     - narrow
+     - ``fpc_ram256x64_narrow.sv``, gate on ``enable & addr[0]``
+     - fails, as it must, on ``way0_covered``
+     - 3 s
+   * - ``flitbuf_queue``
+     - prove
+     - RTL
+     - pass
+     - 2 s
+   * - ``flitbuf_queue``
+     - reach
+     - RTL, asserting that no entry ever waits
+     - fails, as it must, at step 5
+     - 2 s
+
+The whole ``make proofs`` took 24 s. While every gate takes its own access enable, the two pins
+of each property are one net, and the proof's front end folds the property to a constant before
+the solver runs. The proofs start to carry weight once a gate takes a separate covering enable, as the plan
+allows for the flit buffer's write gate.
+
+Four-state runs
+~~~~~~~~~~~~~~~
+
+``make gates-fourstate`` runs the simulator twice, four-state and without timing, with the kit's
+RVT cell models under their LVT names:
+
+- ``gates-fourstate-fpc_port``: ``tests/cases/gates_fourstate_port_tb.sv`` instantiates the
+  partition's reset testbench (``tb/fpc_port_reset_tb.sv``) as ``u_bench``.
+- ``gates-fourstate-fpc_top``: ``tests/cases/gates_fourstate_top_tb.sv`` instantiates the top
+  testbench with ``+test=muxswitch`` (``GATES_TOP_TEST``). That run carries traffic through every
+  port and bank and switches each port's rate four times in about 3 us.
+
+A watch (``tests/cases/sram_clock_watch.sv``) is bound into each unit that drives a wrapper, two
+in each flit buffer and four in each bank. It watches the wrapper's gated clocks and the macro's
+clock pins, 4 signals for a register file and 2 for a RAM. It judges them 1 ps after each edge of
+the wrapper's clock and on every change, from the moment the testbench starts its own checks
+(``u_bench.checking``, after rst_n). An unknown value fails the run once the driving unit's reset
+is released. Before that it is only counted. A receive clock starts when its mux opens after the
+block reset, so the receive flops, and the gate enables that they drive, are unknown at the
+first receive edge while the receive domain is still in reset. The macro's enable pins were
+unknown at that edge before the gates as well.
+
+The run of a level fails on a non-zero exit of the simulator, an error line in its log, a
+testbench that does not print its pass line, a missing figure, a wrapper without a judged edge,
+an SRAM clock pin count other than 4 in the partition or 56 at the top (the eight partitions
+included), or any unknown value after reset. Each level prints one ``GATES PASS`` or
+``GATES FAIL`` line, and its log stays in ``build/gates``.
+
+==========  ========  ==========  =============  =======  ================  ======
+Level       Wrappers  SRAM pins   Edges checked  Unknown  Unknown in reset  Time
+==========  ========  ==========  =============  =======  ================  ======
+Partition   2         4           9,960          0        0                 1.3 s
+Top         32        56          160,972        0        20                2.2 s
+==========  ========  ==========  =============  =======  ================  ======
+
+The 20 values in reset at the top are those of the first receive edge in the ports whose clock
+started after the testbench's checks, two wrappers each, judged at the edge and on the change.
+
+We saw both levels fail on ``tests/cases/fpc_rf128x64_open_enable.sv``, a copy of the register
+file wrapper whose write gate enable adds a covering term that is left unconnected, given with
+``make gates-fourstate GATES_RF_WRAPPER=tests/cases/fpc_rf128x64_open_enable.sv``. Both
+testbenches still passed, and the wrapper's own assertion held, because the gate opens on every
+write. The partition failed with 9,938 unknown values and the top with 104,008.
+
+The runs read the RTL, not the netlists, and hold scan_en at 0, so shift is not covered. The top
+is judged in one test only.
