@@ -85,6 +85,11 @@ export TNS_END_PERCENT = 100
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clock pins of the two flit buffer register files, each behind its own gate.
+export FPC_SRAM_MASTERS = ^fakeregfile_
+export FPC_SRAM_CLOCK_PINS = 4
+# The SRAM clock gates take about 35 ps, with 45 ps of slew, into a 25 fF pin at SS, as a BUFx12f leaf does.
+export FPC_SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
 export PRE_CTS_TCL = $(FPC_ROOT)/flow/scripts/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FPC_ROOT)/flow/scripts/post_cts.tcl
 

@@ -124,15 +124,18 @@ export FPC_PRETREE_SDC = $(FPC_ROOT)/constraints/fpc_top_pretree.sdc
 # core_clk enters at the keep-out's north edge, on the band's centre line. Its trunk runs
 # west to column 0 and east to column 3 along that line, ahead of the crossbar buses, and
 # taps each column's two partition pins (30 um up and down) and the banks. The partitions
-# are sinks with the insertion delay of their timing views. The SRAM clock pins join the
+# are sinks with the insertion delay of their timing views. The SRAM clock gates join the
 # register tree after it is built.
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_skew 50
 export FPC_SRAM_MASTERS = ^fake(ram|regfile)_
-# Clock pins of the 16 bank SRAMs: the register files have a read and a write clock.
+# Clock pins of the 16 bank SRAMs, each behind its own gate: the register files have a read
+# and a write clock.
 export FPC_SRAM_CLOCK_PINS = 24
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FPC_ROOT)/flow/fpc_top/sram_clocks.tcl
+# The SRAM clock gates take about 35 ps, with 45 ps of slew, into a 25 fF pin at SS, as a BUFx12f leaf does.
+export FPC_SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
+export PRE_CTS_TCL = $(FPC_ROOT)/flow/scripts/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FPC_ROOT)/flow/scripts/post_cts.tcl
 
 # ROUTING

@@ -1,33 +1,34 @@
-# SRAM CLOCK PINS BACK ON THE TREE
-# Each SRAM gets a leaf buffer of its own beside its clock pins. It is fed from the net above
-# the leaf of the nearest flop that shared its clock, so that it is clocked at the level of
-# those flops. A clock pin loads 25 fF, as much as fifty flops, so the pins cannot share
-# a leaf built for the flops without breaking the clock slew limit.
+# SRAM CLOCK GATES BACK ON THE TREE
+# Each SRAM's gates take the place of a leaf buffer, beside the SRAM's clock pins, so that the
+# pins are clocked at the level of the flops that shared their clock. The gates of one SRAM are
+# fed by a buffer of their own, a copy of the one that drives the leaf buffer of the nearest of
+# those flops, placed beside it on the same net. A gate's clock pin loads 5.7 fF, and on a net
+# built for leaf buffers two of them at the net's far end took the slew to 60 ps at TT. Beside
+# the SRAM, the new buffer's input wire ran up to 30 um and its slew to 200 ps at SS.
+# The gate is sized up to the strength of a leaf buffer: the wrapper's ICGx2 drives the 25 fF
+# clock pin with about 160 ps of slew at SS.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_pins [dict create]
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name mterm siblings
-  dict lappend sram_pins $inst_name [list $mterm $siblings]
+set sram_gates [dict create]
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_name inst_name mterm siblings
+  dict lappend sram_gates $inst_name [list $gate_name $mterm $siblings]
 }
 
 set sram_index 0
-dict for {inst_name pins} $sram_pins {
+dict for {inst_name gates} $sram_gates {
   set inst [$block findInst $inst_name]
-  set iterms {}
   set pin_x 0
   set pin_y 0
-  foreach pin $pins {
-    set iterm [$inst getITerm [lindex $pin 0]]
-    lassign [$iterm getAvgXY] found x y
-    set pin_x [expr {$pin_x + double($x) / [llength $pins]}]
-    set pin_y [expr {$pin_y + double($y) / [llength $pins]}]
-    lappend iterms $iterm
+  foreach entry $gates {
+    lassign [[$inst getITerm [lindex $entry 1]] getAvgXY] found x y
+    set pin_x [expr {$pin_x + double($x) / [llength $gates]}]
+    set pin_y [expr {$pin_y + double($y) / [llength $gates]}]
   }
 
   # nearest flop that shared the clock
   set best ""
-  foreach name [lindex $pins 0 1] {
+  foreach name [lindex $gates 0 2] {
     set flop [$block findInst $name]
     lassign [$flop getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -38,39 +39,51 @@ dict for {inst_name pins} $sram_pins {
   }
   set leaf [[$best findITerm CLK] getNet]
 
-  # Feed from above the leaf buffer. A leaf driven by anything but a buffer (a clock gate
-  # or the root) feeds the new buffer itself, one stage later.
+  # Two levels above the leaf, through buffers only. Where the tree has fewer buffer levels
+  # there, the gates hang on the net that it has.
   set source $leaf
-  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-  foreach iterm [$leaf getITerms] {
-    if {![$iterm isOutputSignal]} { continue }
-    set driver [$iterm getInst]
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-      set source [[$driver findITerm A] getNet]
-      set master [$driver getMaster]
+  set master ""
+  for {set level 0} {$level < 2} {incr level} {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+    set master [$driver getMaster]
+    set upper $driver
+    set source [[$driver findITerm A] getNet]
   }
 
   # beside the macro on its pin side, legalised below
   set box [$inst getBBox]
-  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set buffer_x [expr {[$box xMin] - [$master getWidth]}]
-  } else {
-    set buffer_x [$box xMax]
+  set gate_master [[ord::get_db] findMaster $::env(FPC_SRAM_GATE_CELL)]
+  set west [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x}]
+  set cell_x [expr {$west ? [$box xMin] - [$gate_master getWidth] : [$box xMax]}]
+
+  set gate_net $source
+  if {$level == 2} {
+    set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$sram_index"]
+    lassign [$upper getLocation] buffer_x buffer_y
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set gate_net [odb::dbNet_create $block "sram_clock_$sram_index"]
+    $gate_net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $gate_net
   }
-  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$sram_index"]
-  $buffer setLocation $buffer_x [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "sram_clock_$sram_index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
+
+  foreach entry $gates {
+    lassign $entry gate_name mterm
+    set gate [$block findInst $gate_name]
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect $gate_net
+    lassign [[$inst getITerm $mterm] getAvgXY] found x y
+    $gate setLocation $cell_x $y
+    $gate setPlacementStatus PLACED
+    puts "$gate_name for $inst_name/[$mterm getName] on [$gate_net getName] from [$source getName],\
+      $level levels above the leaf of [$best getName],\
+      [format %.1f [expr {$best_distance / double($dbu)}]] um away"
   }
-  puts "$inst_name on [$buffer getName] ([$master getName]) from [$source getName],\
-    above the leaf of [$best getName],\
-    [format %.1f [expr {$best_distance / double($dbu)}]] um away"
   incr sram_index
 }
 global_connect
