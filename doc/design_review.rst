@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any RTL, by working
 concrete cases through it. Findings R1 to R10 came from that review and were
 fixed in the plan. Findings R11 to R16 came from a second reading of the plan
 and are fixed in the specification and the RTL. Findings R17 to R22 came with
-release 1.1 (area recovery) and the SRAM clock gates planned after it. Each row
+release 1.1 (area recovery) and the SRAM clock gates planned after it. Findings
+R23 to R26 came from a reading of the plan for release 1.2 (SRAM clock gates)
+against the requirements, and the plan was fixed as each row states. Each row
 names the test or run that covers it. A state of "open" means that the covering run has not
 passed yet, and the row says why.
 
@@ -175,7 +177,8 @@ passed yet, and the row says why.
        each SRAM's gated charge and sets the locked macro power from it
      - Whole sign-off of that release, ``ir``, with each macro's charge read
        from ``power/instances.tsv``
-     - open: release 1.1 gates no SRAM clock, so the release 1.0 charges stand
+     - open: release 1.1 gates no SRAM clock, so the release 1.0 charges stand.
+       Release 1.2 gates them and covers this case as R26.
    * - R18
      - Gating on the exact enable makes the SRAM's own enable pin redundant, so
        a mutant that ties ``wen_in`` to 1 survives
@@ -183,7 +186,8 @@ passed yet, and the row says why.
      - Gate on an earlier superset of the enable where the exact one is late,
        and keep the exact enable on the pin
      - Mutants of that release
-     - open: no SRAM clock gate in release 1.1
+     - open: no SRAM clock gate in release 1.1. Release 1.2 gates on the access
+       enable itself and lists this mutant as equivalent (R24).
    * - R19
      - The floorplan and scan target check reads chains that are no longer
        delivered, since the chains are stitched again after the tree
@@ -222,3 +226,59 @@ passed yet, and the row says why.
      - ``make area-targets`` (SLVT share of the top and of the block)
      - passes: 6.4% of the top's own cells and 2.0% of the block in the
        release 1.1 run
+   * - R23
+     - The plan overstated the SRAMs' share of block power. At 2.69 pJ a cycle
+       on each clock pin, the 16 flit buffer register files on rx_hi (4.2 mW
+       each), the 8 bank register files (7.3 mW) and the 8 bank RAMs (3.6 mW)
+       draw 154.4 mW, with about 4 mW of leakage. The first figure of 211 mW
+       had the flit buffers on 1.35 GHz.
+     - Minor
+     - The plan states about 158 mW of the 285.4 mW. The 225 mW target does
+       not rest on the share and is kept.
+     - Power by instance at TT in the step 1 record of release 1.2
+       (``runs/release_1.2_step1.rst``), before and after gating
+     - open: the step 1 record has not been written
+   * - R24
+     - A mutant that widens a gate enable cannot be killed. Tying a covering
+       write-gate enable of the flit buffer, or a separate gate-enable input,
+       to 1 keeps every access and every output, and the testbench is held as
+       released.
+     - Minor
+     - Each gate takes its access enable inside the wrapper wherever that
+       enable is early enough, so no separate enable is left to mutate. In
+       release 1.2 every gate does. A mutant that widens a covering enable, or
+       ties a pin enable to 1 behind a gate on the same enable, is listed as
+       equivalent, because it changes power only.
+     - Mutants of release 1.2 at both levels, with the survivors and their
+       reasons in fpc_top: tests for the surviving mutants
+       (``runs/top_mutants.rst``) and in the partition's mutant notes
+     - open: no mutant record of release 1.2 yet
+   * - R25
+     - A gate that adds a stage lengthens the receive tree past its budget.
+       The top's receive insertion is 344.9 ps at SS against 380 ps. A gate of
+       about 30 ps below the leaf buffers of the SRAM branch, with every other
+       sink balanced to it, leaves about 5 ps.
+     - Major
+     - The gate takes the place of the leaf buffer that each SRAM had in
+       release 1.1, beside the SRAM's clock pin as the last stage of its
+       branch. The clock-tree tables are read at global route before the gates
+       go further.
+     - Clock-tree tables of both levels at global route and on the final
+       layout, in the step 1 record of release 1.2
+       (``runs/release_1.2_step1.rst``)
+     - open: the step 1 record has not been written
+   * - R26
+     - Sign-off's static IR drop passes the gated SRAMs at too low a load. As
+       in R17, now in this release: gated, a flit buffer register file written
+       in every cycle and read only on capture draws about 2.1 mW against the
+       3 mW assumed, and the lock adds nothing to it.
+     - Major
+     - Two steps. Step 1 closes the gated design at both levels under the
+       current lock and measures each SRAM's gated charge. Step 2 raises the
+       locked macro power for each master at each level, so that the least
+       charged instance reaches the assumption.
+     - Charge by instance in the step 1 record of release 1.2
+       (``runs/release_1.2_step1.rst``), then the whole sign-off of the
+       release with the raised lock, ``ir``, in a later step
+     - open: the step 1 record has not been written, and the raised lock
+       comes in a later step

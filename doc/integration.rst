@@ -19,11 +19,12 @@ were committed in ``runs/signoff.csv``. The release run (Release 1.0), a ``make 
 commit ``4f6b12c`` on the same layout, gave the same sign-off figures. No flow, sign-off or
 check was run for these notes.
 
-Release 1.1 changed the layout of both levels (README, Release 1.1; Release 1.1 record). The
-section on scan below gives its figures. The timing, clock and power figures of
+Release 1.1 changed the layout of both levels (FPC releases, Release 1.1; Release 1.1 record).
+The section on scan below gives its figures. The timing, clock and power figures of
 the other sections are those of release 1.0 unless they name release 1.1, and the release 1.1
 run's own figures are in the README, its release record, the timing tables and the clock-tree
-tables.
+tables. Release 1.2 gates the SRAM clocks, and the section of that name says what changes for
+integration.
 
 Clocks and modes
 ----------------
@@ -673,10 +674,52 @@ register behind the gates.
 and compares each worst setup and hold with sign-off's item. On the release build all 36 agree
 within 1 ps (Release 1.0, Hand-off and tables).
 
+Release 1.2: SRAM clock gates
+-----------------------------
+
+Release 1.2 gates every SRAM clock on its access (FPC specification, Release 1.2). No port of
+either level changes, and the partition keeps its pins. Each of the 56 SRAM clock pins, 4 in
+each partition and 24 at the top, is driven by a clock gate inside its wrapper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Gate
+     - Enable
+     - Clock pin
+   * - ``fpc_rf128x64``
+     - ``u_write_gate``
+     - ``write_en``
+     - ``wclk``
+   * - ``fpc_rf128x64``
+     - ``u_read_gate``
+     - ``read_en``
+     - ``rclk``
+   * - ``fpc_ram256x64``
+     - ``u_gate``
+     - ``enable``
+     - ``clk``
+
+- The access enables also stay on the macro pins. A port that is neither written nor read
+  keeps its words and its read data, so nothing seen at the ports or registers changes.
+- Every gate is the common clock gate wrapper with ``scan_en`` on its test enable, so the SRAM
+  clocks run in shift as before. The note on OpenSTA in Clocks and modes applies to these
+  gates too: in shift a chip-level session must read the sequential libraries without the
+  condition that stops a clock gate's rising edge, or the SRAM clock pins are left untimed.
+- Each gate stands beside its SRAM's clock pin as the last stage of its branch, in place of
+  the leaf buffer (``sram_clock_buffer_*``) that each SRAM had in release 1.1. The IR drop
+  table above names two of those buffers, which release 1.2 no longer has.
+- Sign-off's static IR drop adds the locked macro power to each SRAM's Liberty charge. In the
+  first step of release 1.2 that power is still set against ungated charges, so the step's IR
+  figures are charged below the 3 mW (register file) and 4 mW (256x64 RAM) that the drop must
+  assume. The lock is raised in a later step, and only the IR figures of that step's sign-off
+  hold for integration.
+
 Known weaknesses and open items
 -------------------------------
 
-These are the open items of the README (FPC: fabric packet correlator, Known weaknesses), of the
+These are the open items of the releases (FPC releases, Known weaknesses), of the
 closure (Closure of the first full pass, Not run or open) and of the run records named below,
 together with the gaps seen in the reports of the final run and in the committed files.
 

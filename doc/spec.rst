@@ -325,3 +325,74 @@ Known risks
   rate legs are balanced.
 - The crossbar's buses and the core_clk trunk share the middle band.
   Congestion is read at global route.
+
+Release 1.2: SRAM clock gates
+-----------------------------
+
+In release 1.1 every SRAM clock ran in every cycle, and the kit's Liberty
+charges an SRAM at each edge of each clock pin whatever its enables. Release
+1.2 gates every SRAM clock on its access. Function, the testbench and every
+target of release 1.1 stay as they are.
+
+- Each SRAM wrapper holds its own gates. ``fpc_rf128x64`` has a gate on the
+  write clock, enabled by the write enable, and one on the read clock,
+  enabled by the read enable. ``fpc_ram256x64`` has one gate, enabled by its
+  enable.
+- Every gate is the common clock gate wrapper ``fpc_clkgate`` with
+  ``scan_en`` on its test enable, so the SRAM clocks run in shift as before.
+  ``fpc_flitbuf`` takes ``scan_en`` from ``fpc_port`` for its two wrappers.
+- The access enables also stay on the macro pins. A port that is neither
+  written nor read keeps its words and its read data, so no port or register
+  of the block sees a change.
+- The flit buffer's write gate takes the decoded write enable
+  (``pend_valid | want0 | want1``) directly. That path had about 620 ps of
+  setup slack at SS on the macro pin in release 1.1, so no separate covering
+  enable is needed.
+- Each wrapper asserts that the access enable implies the gate enable.
+
+The layout flow places each gate beside its SRAM's clock pin as the last
+stage of that branch, in place of the leaf buffer that each SRAM had in
+release 1.1 (fpc_port r08: a leaf buffer for each register file). The
+flit buffer's gates sit on the receive tree after the mux and the banks'
+gates on core_clk. The insertion and skew targets do not change. The gate's
+enable is checked at the gate's clock pin, which the clock reaches earlier
+than the macro pin, so setup is tighter there than on the macro pin and hold
+easier.
+
+Sign-off's static IR drop adds the locked macro power to each SRAM's
+Liberty charge at the workload. That power was set against ungated charges,
+and a gated SRAM can charge less than the 3 mW (register file) and 4 mW
+(256x64 RAM) that the drop must assume. The release therefore comes in two
+steps:
+
+#. The gated design is closed at both levels under the current lock, and
+   each SRAM's gated charge at the workload is read from sign-off's
+   ``power/instances.tsv``. IR figures of this step are marked as charged
+   below the assumption.
+#. The locked macro power is raised for each master at each level, so that
+   the least charged instance plus the added power reaches the assumption.
+   The release's sign-off then runs with that lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 1.2
+     - Release 1.1
+     - Limit
+   * - SRAM clock pins behind a gate
+     - none of 56
+     - all 56 (4 in each partition, 24 at the top)
+   * - Share of cycles a gate is open, over the share with an access on its
+       pin, under the workload
+     - not gated
+     - 5 points or less on every pin
+   * - Block power at TT under ``test=workload``, Liberty charge without
+       added macro power
+     - 282.2 mW
+     - 225 mW or less
+   * - Static IR drop with the raised macro power
+     - 0.33% partition, 1.75% top
+     - 0.5% partition, 2.5% top
+   * - Every target of release 1.1 and every locked limit
+     - met
+     - still met

@@ -159,10 +159,10 @@ repair on global routes would need a margin of 47 ps there, which would put 24,9
 below the margin at 5_1_grt. The hold ECO after detailed routing repairs them where they end,
 on the view that agrees with sign-off within 11.9 ps.
 
-The margins replace release 1.0's flat 15 ps, which laypnr's hold repair also exceeded on
-every end that already met it. Release 1.1 gives the repair ``-hold_missed_only``
-(tools/repair_settings.tcl), so that an end stops at its margin and the margin alone stands
-between the flow and sign-off.
+The margins replace release 1.0's flat 15 ps, which the layout flow's hold repair also
+exceeded on every end that already met it. In release 1.1 the repair takes only the ends that
+miss their margin (tools README, Hold repair), so that an end stops at its margin and the
+margin alone stands between the flow and sign-off.
 
 Not measured
 ------------

@@ -32,8 +32,8 @@ Same at the derived margin of 14 ps                         814     2,779     3,
   partition routed without trouble.
 - 1,050 of the 1,322 hold buffers of the third trial sat on the SerDes inputs of ``u_ltp``,
   and those capture flops ended 60 to 70 ps over the margin. The repair had padded ends
-  that already met it. With laypnr's ``-hold_missed_only`` (tools README, Hold repair) the
-  count fell to 795.
+  that already met it. With the repair limited to the ends that missed their margin (tools
+  README, Hold repair), the count fell to 795.
 - Freeing the delay cells for every step let the port buffering take ``HB1xp67`` for 357
   port buffers. They are now freed for hold repair alone.
 

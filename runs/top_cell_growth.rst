@@ -48,15 +48,17 @@ Design repair at global route
 -----------------------------
 
 The log of r06 shows why the design repair at global route added 18,262 buffers, of which
-16,564 were left once the timing repair had removed some:
+16,564 were left once the timing repair had removed some. The repair counted these nets and
+inserted 18,262 buffers in 15,987 of them (tools README, Route repair):
 
-.. code-block:: text
-
-   [INFO RSZ-9914] 1959 nets meet their limits too narrowly for what routing may add.
-   [INFO RSZ-0034] Found 7 slew violations.
-   [INFO RSZ-0037] Found 2293 long wires.
-   [INFO RSZ-9972] Found 14204 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 18262 buffers in 15987 nets.
+=================================================================  =======
+Nets found by the design repair at global route                    Nets
+=================================================================  =======
+Within their limits by too little for what routing may add         1,959
+Slew violations                                                    7
+Long wires                                                         2,293
+Into or over blocks, cured against noise                           14,204
+=================================================================  =======
 
 Only 7 nets broke a slew limit, and the flow sets no wire length limit. The rest is the route
 repair's own cure against noise from neighbouring wires, which no limit of the Liberty, the
@@ -79,7 +81,7 @@ Clear of blocks     15,413    12,157          84,753       69            M7 2,48
 New nets or ports   1,188     556             0
 ==================  ========  ==============  ===========  ============  =====================
 
-The message speaks of blocks, but only 647 of the buffers sit on nets into or over a
+The repair's count speaks of blocks, but only 647 of the buffers sit on nets into or over a
 partition, and 15,413 on nets whose routes pass no block at all. Routing the long nets over
 the partitions on M7, or any other layer assignment, would therefore remove a few hundred
 buffers at most. Half of the buffered nets over partitions (39 of 79) already reach M7.

@@ -26,7 +26,7 @@ detailed route violations          0
 antenna violations                 0
 design area (with partitions)      94,313 um2, 71%
 hold buffers                       7,022 after the tree, 6,733 at global route
-buffers added at global route      17,391 (RSZ-9972, nets into or over blocks)
+buffers added at global route      17,391 (nets into or over blocks)
 core_clk, top registers            284 to 373 ps, SS, extracted
 core_clk, partition pins           241 to 262 ps, SS, extracted
 scan chains 16 to 19               6,608, 6,608, 6,609 and 114 flops

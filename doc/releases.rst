@@ -1,0 +1,263 @@
+FPC releases
+============
+
+Each release of the FPC is one commit that rebuilds both levels from its own checkout with
+``make release``: the flow to GDS, ``signoff run --release`` at both levels, the project's own
+checks and the hand-off. Release 1.0 is commit ``94b74d4`` and signed off the block. Release 1.1
+is commit ``ea23070`` and recovered area that the flow added at both levels. Release 1.2 gates
+every SRAM clock on its access (FPC specification, Release 1.2).
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL, the testbench and every target of release 1.0, and recovers area
+that the flow added at both levels (run record Release 1.1, ``runs/release_1.1.rst``). Its
+figures come from one ``make release`` in a clean clone of commit ``1174b9b``, which rebuilt
+both levels from the committed files to GDS and ran ``make signoff`` with the release bars
+(``signoff run --release``), the project's own checks, the 1.1 targets and the hand-off. The
+main figures had been recorded in ``runs/signoff.csv`` by one ``make signoff`` in a clean clone
+of ``5659b18``. The commits after ``1174b9b`` change only documents, the run table and the
+layout pictures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run --release``
+     - Checks
+   * - ``fpc_port``
+     - SIGNOFF PASS
+     - 29 passed, rebuilt and record included. Not applicable: frozen, antenna, levels, goals,
+       faults.
+   * - ``fpc_top``
+     - SIGNOFF PASS
+     - 30 passed, levels, goals and record included. Not applicable: frozen, antenna, rebuilt,
+       faults.
+
+We changed the flow in five ways:
+
+- The scan chains are stitched again after the clock tree, by clock leaf, into chains of equal
+  length. A chain that crosses from one tree to the other passes a lockup latch (Release 1.1
+  trials: chains after the tree, hold, timing buffers).
+- The partition's timing views keep scan_clk on its own pin. Before, their core-side arcs
+  started at the scan_clk pin, which the top reaches about 150 ps before the core_clk pin, and
+  the top padded shift hold for it.
+- Hold is repaired to margins derived from the spread between the flow's and sign-off's hold
+  slack (Hold repair margin from the flow-to-sign-off spread, Derived margins). The margins are
+  14 ps in the partition, 15 ps at the top on global routes and 17 ps in a hold ECO on the
+  routed top. The repair stops at the margin and uses the kit's delay cells.
+- The buffers of timed global placement at the top hold their room through placement. After
+  the tree, those on paths with more than 50 ps of setup slack are taken out. The partition
+  does not keep them.
+- The routed top gets a setup repair after its hold ECO, on the same extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Partition cells added by the flow (without taps, endcaps, fill)
+     - 4,977
+     - 2,779 (target 2,986 or fewer)
+   * - of which hold, timing and slew buffers
+     - 2,601, 1,774, 2
+     - 814, 335, 922
+   * - of which port buffers, clock tree, ties, lockup latches
+     - 370, 182, 131, 0
+     - 370, 205, 132, 1
+   * - Top own placed cells (without taps and endcaps)
+     - 98,135
+     - 83,012 (target 87,000 or fewer)
+   * - Top hold buffers
+     - 17,112
+     - 2,334 (target 5,000 or fewer)
+   * - Top timing and slew buffers
+     - 7,629, 72
+     - 3,108, 4,129
+   * - Top port buffers, clock tree, ties, lockup latches
+     - 1,850, 1,804, 923, 0
+     - 1,839, 1,820, 922, 1
+   * - Cells of the whole block (partitions eight times)
+     - 364,815
+     - 332,108
+   * - Chains of each partition
+     - 219 and 6,089
+     - 3,154 and 3,154
+   * - Top's own chains
+     - 6,608, 6,608, 6,609, 114
+     - 4,984, 4,985, 4,985, 4,985
+   * - Longest chain (shift cycles)
+     - 6,609
+     - 4,985
+   * - Cell area, partition and top
+     - 5,284 and 14,695 um2
+     - 5,124 and 13,434 um2
+   * - Power at TT, ``test=workload``
+     - 289.4 mW (19.7 mW a partition)
+     - 285.4 mW (19.4 mW a partition)
+   * - SLVT share, top's own and whole block
+     - 6.6% and 1.9%
+     - 6.4% and 2.0%
+   * - Setup, SS with OCV, partition and top
+     - +79.5 ps and +15.0 ps
+     - +83.6 ps and +13.0 ps
+   * - Hold, SS and FF, partition and top
+     - +13.7 ps and +7.9 ps
+     - +11.0 ps and +10.4 ps
+   * - Flat timing, setup and hold
+     - +15.5 ps and +7.9 ps
+     - +11.8 ps and +11.4 ps
+   * - Static IR drop, partition (worse rail) and top (VDD, VSS)
+     - 0.29%; 1.74% and 1.60%
+     - 0.33%; 1.75% and 1.62%
+   * - CI, ``.ci/run`` in a clean clone
+     - 1,567 s on an idle machine
+     - 2,230 s, exit 0, with the record run on the machine
+
+``make handoff-timing`` times the hand-off's own netlists, SPEF and SDC. On the release 1.1
+build every worst setup and hold of the 18 modes and corners equals sign-off's within 1 ps. The
+hand-off's scan chain lists carry the lockup latches in their order. The views themselves are
+described in FPC integration notes, Hand-off views.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``94b74d4`` and builds from its own checkout with ``make release``, which
+was not run again for 1.1. Its figures come from one ``make release`` in a clean clone of
+commit ``4f6b12c``, which rebuilt both levels from the committed files to GDS and ran ``make
+signoff`` with the release bars (``signoff run --release``), the project's own checks and the
+hand-off (run record Release 1.0, ``runs/release_1.0.rst``). The commits after ``4f6b12c``
+change no RTL, testbench, constraint, layout script, sign-off configuration or committed view.
+They add the timing tables, the clock-tree tables, the hand-off SPEF and SDC as OpenROAD writes
+them, and the documents, which ran on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run --release``
+     - Checks
+   * - ``fpc_port``
+     - SIGNOFF PASS
+     - 29 passed. Not applicable: frozen, antenna, levels, goals, faults.
+   * - ``fpc_top``
+     - SIGNOFF PASS
+     - 30 passed, levels and goals included. Not applicable: frozen, antenna, rebuilt, faults.
+
+Both levels are signed off. ``signoff/pending`` was empty, and each release run compared its
+main figures with ``runs/signoff.csv`` (record check passed). The same target then ran the
+project's own checks, which all passed: scan shift through 2 chains in the partition and 20 at
+the top, the clock-tree checks, flat timing in 12 mode and corner sessions, the equivalence
+proofs of both routed netlists and the flit buffer proof. It ended with exit 0 after 5,880 s.
+
+The RTL of release 1.0 was frozen at commit ``72a9944``.
+
+Size and Vt mix
+---------------
+
+Figures are those of release 1.1 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Cells at the first recorded synthesis
+     - 27,419 with ``NUM_VL`` = 14, the top of its range, short of 36,000 (fpc_port r01: full
+       adders off the receive paths)
+     - 66,857 of its own (README of commit ``99af433``)
+   * - Cells at synthesis now
+     - 28,358
+     - 68,874 of its own
+   * - Cells placed and routed
+     - 31,137
+     - 83,012 of its own, 332,108 at both levels
+   * - Die
+     - 79.056 x 111.510 um (8,815.5 um2)
+     - 464 x 290 um (134,560 um2)
+   * - LVT, RVT, SLVT cells
+     - 514, 30,459, 164
+     - 9,603, 68,135, 5,274 of its own
+
+Fourteen lanes are the most that ``NUM_VL`` allows, so the partition stays below the 36,000
+cells that the plan asked for. Nothing was padded. The top's own cells are more than twice the
+plan's estimate of 35,000, within the ceiling of 110,000, because the banks' outstanding tables,
+age flags and context valid flags are flops. The top is synthesized against the partition's slow
+view, whose arcs changed in release 1.1 (scan_clk on its own pin), and synthesis then gave 68,874
+cells in place of 68,927. The cells that the flow adds are counted by cause for release 1.0 in
+Release 1.0: cells added by the flow at both levels, and for release 1.1 in its run record,
+Cells by cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed partition
+     - Placed top
+   * - .. image:: images/fpc_port_placed.png
+     - .. image:: images/fpc_top_placed.png
+
+.. image:: images/fpc_port_routed.png
+
+Known weaknesses
+----------------
+
+None of these is judged by a sign-off check. The open items of integration are in FPC
+integration notes, Known weaknesses and open items.
+
+Timing and the flow:
+
+- The placed view of the top read setup about 47 ps under the routed slack on core_clk paths
+  and 106 ps under it on the reset bounds into the partitions (r08, release 1.0), so it missed
+  the 5% aim (fpc_top r06: placement timing against routed). Release 1.1 takes most of the
+  placement's timing buffers out after the tree, and we did not measure the placed view again.
+- 637 of the partition's 814 hold buffers sit on the SerDes inputs. Their window starts 5% of
+  the receive period less 20 ps after the clock pin, while their capture flops sit about
+  150 ps down the receive tree at FF. A shallower branch of the tree for those flops was not
+  tried.
+- Hold repair uses the kit's delay cells, which are slow at SS (an ``HB4xp67`` takes 110 ps
+  there against 35 ps at FF). Where such a cell sits on a pin that also ends a long path, the
+  route stage's setup ECO has to win the slack back, as it did once in the first clean-clone
+  run of 1.1 (Release 1.1 trials, First clean-clone run). The top's worst setup is +13.0 ps, on
+  such a path.
+- The layout flow reads the mode files with its own copy of sign-off's budget helper, which may
+  take another reference register than sign-off does (about 2 ps of clock arrival at the top's
+  ports). The hand-off SDC names sign-off's registers, in one file for each mode and corner.
+- In release 1.0, at TT, 40 buffer pins of the top's core_clk tree exceeded 60 ps of slew. No
+  register clock pin did, which is where sign-off judges it. At SS, 14 sinks exceeded 60 ps,
+  where no limit is set.
+
+Test and scan:
+
+- The lockup latches are timed by sign-off and shifted by the scan check without timing. No
+  check looks at the latch's phase beyond that.
+- No capture mode is timed or simulated, and no test patterns exist. The false hold of the
+  shift mode on the resets assumes that the tester changes them only while scan_clk is stopped,
+  which no proof or assertion covers.
+- Top mutants 16, 17 and 22 survive: bit 28 of a sequence word that holds 16-bit sequences, the
+  receive reset bypass inverter while the same reset clears stage 2, and bit 19 of the core
+  time, which the bench cannot reach within its 40 s (fpc_top: tests for the surviving
+  mutants). The top bench took 46.1 s of simulation in the record run of 1.1 and 26.9 s in
+  release 1.0's release run.
+- The simulator refuses one line of the top bench's ``errors`` run (an assignment pattern that
+  holds a queue), so ``make muxswitch`` compiles a copy with that line rewritten. Sign-off's
+  Verilator accepts the line.
+
+SRAMs, layout and extraction:
+
+- The register files' LEF is a run-time copy with its M4 supply bars cut back 0.3 um from the
+  signal pins, because no route can reach a pin of the kit's LEF without breaking M4 spacing.
+  Both levels' flows and sign-off read the copy.
+- Timing, power and drop at the SRAMs rest on their typical views and LEF pins. The register
+  files draw 7.4 mW each by the kit's Liberty. The SRAM cells of the hand-off GDS are empty.
+- DRC runs on a sample of windows in both levels (36 of 96 and 273 of 1,363).
+- ASAP7 has one set of extraction rules, so the three SPEF files of a level are one extraction,
+  and the corners differ only in their Liberty.
+
+Function:
+
+- A loss of 64 or more LTPs at one port alone, with the link's own receiver unaffected, costs a
+  whole turn of 256 LTPs and counts no gap (FPC interface, Loss at the tap).
+- The bank model follows the RTL pipeline with one set of two ways and ticks at least 2 cycles
+  apart. Its case of a tick 3 cycles after a message is taken has no directed test.
