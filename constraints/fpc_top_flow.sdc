@@ -30,3 +30,9 @@ set_false_path -from [get_ports scan_mode] -through [get_pins {u_core_clk_mux.u_
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -add_delay -max 5000 $apb_inputs
 set_input_delay {*}$outside -add_delay -min 0 $apb_inputs
+
+# RESET PINS OF THE PARTITIONS
+# rst_n crosses the die to the far partitions with about a third of its bound left for the
+# wire, and a routed trial read 7.4 ps more on those paths at sign-off than in the flow. The
+# flow times them 30 ps tighter, so that placement and repair keep that margin in hand.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $partition_resets 710.7

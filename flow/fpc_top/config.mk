@@ -67,6 +67,10 @@ export MACRO_ROWS_HALO_Y = 0.27
 # The macro placer's default halo of 10 um would keep cells out of the row strips and the
 # SRAM channels. The row halo above already keeps the SRAMs' pin edges clear.
 export MACRO_PLACE_HALO = 0 0
+# Cells packed against a partition corner on the band side crowd the routes that turn into the
+# channel there (runs/release_1.2_step1.rst): global placement keeps out of 4 x 2.16 um (8 rows)
+# at each such corner.
+export FPC_CORNER_KEEPOUT = 4 2.16
 export PDN_TCL = $(FPC_ROOT)/flow/fpc_top/pdn.tcl
 
 # SCAN

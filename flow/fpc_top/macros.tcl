@@ -136,6 +136,30 @@ set y [expr {$pocket_y + $way_height + $grid_y}]
 place_pair [lrange $tables 4 5] $gap_x0 $keepout_x0 $y
 place_pair [lrange $tables 6 7] $gap_x0 $keepout_x0 [expr {$y + $table_pitch}]
 
+# ROOM AT THE PARTITION CORNERS
+# Where a channel between two partitions meets the middle band, the partition's edge halves the
+# gcell row, and the routes that turn out of the channel into the band crowd there. A trial
+# layout overflowed global routing by 3 tracks at the corner of u_port1, and the router left
+# four shorts on that spot. Global placement keeps out of a box of FPC_CORNER_KEEPOUT (width
+# and height in um) at each partition corner on the band side. The blockage is soft, because
+# the rows' end caps stand in it.
+lassign $::env(FPC_CORNER_KEEPOUT) corner_width corner_height
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_port\d$} [$inst getName]]} { continue }
+  set box [$inst getBBox]
+  if {[$box yMin] / double($dbu) > $centre_y} {
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set y0 [expr {$y1 - $corner_height}]
+  } else {
+    set y0 [expr {[$box yMax] / double($dbu)}]
+    set y1 [expr {$y0 + $corner_height}]
+  }
+  foreach x [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] {
+    create_blockage -soft -region [list [expr {$x - $corner_width / 2.0}] $y0 [expr {$x + $corner_width / 2.0}] $y1]
+  }
+}
+
 # PINS follow the partitions' SerDes pins.
 source $::env(FPC_PINS_TCL)
 
