@@ -44,3 +44,15 @@ record_port_1.1,2026-12-25,fpc_port,signoff,83.6,0.0,11.0,,0,8815.5,"make signof
 record_top_1.1,2026-12-25,fpc_top,signoff,13.0,0.0,10.4,,0,134560.0,"make signoff of 5659b18 in a clean clone with --record: SIGNOFF PASS, 29 checks; 83,012 cells, 2,334 hold buffers; project checks and 1.1 targets pass"
 release_port_1.1,2026-12-25,fpc_port,signoff,83.6,0.0,11.0,,0,8815.5,"make release of 1174b9b in a clean clone: signoff --release PASS, 29 checks, record 18 of 18; layout equal to record_port_1.1"
 release_top_1.1,2026-12-25,fpc_top,signoff,13.0,0.0,10.4,,0,134560.0,"make release of 1174b9b in a clean clone: signoff --release PASS, 30 checks, record 19 of 19; layout equal to record_top_1.1"
+s1_port_1.2,2026-12-25,fpc_port,finish,27.4,0.0,,,,,"gated SRAMs, wrapper's ICGx2 on the net above the leaf: 160.9 ps slew at SS and 105.4 ps at TT on the SRAM clock pins, receive skew 64.1 ps at SS (flow extraction); then ICGx8DC: pins fixed, 60.0 ps at TT on the gates' clock inputs"
+s1_top_1.2,2026-12-25,fpc_top,grt,25.5,,,,,,"one gcell edge over its tracks at the end of global routing; ICGx8DC gates on the net above the leaf; 3 slew violations; judged at global route only"
+s2_port_1.2,2026-12-25,fpc_port,finish,79.4,0.0,,,,,"net above the gates' leaf driven by BUFx16f: 53.1 ps at TT on the gates' clock inputs, still the slowest clock pins"
+s3_port_1.2,2026-12-25,fpc_port,finish,19.4,0.0,,,,,"each SRAM's gates on a buffer of their own two levels above the leaf, placed beside the SRAM: receive insertion 283.7 ps and skew 23.6 ps at SS, slowest clock pin 59.2 ps at SS on a leaf buffer"
+s3_top_1.2,2026-12-25,fpc_top,grt,22.8,,,,,,"one gcell edge over its tracks at the end of global routing; the new buffers beside the SRAMs had input wires of up to 30 um: 204.2 ps slew at SS at sram_clock_buffer_2, core_clk skew 78.4 ps, bank RAM pins latest at FF"
+s4_port_1.2,2026-12-25,fpc_port,finish,50.5,0.0,,,,,"the gates' buffer placed beside the buffer that it copies: receive insertion 281.8 ps and skew 22.1 ps at SS; views of this build committed"
+s4_top_1.2,2026-12-25,fpc_top,grt,-7.5,,,,,,"one gcell edge over its tracks at the end of global routing; core_clk insertion 395.3 ps and skew 60.8 ps at SS on placement estimates; worst path in the crossbar (held_tag), left to the route stage's repair"
+s4_top_1.2_route,2026-12-25,fpc_top,route,,,,,4,,"route stage of s4: the main route closed, the slew ECO's incremental routes left four shorts at the south-west corner of u_port1 (global route: 29 wires on 26 tracks there); finish stopped on the shorts. The same in the first clean-clone make signoff of d12baf8"
+tC_top_1.2,2026-12-25,fpc_top,finish,21.1,0.0,,,0,,"noise cure off in the repair after the tree: 796 fewer buffers, routed clean; sign-off electrical failed (hold buffer outputs at 327 ps against 320, two ports without a buffer); not taken"
+tA_top_1.2,2026-12-25,fpc_top,finish,2.7,0.0,,,0,,"soft placement blockage of 4 x 2.16 um at each partition corner on the band side: corner overflow gone, routed clean; sign-off setup -4.8 ps from rst_n to u_port3/rst_n (flow +2.7)"
+tT2_top_1.2,2026-12-25,fpc_top,finish,-0.9,,,,0,,"tA with the route ECO's setup margin at 15 ps: the rst_n path got worse in the flow (-0.85 ps); not taken"
+tT1_top_1.2,2026-12-25,fpc_top,finish,5.6,0.0,,,0,,"tA with the flow timing rst_n to the partitions' reset pins 30 ps tighter than sign-off: routed clean, flow +5.6 ps on the tighter bound"

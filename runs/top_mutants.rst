@@ -144,3 +144,40 @@ Not run or not passed
 - The Murphi bank model orders a message of the cycle before a tick wholly
   before it, so it would be marked. The RTL stores that message after the tick,
   unmarked, which the interface note now states. The model was not changed.
+
+Release 1.2: mutants of the SRAM clock gates
+--------------------------------------------
+
+The gated RTL (commit 8b9f502) was run through sign-off's function checks at
+both levels, with the locked bench unchanged (``signoff run ... --only
+lock,design,bench,coverage,mutants``, 3 jobs at the partition and 5 at the
+top). The draw comes from each expression's own text, so it moved only where
+the wrappers' new lines came into it.
+
+=======================  =========================  =========================
+Item                     Partition                  Top
+=======================  =========================  =========================
+All mutants              28 of 30, 1 equivalent     26 of 30
+Control mutants          19 of 20                   16 of 20
+Gate mutants drawn       1: test enable of a read   1: enable of a read gate
+                         gate stuck at 1            stuck at 0
+Gate mutant verdict      proved equivalent          caught by ``test=scan``
+Survivors                2, 10 and 91               16, 17, 22, 25; control
+                                                    95, 99, 107, 109
+Mutants check            358 s                      2015 s
+=======================  =========================  =========================
+
+The partition's gate mutant (number 7) holds ``SE`` of
+``u_flitbuf.u_ram1.u_read_gate.u_icg`` at 1. With ``scan_en`` at 0 in every
+run the gate then opens in every cycle, which changes power only, and sign-off
+proved that no output changes. The top's (number 12) holds the read gate's
+``ENA`` of ``u_bank2.u_seq1`` at 0, so that SRAM is never read, and the scan
+run caught it.
+
+Neither kind of mutant that the review lists as equivalent (R24) was drawn:
+no mutant ties a macro pin's enable to 1 behind its gate, and no gate has a
+separate covering enable to widen, since every gate takes its own access
+enable. No survivor lies in a wrapper or a gate. The survivors are those of
+release 1.1 at both levels. The partition's survivor 10 (``rst_n`` of
+``u_parse.wr_valid`` held at 1) is release 1.1's mutant 9, numbered one later
+because the gate mutant entered the draw ahead of it.
