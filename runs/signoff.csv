@@ -2,33 +2,33 @@ name,figure,value
 fpc_port,bench_port_events,310
 fpc_port,bench_port_ltps,82
 fpc_port,bench_port_status_accesses,20
-fpc_port,cell_area_um2,5123.69
+fpc_port,cell_area_um2,5101.64
 fpc_port,core_area_um2,8408.58
 fpc_port,die_area_um2,8815.53
 fpc_port,excepted_endpoints,9300
 fpc_port,exceptions,25
-fpc_port,hold_slack_ns,0.010988
+fpc_port,hold_slack_ns,0.008933
 fpc_port,max_delays_ns,4.5807
 fpc_port,period_ns,0.7407
-fpc_port,power_mw,19.3522
-fpc_port,setup_slack_ns,0.083634
-fpc_port,synth_cells,28358
-fpc_port,timed_endpoints,38969
-fpc_port,wire_length_um,185426
+fpc_port,power_mw,13.5232
+fpc_port,setup_slack_ns,0.053839
+fpc_port,synth_cells,28268
+fpc_port,timed_endpoints,38981
+fpc_port,wire_length_um,180700
 fpc_top,bench_event_drops,0
 fpc_top,bench_event_rate_meps,4172.2
 fpc_top,bench_mux_pulse_ps,640
 fpc_top,bench_mux_switch_cycles,3.11
-fpc_top,cell_area_um2,13434.2
+fpc_top,cell_area_um2,13519.9
 fpc_top,core_area_um2,133416
 fpc_top,die_area_um2,134560
 fpc_top,excepted_endpoints,18822
 fpc_top,exceptions,32
-fpc_top,hold_slack_ns,0.010375
+fpc_top,hold_slack_ns,0.013947
 fpc_top,max_delays_ns,23.5807
 fpc_top,period_ns,0.7407
-fpc_top,power_mw,285.449
-fpc_top,setup_slack_ns,0.013008
-fpc_top,synth_cells,68874
-fpc_top,timed_endpoints,128937
-fpc_top,wire_length_um,968838
+fpc_top,power_mw,166.109
+fpc_top,setup_slack_ns,0.018536
+fpc_top,synth_cells,69304
+fpc_top,timed_endpoints,129009
+fpc_top,wire_length_um,947716
