@@ -187,7 +187,7 @@ passed yet, and the row says why.
        and keep the exact enable on the pin
      - Mutants of that release
      - open: no SRAM clock gate in release 1.1. Release 1.2 gates on the access
-       enable itself and lists this mutant as equivalent (R24).
+       enable itself, so this mutant is equivalent (R24). Step 1 drew none of that kind.
    * - R19
      - The floorplan and scan target check reads chains that are no longer
        delivered, since the chains are stitched again after the tree
@@ -237,7 +237,8 @@ passed yet, and the row says why.
        not rest on the share and is kept.
      - Power by instance at TT in the step 1 record of release 1.2
        (``runs/release_1.2_step1.rst``), before and after gating
-     - open: the step 1 record has not been written
+     - passes in step 1: 162.9 mW without the added macro power against
+       282.2 mW, by instance in the record
    * - R24
      - A mutant that widens a gate enable cannot be killed. Tying a covering
        write-gate enable of the flit buffer, or a separate gate-enable input,
@@ -250,9 +251,10 @@ passed yet, and the row says why.
        ties a pin enable to 1 behind a gate on the same enable, is listed as
        equivalent, because it changes power only.
      - Mutants of release 1.2 at both levels, with the survivors and their
-       reasons in fpc_top: tests for the surviving mutants
-       (``runs/top_mutants.rst``) and in the partition's mutant notes
-     - open: no mutant record of release 1.2 yet
+       reasons in fpc_top: tests for the surviving mutants, Release 1.2
+       (``runs/top_mutants.rst``)
+     - passes in step 1: no mutant of either kind was drawn, and no survivor lies in a
+       gate (28 of 30 and 19 of 20 in the partition, 26 of 30 and 16 of 20 at the top)
    * - R25
      - A gate that adds a stage lengthens the receive tree past its budget.
        The top's receive insertion is 344.9 ps at SS against 380 ps. A gate of
@@ -266,7 +268,8 @@ passed yet, and the row says why.
      - Clock-tree tables of both levels at global route and on the final
        layout, in the step 1 record of release 1.2
        (``runs/release_1.2_step1.rst``)
-     - open: the step 1 record has not been written
+     - passes in step 1: receive insertion from the top port 331.5 ps at SS
+       (release 1.1: 344.2 ps), partition receive skew 21.0 ps
    * - R26
      - Sign-off's static IR drop passes the gated SRAMs at too low a load. As
        in R17, now in this release: gated, a flit buffer register file written
@@ -280,5 +283,6 @@ passed yet, and the row says why.
      - Charge by instance in the step 1 record of release 1.2
        (``runs/release_1.2_step1.rst``), then the whole sign-off of the
        release with the raised lock, ``ir``, in a later step
-     - open: the step 1 record has not been written, and the raised lock
-       comes in a later step
+     - open: step 1 measured the charges (least 1.19 mW partition register
+       file, 0.82 mW top register file, 0.82 mW top RAM), and the raised
+       lock comes in a later step

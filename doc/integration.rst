@@ -708,8 +708,10 @@ each partition and 24 at the top, is driven by a clock gate inside its wrapper:
   gates too: in shift a chip-level session must read the sequential libraries without the
   condition that stops a clock gate's rising edge, or the SRAM clock pins are left untimed.
 - Each gate stands beside its SRAM's clock pin as the last stage of its branch, in place of
-  the leaf buffer (``sram_clock_buffer_*``) that each SRAM had in release 1.1. The IR drop
-  table above names two of those buffers, which release 1.2 no longer has.
+  the leaf buffer that each SRAM had in release 1.1. The gates are sized to ``ICGx8DC`` in the
+  layout. An SRAM's gates are fed by a buffer of their own (``sram_clock_buffer_*``), which
+  stands one level higher, beside the buffer that it copies. The buffers of that name in the
+  IR drop table above are release 1.1's leaf buffers.
 - Sign-off's static IR drop adds the locked macro power to each SRAM's Liberty charge. In the
   first step of release 1.2 that power is still set against ungated charges, so the step's IR
   figures are charged below the 3 mW (register file) and 4 mW (256x64 RAM) that the drop must

@@ -190,6 +190,9 @@ cells in place of 68,927. The cells that the flow adds are counted by cause for 
 Release 1.0: cells added by the flow at both levels, and for release 1.1 in its run record,
 Cells by cause.
 
+The pictures below are of the newest sign-off build, the make signoff of release 1.2's first
+step (``00f074c``), whose floorplan and placement differ from release 1.1's only in detail.
+
 .. list-table::
    :header-rows: 1
 

@@ -56,3 +56,5 @@ tC_top_1.2,2026-12-25,fpc_top,finish,21.1,0.0,,,0,,"noise cure off in the repair
 tA_top_1.2,2026-12-25,fpc_top,finish,2.7,0.0,,,0,,"soft placement blockage of 4 x 2.16 um at each partition corner on the band side: corner overflow gone, routed clean; sign-off setup -4.8 ps from rst_n to u_port3/rst_n (flow +2.7)"
 tT2_top_1.2,2026-12-25,fpc_top,finish,-0.9,,,,0,,"tA with the route ECO's setup margin at 15 ps: the rst_n path got worse in the flow (-0.85 ps); not taken"
 tT1_top_1.2,2026-12-25,fpc_top,finish,5.6,0.0,,,0,,"tA with the flow timing rst_n to the partitions' reset pins 30 ps tighter than sign-off: routed clean, flow +5.6 ps on the tighter bound"
+step1_port_1.2,2026-12-25,fpc_port,signoff,53.8,0.0,8.9,,0,8815.5,"make signoff of 00f074c in a clean clone with --record: SIGNOFF PASS, 28 checks; 13.52 mW under test=b2b; 2,471 cells added, 725 hold buffers"
+step1_top_1.2,2026-12-25,fpc_top,signoff,18.5,0.0,13.9,,0,134560.0,"make signoff of 00f074c in a clean clone with --record: SIGNOFF PASS, 29 checks; block 166.1 mW (162.9 mW without added macro power); 83,026 cells, 1,688 hold buffers; project checks, 1.1 targets and SRAM gate targets pass"

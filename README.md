@@ -43,11 +43,36 @@ Timing by mode and corner and Clock trees of the build of commit 1174b9b
 | Power, `test=workload` at TT | none set | 285.4 mW with the partitions (19.4 mW a partition) |
 | Line and branch coverage | 90% | 98.9% and 99.5% partition; 99.3% and 99.3% top |
 | Mutants caught | 85%, control 70% | 28 of 30 and 19 of 20 partition; 26 of 30 and 16 of 20 top |
-| CI, `.ci/run` in a clean clone | about 30 minutes | 2,230 s (37 min), exit 0, while the record run shared the machine, in `.ci/run` of `5659b18`; not measured idle |
+| CI, `.ci/run` in a clean clone | about 30 minutes | 1,580 s (26 min), exit 0, on an idle machine, `.ci/run` of `ea23070` |
 
 ## Release 1.2, step 1
 
-Figures follow from the step's sign-off run.
+Main carries the first step of release 1.2, which gates every SRAM clock on
+its access (FPC specification, Release 1.2). It is not a release: release 1.1
+stays declared below. The figures of this section come from one `make signoff`
+in a clean clone of `00f074c` (sign-off runs with `--record`, the project's
+checks, the 1.1 targets and the SRAM gate measurement; exit 0 on its second
+invocation, which kept the layouts of the first), described in the run record Release 1.2, step 1 (`runs/release_1.2_step1.rst`). The least
+charged SRAMs at TT are 1.19 mW (partition register file), 0.82 mW (top
+register file) and 0.82 mW (top RAM).
+
+| Target of release 1.2 | Limit | Release 1.1 | Step 1 |
+|---|---|---|---|
+| SRAM clock pins behind a gate | all 56 | none | all 56 |
+| Gate open share over access share | 5 points or less | not gated | 0.0 points on every pin |
+| Block power at TT, `test=workload`, without added macro power | 225 mW or less | 282.2 mW | 162.9 mW |
+| Static IR drop, with the lock's macro power of this step | 0.5% partition, 2.5% top | 0.33% and 1.75% | 0.24% partition, 0.84% top, charged below the assumption |
+| Every target of release 1.1 | met | met | met (`make area-targets`) |
+
+| Level | `signoff run --record` | Setup, hold | Power at TT |
+|---|---|---|---|
+| `fpc_port` | **SIGNOFF PASS**, 28 checks | +53.8 ps, +8.9 ps | 13.52 mW (`test=b2b`; 19.35 mW in 1.1) |
+| `fpc_top` | **SIGNOFF PASS**, 29 checks | +18.5 ps, +13.9 ps | 166.1 mW (`test=workload`; 285.4 mW in 1.1) |
+
+The IR figures of this step are charged below the assumption of 3 mW a
+register file and 4 mW a 256x64 RAM, because gated SRAMs draw less and the
+lock's macro power was set against ungated charges. The next step raises the
+locked macro power from the charges measured here and signs off the release.
 
 ## Release 1.1
 
@@ -73,18 +98,22 @@ Known weaknesses. The run itself is in the run record Release 1.1
 ## Closed and open
 
 Closed: both levels signed off in all three modes on one routed database
-each, the project's own checks (scan shift, clock trees, flat timing,
-equivalence, the flit buffer proof), the hand-off, and every target of
-release 1.1 (`make area-targets`). Nothing stands in `signoff/pending`.
+each, for release 1.1 and again for the first step of release 1.2, with the
+project's own checks (scan shift, clock trees, flat timing, equivalence, the
+flit buffer and SRAM gate proofs, the four-state runs of the gates), every
+target of release 1.1 (`make area-targets`) and the SRAM gate targets of the
+step (`make sram-gates`). Nothing stands in `signoff/pending`.
 
-Open, none of which a sign-off check judges:
+Open:
 
+- Release 1.2 is not declared. Its next step raises the locked macro power
+  from the charges measured in step 1 and signs off with that lock (review
+  rows R17 and R26 in FPC design review). Until then the IR figures of the
+  gated design are charged below the assumption.
 - The placed view of the top misses its 5% aim and was not measured again
-  for 1.1 (fpc_top r06: placement timing against routed).
+  (fpc_top r06: placement timing against routed).
 - No capture mode is timed or simulated, and no test patterns exist.
 - Top mutants 16, 17 and 22 survive (fpc_top: tests for the surviving mutants).
-- The SRAM clock gates (review rows R17, R18 and R23 to R26 in FPC design
-  review) are the work of release 1.2.
 - The rest is in FPC releases, Known weaknesses, and in FPC integration
   notes, Known weaknesses and open items.
 
