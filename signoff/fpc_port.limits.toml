@@ -12,8 +12,11 @@ ir_drop_pct = 0.5              # static drop per rail inside the partition; the 
 top_layer = "M6"               # partitions route on M1 to M6
 top_supply_layer = "M6"
 
-# No macro power is added: the kit's Liberty already charges each 128x64 two-port macro about
-# 7.3 mW at 1.35 GHz on its two clocks, more than the 3 mW that the specification assumes.
+# Macro power is added to what the kit's Liberty charges, so that static drop takes every
+# 128x64 two-port macro at 3 mW or more. With its clocks gated on access, the least charged
+# one draws 1.19 mW at TT under the partition's workload.
+[power]
+macro_mw.fakeregfile_128x64 = 1.9
 
 # Clocks. Names are the partition's SDC clock names or its ports.
 # In shift the top drives the core_clk pin with scan_clk through its clock-root test mux, so

@@ -13,11 +13,12 @@ ir_drop_pct = 2.5              # static drop per rail to the partitions' pins; e
 top_layer = "M7"               # the top's signals: M1 to M7, M7 only over partitions
 top_supply_layer = "M9"        # M8 and M9 carry supply
 
-# Macro power is added to what the kit's Liberty charges. The Liberty already gives each 128x64
-# two-port macro about 7.3 mW at 1.35 GHz, more than the 3 mW assumed, so nothing is added there.
-# It gives each 256x64 macro about 3.6 mW on its clock, so 0.4 mW brings it to the 4 mW assumed.
+# Macro power is added to what the kit's Liberty charges, so that static drop takes every
+# 128x64 two-port macro at 3 mW or more and every 256x64 macro at 4 mW or more. With their
+# clocks gated on access, the least charged of each draws 0.82 mW at TT under the workload.
 [power]
-macro_mw.fakeram_256x64 = 0.4
+macro_mw.fakeregfile_128x64 = 2.3
+macro_mw.fakeram_256x64 = 3.3
 
 # Clocks. Names are SDC clock names (= top ports).
 [[timing.clock]]
