@@ -421,9 +421,18 @@ class Measurement:
                     continue
                 least, most = names[0], names[-1]
                 added = run.macro_mw.get(master, 0.0)
+                below = least[0] + added < ASSUMED_MW[master]
                 self.summary.append({"level": run.level, "master": master, "count": len(names),
-                                     "least": least, "most": most, "added": added,
-                                     "below": least[0] + added < ASSUMED_MW[master]})
+                                     "least": least, "most": most, "added": added, "below": below})
+
+                # Static drop must take every instance at the assumed power or more (review row R26)
+                if added <= 0.0:
+                    self.fail(run.level, "nothing_added", f"the limits add no macro power to {master}, which has "
+                              f"{len(names)} instances here")
+                if below:
+                    self.fail(run.level, "assumption", f"the least charged {master}, {least[1]}, takes "
+                              f"{least[0]:.3f} mW and the limits add {added:.2f} mW: {least[0] + added:.3f} mW, "
+                              f"under the {ASSUMED_MW[master]:.0f} mW that static drop must assume")
 
     # BLOCK POWER AT TT
     def block_power(self):
@@ -634,7 +643,13 @@ TOP_SRAMS = [(f"u_bank{bank}.u_{kind}{index}", master) for bank in range(4)
 GATE_NAMES = {"wclk": "u_write_gate", "rclk": "u_read_gate", "clk": "u_gate"}
 
 
-def fixture(folder, level, changes, partition_power=0.0):
+# Macro power that the made-up limits add: with the made-up charges (2.0 mW a register file,
+# 2.5 mW a RAM) every instance reaches the assumption, by 0.2 mW.
+FIXTURE_LIMITS = {"fpc_port": {"fakeregfile_128x64": 1.2},
+                  "fpc_top": {"fakeregfile_128x64": 1.2, "fakeram_256x64": 1.7}}
+
+
+def fixture(folder, level, changes, partition_power=0.0, limits=None):
     folder = Path(folder)
     for sub in ("layout", "power", "ir", "activity"):
         (folder / sub).mkdir(parents=True, exist_ok=True)
@@ -650,7 +665,7 @@ def fixture(folder, level, changes, partition_power=0.0):
     activity = {clock: (2.7e9, 0.5), "clknet_0": (2.7e9, 0.5)}
     instances = []
     watts = []
-    limits = {"fpc_port": {}, "fpc_top": {"fakeram_256x64": 0.4}}[level]
+    limits = FIXTURE_LIMITS[level] if limits is None else limits
     for index, (name, master) in enumerate(srams):
         pins = {}
         for pin, enable in CLOCK_PINS[master].items():
@@ -721,32 +736,53 @@ def fixture(folder, level, changes, partition_power=0.0):
     return figures.get("power_mw", 0.0)
 
 
-def fixture_config(folder, top_added):
+def fixture_config(folder, limits):
     signoff = Path(folder) / "signoff"
     signoff.mkdir(parents=True, exist_ok=True)
     for level in LEVELS:
         (signoff / f"{level}.toml").write_text(f'include = "signoff/{level}.limits.toml"\n')
         text = 'kind = "block"\n'
-        if level == "fpc_top" and top_added is not None:
-            text += f"[power]\nmacro_mw.fakeram_256x64 = {top_added}\n"
+        if limits[level]:
+            text += "[power]\n" + "".join(f"macro_mw.{master} = {value}\n"
+                                          for master, value in limits[level].items())
         (signoff / f"{level}.limits.toml").write_text(text)
 
 
+def limits_with(level, master, value):
+    """The made-up limits with one master's added power at one level changed (None: left out)."""
+    limits = {name: dict(masters) for name, masters in FIXTURE_LIMITS.items()}
+    if value is None:
+        del limits[level][master]
+    else:
+        limits[level][master] = value
+    return limits
+
+
 # The partition's made-up power keeps the block near 100 mW, so "hot" adds 10 mW to each SRAM.
+# Each case: name, changes by level, the item it must fail on, the limits that the runs were
+# charged with, and the limits in the checkout (None: the same).
+LIMITS_DIFFER = limits_with("fpc_top", "fakeram_256x64", 2.1)
+PORT_BELOW = limits_with("fpc_port", "fakeregfile_128x64", 0.9)
+TOP_RAM_BELOW = limits_with("fpc_top", "fakeram_256x64", 1.4)
+TOP_NOTHING = limits_with("fpc_top", "fakeregfile_128x64", None)
 CASES = [
-    ("good runs", {}, None, 0.4),
-    ("partition pin driven by a buffer", {"fpc_port": ["no gate"]}, "gate", 0.4),
-    ("top pin driven by a buffer", {"fpc_top": ["no gate"]}, "gate", 0.4),
-    ("gate clocked from a flop", {"fpc_top": ["off tree"]}, "tree", 0.4),
-    ("gate opened in every cycle", {"fpc_port": ["always open"]}, "open", 0.4),
-    ("gate open below its accesses", {"fpc_top": ["lost access"]}, "lost", 0.4),
-    ("top SRAM missing", {"fpc_top": ["missing sram"]}, "pins", 0.4),
-    ("block power over the target", {"fpc_top": ["hot"], "fpc_port": ["hot"]}, "block_power", 0.4),
-    ("limits differ from the run", {}, "added", 0.8),
-    ("enable missing from the activity", {"fpc_top": ["no activity"]}, "read", 0.4),
-    ("no power by instance", {"fpc_port": ["missing instances"]}, "read", 0.4),
-    ("no power_mw figure", {"fpc_top": ["no power"]}, "read", 0.4),
-    ("no limits file", {}, "read", None),
+    ("good runs", {}, None, FIXTURE_LIMITS, None),
+    ("partition pin driven by a buffer", {"fpc_port": ["no gate"]}, "gate", FIXTURE_LIMITS, None),
+    ("top pin driven by a buffer", {"fpc_top": ["no gate"]}, "gate", FIXTURE_LIMITS, None),
+    ("gate clocked from a flop", {"fpc_top": ["off tree"]}, "tree", FIXTURE_LIMITS, None),
+    ("gate opened in every cycle", {"fpc_port": ["always open"]}, "open", FIXTURE_LIMITS, None),
+    ("gate open below its accesses", {"fpc_top": ["lost access"]}, "lost", FIXTURE_LIMITS, None),
+    ("top SRAM missing", {"fpc_top": ["missing sram"]}, "pins", FIXTURE_LIMITS, None),
+    ("block power over the target", {"fpc_top": ["hot"], "fpc_port": ["hot"]}, "block_power", FIXTURE_LIMITS,
+     None),
+    ("limits differ from the run", {}, "added", FIXTURE_LIMITS, LIMITS_DIFFER),
+    ("partition register file below the assumption", {}, "assumption", PORT_BELOW, None),
+    ("top RAM below the assumption", {}, "assumption", TOP_RAM_BELOW, None),
+    ("top register file with nothing added", {}, "nothing_added", TOP_NOTHING, None),
+    ("enable missing from the activity", {"fpc_top": ["no activity"]}, "read", FIXTURE_LIMITS, None),
+    ("no power by instance", {"fpc_port": ["missing instances"]}, "read", FIXTURE_LIMITS, None),
+    ("no power_mw figure", {"fpc_top": ["no power"]}, "read", FIXTURE_LIMITS, None),
+    ("no limits file", {}, "read", FIXTURE_LIMITS, None),
 ]
 
 
@@ -800,13 +836,15 @@ def self_test(arguments):
     outcomes = []
     work = Path(tempfile.mkdtemp(prefix="sram_gates_", dir=arguments.work))
     try:
-        for name, changes, expected, top_added in CASES:
+        for name, changes, expected, charged, checkout in CASES:
             folder = work / re.sub(r"\W+", "_", name)
-            fixture_config(folder, top_added if name != "no limits file" else 0.4)
+            fixture_config(folder, checkout or charged)
             if name == "no limits file":
                 (folder / "signoff" / "fpc_top.limits.toml").unlink()
-            partition_power = fixture(folder / "fpc_port", "fpc_port", changes.get("fpc_port", []))
-            fixture(folder / "fpc_top", "fpc_top", changes.get("fpc_top", []), partition_power)
+            partition_power = fixture(folder / "fpc_port", "fpc_port", changes.get("fpc_port", []),
+                                      limits=charged["fpc_port"])
+            fixture(folder / "fpc_top", "fpc_top", changes.get("fpc_top", []), partition_power,
+                    limits=charged["fpc_top"])
             arguments_case = argparse.Namespace(port=folder / "fpc_port", top=folder / "fpc_top", config=folder,
                                                 before=None, before_config=None, label="made-up run",
                                                 before_label="")
