@@ -10,7 +10,7 @@ fpc_port,exceptions,25
 fpc_port,hold_slack_ns,0.008933
 fpc_port,max_delays_ns,4.5807
 fpc_port,period_ns,0.7407
-fpc_port,power_mw,13.5232
+fpc_port,power_mw,17.3232
 fpc_port,setup_slack_ns,0.053839
 fpc_port,synth_cells,28268
 fpc_port,timed_endpoints,38981
@@ -27,7 +27,7 @@ fpc_top,exceptions,32
 fpc_top,hold_slack_ns,0.013947
 fpc_top,max_delays_ns,23.5807
 fpc_top,period_ns,0.7407
-fpc_top,power_mw,166.109
+fpc_top,power_mw,238.109
 fpc_top,setup_slack_ns,0.018536
 fpc_top,synth_cells,69304
 fpc_top,timed_endpoints,129009
