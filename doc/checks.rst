@@ -314,6 +314,11 @@ entry that it cannot read fails the check.
    * - Charge of each SRAM
      - ``power/instances.tsv``, ``ir/VDD.tcl``
      - The drop must charge each SRAM its Liberty charge plus the limits' ``power.macro_mw``
+   * - Least charged SRAM of each master at each level
+     - ``power/instances.tsv`` and the limits
+     - Its Liberty charge plus the limits' added power at least 3 mW (register file) or 4 mW
+       (256x64 RAM), and the limits add power to every master that has instances (from
+       release 1.2)
    * - Block power at TT under ``test=workload``
      - ``report.json`` and the limits
      - 225 mW or less without the added macro power
@@ -353,7 +358,9 @@ Liberty charge plus the added power. A run made under other limits fails for tha
 Each SRAM's internal, switching, leakage and total charge is listed, and for each master at each
 level the least and the most charged instance. Where the least charged instance with its added
 power falls below the specification's 3 mW for a register file or 4 mW for a 256x64 RAM, the
-level's drop is marked as charged below the assumption. The drop of each rail comes from the ir
+check fails (item ``assumption``) and the level's drop is marked as charged below the
+assumption; where the limits add nothing to a master with instances, it fails too (item
+``nothing_added``). The added power is read from the limits, never typed into the script. The drop of each rail comes from the ir
 check's items. The SLVT share is counted on the signed netlist without macros, partitions, taps
 and fill. On release 1.1 it gave the cell counts and, to rounding, the shares of ``area-targets``
 (0.5% in the partition, 6.4% of the top's own cells and 2.0% of the block).
@@ -384,7 +391,9 @@ SLVT share                                  0.53%                  6.35% (block 
 ``make sram-gates-self-test`` writes a small made-up partition and top, one good pair and copies
 each broken in one way: a pin driven by a buffer at either level, a gate clocked from a flop, a
 gate opened in every cycle, a gate open in fewer cycles than its accesses, a missing SRAM, a block
-over 225 mW, limits that differ from what the run added, an enable missing from the activity, no
+over 225 mW, limits that differ from what the run added, a partition register file and a top
+RAM whose least charged instance with the added power falls under the assumption (by 0.1 mW), a
+top register file to which the limits add nothing, an enable missing from the activity, no
 power by instance, no ``power_mw`` and no limits file. It passes only if the good pair passes and
 each copy fails on the item that was broken. It then copies the runs that ``sram-gates`` reads,
 with every gate opened in every cycle in the activity file, and each gated pin must fail. Runs

@@ -712,11 +712,47 @@ each partition and 24 at the top, is driven by a clock gate inside its wrapper:
   layout. An SRAM's gates are fed by a buffer of their own (``sram_clock_buffer_*``), which
   stands one level higher, beside the buffer that it copies. The buffers of that name in the
   IR drop table above are release 1.1's leaf buffers.
-- Sign-off's static IR drop adds the locked macro power to each SRAM's Liberty charge. In the
-  first step of release 1.2 that power is still set against ungated charges, so the step's IR
-  figures are charged below the 3 mW (register file) and 4 mW (256x64 RAM) that the drop must
-  assume. The lock is raised in a later step, and only the IR figures of that step's sign-off
-  hold for integration.
+- Sign-off's static IR drop adds the locked macro power (``power.macro_mw`` of each level's
+  limits) to each SRAM's Liberty charge, so that every SRAM is taken at no less than the power
+  that the drop must assume: 3 mW for a ``fakeregfile_128x64`` and 4 mW for a ``fakeram_256x64``.
+  The added power is set per master and level from the least charged instance of the first
+  step of release 1.2, at TT under the workload of that level's power run:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Level
+       - Master
+       - Instances
+       - Least charged, Liberty
+       - Added
+       - Least charged, as the drop takes it
+     * - ``fpc_port``
+       - ``fakeregfile_128x64``
+       - 2 a partition (16 in the block)
+       - 1.19 mW, ``u_flitbuf.u_ram1.u_macro`` (``test=b2b``)
+       - 1.9 mW
+       - 3.09 mW
+     * - ``fpc_top``
+       - ``fakeregfile_128x64``
+       - 8
+       - 0.82 mW, ``u_bank0.u_seq1.u_macro`` (``test=workload``)
+       - 2.3 mW
+       - 3.12 mW
+     * - ``fpc_top``
+       - ``fakeram_256x64``
+       - 8
+       - 0.82 mW, ``u_bank0.u_way1.u_macro`` (``test=workload``)
+       - 3.3 mW
+       - 4.12 mW
+
+  The added power is an assumption for static drop only and draws no current in any
+  simulation. It enters ``power_mw`` at both levels, and the top counts each partition at its
+  own run's ``power_mw``, which carries 2 x 1.9 mW. The block's Liberty power against the
+  225 mW target of release 1.2 leaves every added milliwatt out (``make sram-gates``). A chip
+  that feeds a partition or the top from its own grid should take the SRAMs at these powers
+  or more. Only the IR figures of release 1.2 hold for integration; those of the first step
+  were charged below the assumption.
 
 Known weaknesses and open items
 -------------------------------
