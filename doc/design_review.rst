@@ -237,7 +237,7 @@ passed yet, and the row says why.
        not rest on the share and is kept.
      - Power by instance at TT in the step 1 record of release 1.2
        (``runs/release_1.2_step1.rst``), before and after gating
-     - passes in step 1: 162.9 mW without the added macro power against
+     - passes in step 1 and again in the release run of release 1.2: 162.9 mW without the added macro power against
        282.2 mW, by instance in the record
    * - R24
      - A mutant that widens a gate enable cannot be killed. Tying a covering
@@ -253,7 +253,7 @@ passed yet, and the row says why.
      - Mutants of release 1.2 at both levels, with the survivors and their
        reasons in fpc_top: tests for the surviving mutants, Release 1.2
        (``runs/top_mutants.rst``)
-     - passes in step 1: no mutant of either kind was drawn, and no survivor lies in a
+     - passes in step 1 and again in the release run of release 1.2: no mutant of either kind was drawn, and no survivor lies in a
        gate (28 of 30 and 19 of 20 in the partition, 26 of 30 and 16 of 20 at the top)
    * - R25
      - A gate that adds a stage lengthens the receive tree past its budget.
@@ -268,7 +268,7 @@ passed yet, and the row says why.
      - Clock-tree tables of both levels at global route and on the final
        layout, in the step 1 record of release 1.2
        (``runs/release_1.2_step1.rst``)
-     - passes in step 1: receive insertion from the top port 331.5 ps at SS
+     - passes in step 1 and again in the release run of release 1.2: receive insertion from the top port 331.5 ps at SS
        (release 1.1: 344.2 ps), partition receive skew 21.0 ps
    * - R26
      - Sign-off's static IR drop passes the gated SRAMs at too low a load. As
@@ -281,8 +281,12 @@ passed yet, and the row says why.
        locked macro power for each master at each level, so that the least
        charged instance reaches the assumption.
      - Charge by instance in the step 1 record of release 1.2
-       (``runs/release_1.2_step1.rst``), then the whole sign-off of the
-       release with the raised lock, ``ir``, in a later step
-     - open: step 1 measured the charges (least 1.19 mW partition register
-       file, 0.82 mW top register file, 0.82 mW top RAM), and the raised
-       lock comes in a later step
+       (``runs/release_1.2_step1.rst``); then the release run of release 1.2,
+       ``make release`` of ``5b2e25e`` in a clean clone (``runs/release_1.2.rst``):
+       ``ir`` at both levels under ``--release`` with the raised lock, and
+       ``make sram-gates``, which fails where a master's least charged instance
+       with the added power is under the assumption
+     - passes: the lock adds 1.9 mW to each partition register file, 2.3 mW to
+       each top register file and 3.3 mW to each top RAM (least charged 3.09,
+       3.12 and 4.12 mW as the drop takes them); drop 0.23% and 0.24% in the
+       partition, 0.94% and 1.07% at the top

@@ -563,7 +563,7 @@ The 3% per rail is split between the levels, since their drops add. The top take
 bumps to the partitions' pins, and the partition 0.5% from its M6 pins, which it takes as ideal
 supplies.
 
-.. list-table:: Static IR drop in the final run (sign-off, func100, ``test=workload`` at the top)
+.. list-table:: Static IR drop in the release run of release 1.2 (sign-off, func100, ``test=b2b`` in the partition, ``test=workload`` at the top, with the locked macro power)
    :header-rows: 1
 
    * - Level, rail
@@ -572,25 +572,28 @@ supplies.
      - Worst point
    * - Partition, VDD
      - 0.5%
-     - 0.28% (1.96 mV)
-     - ``clkbuf_0_core_clk`` at (39.798, 110.43) um
+     - 0.23% (1.61 mV)
+     - ``clkbuf_3_1__f__06445_`` at (46.98, 60.21) um
    * - Partition, VSS
      - 0.5%
-     - 0.29% (2.05 mV)
-     - ``sram_clock_buffer_0`` at (64.638, 51.3) um
+     - 0.24% (1.67 mV)
+     - ``clkbuf_leaf_2_core_clk`` at (30.618, 104.22) um
    * - Top, VDD
      - 2.5%
-     - 1.74% (12.2 mV)
-     - ``u_bank1.u_seq0.u_macro`` at (152.662, 224.304) um
+     - 0.94% (6.59 mV)
+     - ``sram_clock_buffer_8`` at (104.49, 63.45) um
    * - Top, VSS
      - 2.5%
-     - 1.60% (11.2 mV)
-     - ``sram_clock_buffer_9`` at (104.976, 79.38) um
+     - 1.07% (7.49 mV)
+     - ``sram_clock_buffer_8`` at (104.49, 63.72) um
 
-The sums are 2.02% on VDD and 1.89% on VSS. The drop built up at the bank register files until
-each SRAM got its own grid to M7 (fpc_top r07: static IR drop at the bank SRAMs). The block drew
-289.4 mW at TT in the final run, with each partition counted at the 19.7 mW of its own bench
-run.
+The sums are 1.17% on VDD and 1.31% on VSS. The drop built up at the bank register files until
+each SRAM got its own grid to M7 (fpc_top r07: static IR drop at the bank SRAMs). In the release
+run the block drew 238.1 mW at TT, with each partition counted at the 17.3 mW of its own bench
+run; 75.2 mW of that is macro power that the limits add for static drop (Release 1.2: SRAM clock
+gates, below). At the SRAMs' own terminals the drop was at most 0.81 mV in the partition and
+6.38 mV at the top. Release 1.1, with ungated SRAMs, read 0.28% and 0.33% in the partition and
+1.75% and 1.62% at the top.
 
 The register files' run-time LEF
 --------------------------------
@@ -710,8 +713,8 @@ each partition and 24 at the top, is driven by a clock gate inside its wrapper:
 - Each gate stands beside its SRAM's clock pin as the last stage of its branch, in place of
   the leaf buffer that each SRAM had in release 1.1. The gates are sized to ``ICGx8DC`` in the
   layout. An SRAM's gates are fed by a buffer of their own (``sram_clock_buffer_*``), which
-  stands one level higher, beside the buffer that it copies. The buffers of that name in the
-  IR drop table above are release 1.1's leaf buffers.
+  stands one level higher, beside the buffer that it copies; the top's worst drop point in the
+  table above is one of them.
 - Sign-off's static IR drop adds the locked macro power (``power.macro_mw`` of each level's
   limits) to each SRAM's Liberty charge, so that every SRAM is taken at no less than the power
   that the drop must assume: 3 mW for a ``fakeregfile_128x64`` and 4 mW for a ``fakeram_256x64``.
@@ -786,16 +789,20 @@ Timing and the views:
   top to them ends on no valid endpoint.
 - The hand-off has no abstract or Liberty view of ``fpc_top``. The chip level must read the top
   netlist, SPEF and SDC, flat or with the partition views.
-- The placed timing view of the top misses its 5% aim. On r08 it read -5.4 ps on core_clk against
-  +41.2 ps routed, and 106 ps under the routed slack on the reset bounds (fpc_top r06: placement
-  timing against routed, The view on r08).
+- The placed timing view of the top misses its 5% aim. On the release 1.2 build it read -66.9 ps
+  on core_clk against +18.5 ps routed, and -119.4 ps on the reset bounds against +28.2 ps (run
+  record Release 1.2, Placed view of the top).
+- The partition view has one set of arcs for all modes, so ``rst_n`` reaches the receive domain
+  in it through the reset synchroniser's scan bypass in the functional modes too. That arc sets
+  the top's worst reset bound into a partition (+28.2 ps at SS in the release run).
 - The flow reads the mode files in the layout tool, whose copy of the budget helper may take
   another reference register than sign-off's (about 2 ps of clock arrival at the top's ports).
 
 SRAMs, layout and power:
 
 - Timing, power and drop at the 32 SRAMs rest on their typical views and LEF pins and are
-  estimates. Each register file draws 7.4 mW by the kit's Liberty.
+  estimates. Gated, a register file draws 0.8 to 1.2 mW and a RAM 0.8 to 1.5 mW by the kit's
+  Liberty under the workloads, and static drop adds the locked macro power on top.
 - The register files' LEF is the run-time copy described above.
 - DRC ran on 36 of the 96 windows of the partition and 273 of the 1,363 windows of the top. LVS
   traced the GDS metal to the cells' pins, since ASAP7 has no LVS deck, and no antenna check

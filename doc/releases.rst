@@ -5,7 +5,94 @@ Each release of the FPC is one commit that rebuilds both levels from its own che
 ``make release``: the flow to GDS, ``signoff run --release`` at both levels, the project's own
 checks and the hand-off. Release 1.0 is commit ``94b74d4`` and signed off the block. Release 1.1
 is commit ``ea23070`` and recovered area that the flow added at both levels. Release 1.2 gates
-every SRAM clock on its access (FPC specification, Release 1.2).
+every SRAM clock on its access (FPC specification, Release 1.2). It is commit ``5b2e25e``, which
+its release run built and signed off; the commits after it add that run's record, tables and
+pictures and the documents that declare it (run record Release 1.2, ``runs/release_1.2.rst``).
+
+Releases 1.0 and 1.1 were signed off under the limits committed with them, and their commits
+still build with ``make release``. A sign-off of either against today's limits reads the raised
+macro power of release 1.2, which their ungated SRAMs do not need: under it their static drop
+would be charged well above the assumption, and ``make sram-gates`` fails on them for want of
+gates, as it must.
+
+Release 1.2
+-----------
+
+Release 1.2 puts a clock gate of its own in front of each of the 56 SRAM clock pins, in the
+SRAM wrappers, each on its access enable with ``scan_en`` on its test enable, with the
+testbench and every target of release 1.1 unchanged. Its first step gated the clocks and
+signed off under the old limits (run record Release 1.2, step 1); the second raised the locked
+macro power that static IR drop adds to each SRAM, so that the least charged instance of each
+master reaches the 3 mW (register file) or 4 mW (256x64 RAM) assumed (FPC design review, R26):
+1.9 mW on each partition register file, 2.3 mW on each top register file and 3.3 mW (was 0.4)
+on each top RAM. ``make sram-gates`` now fails where that does not hold.
+
+Its figures come from one ``make release`` in a clean clone of ``5b2e25e``, with ``build`` linked
+to an empty folder, which ended with exit 0 after 8,543 s and was not stopped. The main figures
+had been recorded before it with the raised limits, from a whole partition sign-off and the
+top's power check on the step 1 layouts (``ac413b4``), which the release run's layouts equal.
+The commits after ``5b2e25e`` change only the run's tables and pictures, records and
+documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run --release``
+     - Checks
+   * - ``fpc_port``
+     - SIGNOFF PASS
+     - 29 passed, rebuilt and record included. Not applicable: frozen, antenna, levels, goals,
+       faults.
+   * - ``fpc_top``
+     - SIGNOFF PASS
+     - 30 passed, levels, goals and record included. Not applicable: frozen, antenna, rebuilt,
+       faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup at SS, partition and top
+     - +83.6 ps and +13.0 ps
+     - +53.8 ps and +18.5 ps
+   * - Hold, partition and top
+     - +11.0 ps and +10.4 ps
+     - +8.9 ps and +13.9 ps
+   * - Flat timing, setup and hold
+     - +11.8 ps and +11.4 ps
+     - +17.5 ps and +9.0 ps
+   * - Static IR drop, partition (VDD, VSS) and top (VDD, VSS)
+     - 0.28%, 0.33%; 1.75%, 1.62%
+     - 0.23%, 0.24%; 0.94%, 1.07%
+   * - Macro power that static drop adds, whole block
+     - 3.2 mW
+     - 75.2 mW
+   * - ``power_mw`` at TT, ``test=workload``
+     - 285.4 mW (19.4 mW a partition)
+     - 238.1 mW (17.3 mW a partition)
+   * - Liberty power of the block without added power (target 225 mW)
+     - 282.2 mW
+     - 162.9 mW
+   * - core_clk insertion and skew at SS, across levels
+     - 391.7 ps and 58.0 ps
+     - 406.1 ps and 49.2 ps
+   * - Receive insertion from the top port at SS (rx_hi, rx_lo; limit 380 ps)
+     - 344.2 ps and 344.9 ps
+     - 331.5 ps and 331.1 ps
+   * - Cells of the whole block, SLVT share
+     - 332,108, 2.0%
+     - 328,938, 2.45%
+   * - Partition cells added by the flow, top own placed cells, top hold buffers
+     - 2,779, 83,012, 2,334
+     - 2,471, 83,026, 1,688
+
+The partition's setup fell to +53.8 ps on a shift-mode path from ``rst_n`` through the receive
+reset synchroniser's scan bypass, which a chain of hold cells now lengthens; the same arc sets
+the partition view's larger setup on ``rst_n`` (run record Release 1.2, The partition view's
+setup arc on rst_n). The layouts and every other figure of the release run are those of step 1.
 
 Release 1.1
 -----------
@@ -190,8 +277,8 @@ cells in place of 68,927. The cells that the flow adds are counted by cause for 
 Release 1.0: cells added by the flow at both levels, and for release 1.1 in its run record,
 Cells by cause.
 
-The pictures below are of the newest sign-off build, the make signoff of release 1.2's first
-step (``00f074c``), whose floorplan and placement differ from release 1.1's only in detail.
+The pictures below are of the release 1.2 build (``make release`` of ``5b2e25e``), whose layouts
+equal those of release 1.2's first step and differ from release 1.1's only in detail.
 
 .. list-table::
    :header-rows: 1
@@ -211,10 +298,14 @@ integration notes, Known weaknesses and open items.
 
 Timing and the flow:
 
-- The placed view of the top read setup about 47 ps under the routed slack on core_clk paths
-  and 106 ps under it on the reset bounds into the partitions (r08, release 1.0), so it missed
-  the 5% aim (fpc_top r06: placement timing against routed). Release 1.1 takes most of the
-  placement's timing buffers out after the tree, and we did not measure the placed view again.
+- The placed view of the top misses the 5% aim. On the release 1.2 build it read -66.9 ps on
+  core_clk against +18.5 ps routed (85.4 ps, 11.5% of the period) and -119.4 ps on the reset
+  bounds into the partitions against +28.2 ps (run record Release 1.2, Placed view of the top).
+  Release 1.0 read 47 ps under routed on core_clk (r08).
+- The partition view carries ``rst_n`` through the receive reset synchroniser's scan bypass in
+  every mode, because it is one view for all modes. Behind a chain of hold cells, that arc is
+  the partition's worst setup (+53.8 ps, in shift) and the top's worst reset bound into a
+  partition (+28.2 ps, with the flow's bound 30 ps tighter than sign-off's).
 - 637 of the partition's 814 hold buffers sit on the SerDes inputs. Their window starts 5% of
   the receive period less 20 ps after the clock pin, while their capture flops sit about
   150 ps down the receive tree at FF. A shallower branch of the tree for those flops was not

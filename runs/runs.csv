@@ -58,3 +58,8 @@ tT2_top_1.2,2026-12-25,fpc_top,finish,-0.9,,,,0,,"tA with the route ECO's setup 
 tT1_top_1.2,2026-12-25,fpc_top,finish,5.6,0.0,,,0,,"tA with the flow timing rst_n to the partitions' reset pins 30 ps tighter than sign-off: routed clean, flow +5.6 ps on the tighter bound"
 step1_port_1.2,2026-12-25,fpc_port,signoff,53.8,0.0,8.9,,0,8815.5,"make signoff of 00f074c in a clean clone with --record: SIGNOFF PASS, 28 checks; 13.52 mW under test=b2b; 2,471 cells added, 725 hold buffers"
 step1_top_1.2,2026-12-25,fpc_top,signoff,18.5,0.0,13.9,,0,134560.0,"make signoff of 00f074c in a clean clone with --record: SIGNOFF PASS, 29 checks; block 166.1 mW (162.9 mW without added macro power); 83,026 cells, 1,688 hold buffers; project checks, 1.1 targets and SRAM gate targets pass"
+rec_port_1.2,2026-12-26,fpc_port,signoff,53.8,0.0,8.9,,0,8815.5,"whole partition sign-off with --record on the step 1 layout under the raised macro power (clone of 8848b25): SIGNOFF PASS, 28 checks; power_mw 17.32 mW under test=b2b; drop 0.23% and 0.24%"
+rec_top_1.2,2026-12-26,fpc_top,signoff,,,,,,,"top power check with --record on the step 1 layout under the raised macro power: power_mw 238.11 mW with the partitions at 17.32 mW; an earlier check against a partial partition run counted the partitions at 0 mW (99.52 mW), not recorded"
+rel_port_1.2,2026-12-26,fpc_port,signoff,53.8,0.0,8.9,,0,8815.5,"make release of 5b2e25e in a clean clone: SIGNOFF PASS under --release, 29 checks; drop 0.23% and 0.24% with 1.9 mW added to each register file; 17.32 mW under test=b2b"
+rel_top_1.2,2026-12-26,fpc_top,signoff,18.5,0.0,13.9,,0,134560.0,"make release of 5b2e25e in a clean clone: SIGNOFF PASS under --release, 30 checks; drop 0.94% and 1.07% with the raised macro power; power_mw 238.11 mW, 162.9 mW without added power; release exit 0 after 8,543 s"
+rel_top_1.2_placed,2026-12-26,fpc_top,place,-66.9,,,,,,"placed view of the release build (make fpc_top-timing STAGE=3_place): core_clk -66.9 ps against +18.5 ps routed, reset bounds -119.4 ps against +28.2 ps; misses the 5% aim"
