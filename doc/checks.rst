@@ -399,7 +399,9 @@ each copy fails on the item that was broken. It then copies the runs that ``sram
 with every gate opened in every cycle in the activity file, and each gated pin must fail. Runs
 without a gate must fail on every pin as they stand. We saw it pass on the release 1.1 runs,
 which failed on all 28 pins, and on a copy of them with a made-up gate in front of every pin,
-where all 28 pins failed with their gates opened.
+where all 28 pins failed with their gates opened. In the release run of release 1.2 it passed
+17 of 17 cases, the two new ones among them, and ``make sram-gates`` passed with every master
+reaching the assumption (run record Release 1.2, SRAM gates, charge and power).
 
 The check does not look at where the gates are placed, at the insertion that they add (the clock
 tree checks measure it), or at their test enable, which the equivalence checks cover.

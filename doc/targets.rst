@@ -31,14 +31,20 @@ Targets
      - Purpose
    * - ``make signoff``
      - Every level from a clean checkout to GDS, both whole ``signoff`` runs with ``--record``,
-       the project's own checks and the 1.1 targets (102 minutes in the record run of 1.1)
+       the project's own checks, the 1.1 targets and the SRAM gate targets of release 1.2 (102
+       minutes in the record run of 1.1)
    * - ``make release``
      - The same with ``signoff run --release`` (which compares with ``runs/signoff.csv`` and
        writes nothing to it), then ``make handoff``, ``make handoff-timing``, the timing and
-       clock-tree tables and the mux switch run (98 minutes for the part up to the hand-off)
+       clock-tree tables and the mux switch run (142 minutes in the release run of 1.2, 79 of
+       them up to the hand-off)
    * - ``make area-targets``
      - Cells added by the flow, own placed cells, hold buffers, chain balance and length, and
        the SLVT share, against release 1.1's targets
+   * - ``make sram-gates``
+     - The SRAM clock gates, their open share, each SRAM's charge with the added macro power
+       against the assumed 3 or 4 mW, and the block's power without it against 225 mW, from
+       both sign-off runs (``make sram-gates-self-test`` shows each failure on a made-up run)
    * - ``make hold-spread``
      - The hold slack of the flow's global-route and final views against sign-off's, endpoint
        by endpoint (Hold repair margin from the flow-to-sign-off spread)
@@ -55,7 +61,7 @@ Targets
      - The top bench's ``muxswitch`` run on the RTL, its checks and the two waveform pictures
        (Mux switch simulation)
    * - ``make proofs``
-     - The flit buffer write-queue proof (top mutant 25)
+     - The flit buffer write-queue proof (top mutant 25) and the SRAM gate enable proofs
    * - ``make fpc_top-timing STAGE=3_place``
      - The top's placed view, with a setup repair on a copy
    * - ``make checks``
