@@ -13,7 +13,7 @@ and pictures, and the documents that declare the release. Release 1.1 (``ea23070
 Runs
 ----
 
-Three runs stand behind the release, the first two each in a clean clone of the project:
+Three runs stand behind the release:
 
 1. **Record of the main figures.** The raised macro power moves ``power_mw`` at both levels by
    more than the 2% that the record allows, so it had to be recorded before a release run. In a
@@ -102,9 +102,9 @@ The worst point of each level is a clock buffer, as in step 1, and not an SRAM. 
 the SRAMs' own supply terminals, read from the ir check's voltage files, rose with the added
 power: in the partition from 0.31 mV to 0.81 mV (0.12%) at ``u_flitbuf.u_ram0.u_macro``, and at
 the top from 2.71 mV to 6.38 mV (0.91%) on VDD at ``u_bank1.u_way0.u_macro`` and to 5.60 mV
-(0.80%) on VSS at ``u_bank0.u_way0.u_macro``. The partition's worst point did not move,
-because its M6 supply pins are ideal sources in the partition's run and the register files
-reach them over their own M5 straps. The sums across levels are 1.17% on VDD and 1.31% on
+(0.80%) on VSS at ``u_bank0.u_way0.u_macro``. The partition's worst point did not move. We
+read that as the effect of its M6 supply pins, which are ideal sources in the partition's run
+and which the register files reach over their own M5 straps; we did not test it. The sums across levels are 1.17% on VDD and 1.31% on
 VSS, against 3%.
 
 SRAM gates, charge and power
@@ -181,41 +181,42 @@ The release 1.1 column is its release run (``make release`` of ``1174b9b``, run 
 1.1); the release 1.2 column is the release run above. SLVT shares are those of
 ``make area-targets``.
 
-=================================================  ======================  ======================
-Figure                                             Release 1.1             Release 1.2
-=================================================  ======================  ======================
-Setup at SS, partition and top (sign-off)          +83.6 ps, +13.0 ps      +53.8 ps, +18.5 ps
-Hold, partition and top (sign-off, worst corner)   +11.0 ps, +10.4 ps      +8.9 ps, +13.9 ps
-Flat timing, setup at SS and hold at FF            +11.8 ps, +11.4 ps      +17.5 ps, +9.0 ps
-Static drop, partition VDD and VSS (limit 0.5%)    0.28%, 0.33%            0.23%, 0.24%
-Static drop, top VDD and VSS (limit 2.5%)          1.75%, 1.62%            0.94%, 1.07%
-Macro power that static drop adds, block           3.2 mW                  75.2 mW
-``power_mw`` at TT, top with partitions            285.45 mW               238.11 mW
-``power_mw`` at TT, partition (``test=b2b``)       19.35 mW                17.32 mW
-Liberty power without added power (limit 225 mW)   282.2 mW                162.9 mW
-Register file, partition, least charged            4.05 mW + 0 mW          1.19 mW + 1.9 mW
-Register file, top, least charged                  7.40 mW + 0 mW          0.82 mW + 2.3 mW
-256x64 RAM, top, least charged                     3.77 mW + 0.4 mW        0.82 mW + 3.3 mW
-core_clk insertion and skew at SS, across levels   391.7 ps, 58.0 ps       406.1 ps, 49.2 ps
-Receive insertion from the top port, SS, rx_hi     344.2 ps                331.5 ps
-Receive insertion from the top port, SS, rx_lo     344.9 ps                331.1 ps
-Receive skew in the partition, SS, rx_hi and rx_lo 23.7 ps, 23.7 ps        21.0 ps, 21.0 ps
-SLVT share, partition, top's own, block            0.5%, 6.4%, 2.0%        0.65%, 7.77%, 2.45%
-Cells of the block (partitions 8 times)            332,108                 328,938
-Throughput, ``test=workload``                      4,172.2 M events/s, 0   4,172.2 M events/s, 0
-                                                   drops                   drops
-Mux switch, ``test=muxswitch``                     640 ps, 3.11 cycles     640 ps, 3.11 cycles
-Line and branch coverage, partition                98.9%, 99.5%            98.9%, 98.6%
-Line and branch coverage, top                      99.3%, 99.3%            99.3%, 98.6%
-Mutants caught, partition (all, control)           28 of 30, 19 of 20      28 of 30, 19 of 20
-Mutants caught, top (all, control)                 26 of 30, 16 of 20      26 of 30, 16 of 20
-=================================================  ======================  ======================
+================================================  ===========================  ===========================
+Figure                                            Release 1.1                  Release 1.2
+================================================  ===========================  ===========================
+Setup at SS, partition and top (sign-off)         +83.6 ps, +13.0 ps           +53.8 ps, +18.5 ps
+Hold, partition and top (sign-off, worst corner)  +11.0 ps, +10.4 ps           +8.9 ps, +13.9 ps
+Flat timing, setup at SS and hold at FF           +11.8 ps, +11.4 ps           +17.5 ps, +9.0 ps
+Static drop, partition VDD and VSS (limit 0.5%)   0.28%, 0.33%                 0.23%, 0.24%
+Static drop, top VDD and VSS (limit 2.5%)         1.75%, 1.62%                 0.94%, 1.07%
+Macro power that static drop adds, block          3.2 mW                       75.2 mW
+``power_mw`` at TT, top with partitions           285.45 mW                    238.11 mW
+``power_mw`` at TT, partition (``test=b2b``)      19.35 mW                     17.32 mW
+Liberty power without added power (limit 225 mW)  282.2 mW                     162.9 mW
+Register file, partition, least charged           4.05 mW + 0 mW               1.19 mW + 1.9 mW
+Register file, top, least charged                 7.40 mW + 0 mW               0.82 mW + 2.3 mW
+256x64 RAM, top, least charged                    3.77 mW + 0.4 mW             0.82 mW + 3.3 mW
+core_clk insertion and skew at SS, across levels  391.7 ps, 58.0 ps            406.1 ps, 49.2 ps
+Receive insertion from the top port, SS, rx_hi    344.2 ps                     331.5 ps
+Receive insertion from the top port, SS, rx_lo    344.9 ps                     331.1 ps
+Receive skew in the partition, SS, rx_hi, rx_lo   23.7 ps, 23.7 ps             21.0 ps, 21.0 ps
+SLVT share, partition, top's own, block           0.5%, 6.4%, 2.0%             0.65%, 7.77%, 2.45%
+Cells of the block (partitions 8 times)           332,108                      328,938
+Throughput, ``test=workload``                     4,172.2 M events/s, 0 drops  4,172.2 M events/s, 0 drops
+Mux switch, ``test=muxswitch``                    640 ps, 3.11 cycles          640 ps, 3.11 cycles
+Line and branch coverage, partition               98.9%, 99.5%                 98.9%, 98.6%
+Line and branch coverage, top                     99.3%, 99.3%                 99.3%, 98.6%
+Mutants caught, partition (all, control)          28 of 30, 19 of 20           28 of 30, 19 of 20
+Mutants caught, top (all, control)                26 of 30, 16 of 20           26 of 30, 16 of 20
+================================================  ===========================  ===========================
 
 The partition's setup fell from +83.6 to +53.8 ps on the shift-mode reset path described in
 The partition view's setup arc on rst_n below; its worst functional setup is +97.5 ps. The
 SRAM charges are at TT under each level's power workload. Coverage counts the wrapper's new
-gate branches; the mutants are drawn from the gated RTL. None of the survivors lies in a gate, and the one
-gate mutant drawn (the partition's read gate test enable stuck at 1) was proved equivalent.
+gate branches, and the mutants are drawn from the gated RTL. None of the survivors lies in an
+SRAM gate: the partition's one gate mutant (a read gate's test enable stuck at 1) was proved
+equivalent, and the top's (a read gate's enable stuck at 0) was caught. Top mutant 17, which
+survives as in step 1, holds ``scan_mode`` at 0 at one port's receive reset bypass.
 
 Clock trees
 -----------
@@ -224,19 +225,17 @@ Clock trees
 sign-off's extraction, in ps, against 650 ps and 60 ps (120 ps across levels) for core_clk and
 380 ps and 60 ps for the receive clocks. Release 1.1's figures are in brackets.
 
-=========================  =============  =============  =============  =============
-Figure                     func100, SS    func100, FF    func50, SS     func50, FF
-=========================  =============  =============  =============  =============
-core_clk insertion, top    406.1 (391.7)  246.0 (232.0)  406.1 (391.7)  246.0 (232.0)
-core_clk skew, both levels 49.2 (58.0)    36.0 (39.9)    49.2 (58.0)    36.0 (39.9)
-core_clk in the partition  72.6, 3.6      44.2, 3.6      72.6, 3.6      44.2, 3.6
-Receive clock              rx_hi          rx_hi          rx_lo          rx_lo
-Receive insertion from     331.5 (344.2)  200.0 (205.0)  331.1 (344.9)  199.7 (205.0)
-the top port, largest
-Spread across the 8 ports  0.1            0.1            0.1            0.0
-Receive insertion and      282.0, 21.0    172.1, 14.8    281.5, 21.0    171.7, 14.8
-skew in the partition      (294.5, 23.7)  (177.0, 14.3)  (293.9, 23.7)  (176.3, 14.3)
-=========================  =============  =============  =============  =============
+============================================  =========================  =========================  =========================  =========================
+Figure                                        func100, SS                func100, FF                func50, SS                 func50, FF
+============================================  =========================  =========================  =========================  =========================
+core_clk insertion, top                       406.1 (391.7)              246.0 (232.0)              406.1 (391.7)              246.0 (232.0)
+core_clk skew, both levels                    49.2 (58.0)                36.0 (39.9)                49.2 (58.0)                36.0 (39.9)
+core_clk insertion and skew, partition        72.6, 3.6                  44.2, 3.6                  72.6, 3.6                  44.2, 3.6
+Receive clock                                 rx_hi                      rx_hi                      rx_lo                      rx_lo
+Receive insertion from the top port, largest  331.5 (344.2)              200.0 (205.0)              331.1 (344.9)              199.7 (205.0)
+Spread across the 8 ports                     0.1                        0.1                        0.1                        0.0
+Receive insertion and skew, partition         282.0, 21.0 (294.5, 23.7)  172.1, 14.8 (177.0, 14.3)  281.5, 21.0 (293.9, 23.7)  171.7, 14.8 (176.3, 14.3)
+============================================  =========================  =========================  =========================  =========================
 
 All 18 sessions (three modes at SS, FF and TT at both levels) passed. The SRAM gates stand in
 place of release 1.1's leaf buffers, and the receive insertion from the top port is 12.7 ps
@@ -247,20 +246,19 @@ Targets of release 1.1
 
 ``make area-targets`` in the same target, against the targets of release 1.1:
 
-=============================================  =========  ===========  ===========
-Target                                         Limit      Release 1.1  Release 1.2
-=============================================  =========  ===========  ===========
-Partition cells added by the flow              2,986      2,779        2,471
-of which hold buffers                          -          814          725
-Top own placed cells                           87,000     83,012       83,026
-Top hold buffers                               5,000      2,334        1,688
-Partition chains                               within 5%  3,154, 3,154 3,154, 3,154
-Top's own chains                               within 5%  4,984-4,985  4,984-4,985
-Longest chain on the 20 top ports              5,100      4,985        4,985
-SLVT share, partition, top's own and block     32%        0.5%, 6.4%,  0.65%, 7.77%,
-                                                          2.0%         2.45%
-Cells of the whole block (partitions 8 times)  -          332,108      328,938
-=============================================  =========  ===========  ===========
+=============================================  =========  ================  ===================
+Target                                         Limit      Release 1.1       Release 1.2
+=============================================  =========  ================  ===================
+Partition cells added by the flow              2,986      2,779             2,471
+of which hold buffers                          -          814               725
+Top own placed cells                           87,000     83,012            83,026
+Top hold buffers                               5,000      2,334             1,688
+Partition chains                               within 5%  3,154, 3,154      3,154, 3,154
+Top's own chains                               within 5%  4,984 to 4,985    4,984 to 4,985
+Longest chain on the 20 top ports              5,100      4,985             4,985
+SLVT share, partition, top's own, block        32%        0.5%, 6.4%, 2.0%  0.65%, 7.77%, 2.45%
+Cells of the whole block (partitions 8 times)  -          332,108           328,938
+=============================================  =========  ================  ===================
 
 Project checks
 --------------
@@ -366,9 +364,10 @@ Reset bounds into ``u_port*/rst_n``  -119.4 ps        +28.2 ps          147.6 ps
 The aim is within 5% of the period (37 ps). The view reads 11.5% of the period under the routed
 core_clk slack and misses it, by more than in release 1.0 (6.3% on r08). Its worst core_clk
 path runs from ``u_bank3.s1_set[4]`` to ``u_bank3.s2_table_valid[0]`` through an OR3x1 at 120 ps
-of slew and two rebuffers, which the view's single repair (18 s, 44 ends left failing) does not
-size up, while the flow's repairs after the tree and on the routes do. The reset bounds read
-worst, as on r08, because the placed copy keeps the unrepaired ``rst_n`` net to the partitions.
+of slew and two rebuffers, which the view's single repair (18 s, 44 ends left failing) leaves
+as they are. The flow repairs again after the tree and on the routes, which the view leaves
+out; we did not follow this path into the routed netlist. The reset bounds read worst, as on
+r08, where the placed copy's repair did not rebuild the ``rst_n`` net to the partitions.
 The routed figure of the reset bounds is the view session of ``make flat-timing``, since
 sign-off's report names only the worst item of each group. The view still ranks ideas on
 core_clk paths, to within about 90 ps; it was not changed for this release.
