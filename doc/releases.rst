@@ -306,15 +306,17 @@ Timing and the flow:
   every mode, because it is one view for all modes. Behind a chain of hold cells, that arc is
   the partition's worst setup (+53.8 ps, in shift) and the top's worst reset bound into a
   partition (+28.2 ps, with the flow's bound 30 ps tighter than sign-off's).
-- 637 of the partition's 814 hold buffers sit on the SerDes inputs. Their window starts 5% of
-  the receive period less 20 ps after the clock pin, while their capture flops sit about
+- In release 1.1, 637 of the partition's 814 hold buffers sat on the SerDes inputs (release 1.2
+  has 725 hold buffers; they were not counted by pin again). The SerDes inputs' window starts
+  5% of the receive period less 20 ps after the clock pin, while their capture flops sit about
   150 ps down the receive tree at FF. A shallower branch of the tree for those flops was not
   tried.
 - Hold repair uses the kit's delay cells, which are slow at SS (an ``HB4xp67`` takes 110 ps
   there against 35 ps at FF). Where such a cell sits on a pin that also ends a long path, the
   route stage's setup ECO has to win the slack back, as it did once in the first clean-clone
-  run of 1.1 (Release 1.1 trials, First clean-clone run). The top's worst setup is +13.0 ps, on
-  such a path.
+  run of 1.1 (Release 1.1 trials, First clean-clone run). The top's worst setup was +13.0 ps on
+  such a path in release 1.1; in release 1.2 the partition's worst setup (+53.8 ps, in shift)
+  passes such a chain.
 - The layout flow reads the mode files with its own copy of sign-off's budget helper, which may
   take another reference register than sign-off does (about 2 ps of clock arrival at the top's
   ports). The hand-off SDC names sign-off's registers, in one file for each mode and corner.
@@ -333,7 +335,7 @@ Test and scan:
   receive reset bypass inverter while the same reset clears stage 2, and bit 19 of the core
   time, which the bench cannot reach within its 40 s (fpc_top: tests for the surviving
   mutants). The top bench took 46.1 s of simulation in the record run of 1.1 and 26.9 s in
-  release 1.0's release run.
+  release 1.0's release run; it was not timed again for 1.2.
 - The simulator refuses one line of the top bench's ``errors`` run (an assignment pattern that
   holds a queue), so ``make muxswitch`` compiles a copy with that line rewritten. Sign-off's
   Verilator accepts the line.
@@ -343,8 +345,9 @@ SRAMs, layout and extraction:
 - The register files' LEF is a run-time copy with its M4 supply bars cut back 0.3 um from the
   signal pins, because no route can reach a pin of the kit's LEF without breaking M4 spacing.
   Both levels' flows and sign-off read the copy.
-- Timing, power and drop at the SRAMs rest on their typical views and LEF pins. The register
-  files draw 7.4 mW each by the kit's Liberty. The SRAM cells of the hand-off GDS are empty.
+- Timing, power and drop at the SRAMs rest on their typical views and LEF pins. Ungated, the register
+  files drew 7.4 mW each by the kit's Liberty; gated, 0.8 to 1.2 mW, to which static drop adds
+  the locked macro power. The SRAM cells of the hand-off GDS are empty.
 - DRC runs on a sample of windows in both levels (36 of 96 and 273 of 1,363).
 - ASAP7 has one set of extraction rules, so the three SPEF files of a level are one extraction,
   and the corners differ only in their Liberty.
