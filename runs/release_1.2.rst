@@ -372,6 +372,12 @@ The routed figure of the reset bounds is the view session of ``make flat-timing`
 sign-off's report names only the worst item of each group. The view still ranks ideas on
 core_clk paths, to within about 90 ps; it was not changed for this release.
 
+CI
+--
+
+``.ci/run`` of ``642cb3a`` (this record's first commit) in a clean clone with an empty HOME and
+``build`` linked to an empty folder passed in 1,560 s, with only text editing beside it.
+
 What was not run or checked
 ---------------------------
 

@@ -48,7 +48,7 @@ are in Timing by mode and corner and Clock trees of the build of commit
 | Mux switch, `test=muxswitch` | pulse 576 ps or more, 8 rx_lo cycles or fewer | 640 ps, 3.11 cycles |
 | Line and branch coverage | 90% | 98.9% and 98.6% partition; 99.3% and 98.6% top |
 | Mutants caught | 85%, control 70% | 28 of 30 and 19 of 20 partition; 26 of 30 and 16 of 20 top |
-| CI, `.ci/run` in a clean clone | about 30 minutes | 1,563 s, exit 0, the landing of `5034b45` |
+| CI, `.ci/run` in a clean clone | about 30 minutes | 1,560 s, exit 0, `.ci/run` of `642cb3a` with an empty HOME, only text editing beside it |
 
 ## Releases
 
