@@ -7,7 +7,9 @@ fixed in the plan. Findings R11 to R16 came from a second reading of the plan
 and are fixed in the specification and the RTL. Findings R17 to R22 came with
 release 1.1 (area recovery) and the SRAM clock gates planned after it. Findings
 R23 to R26 came from a reading of the plan for release 1.2 (SRAM clock gates)
-against the requirements, and the plan was fixed as each row states. Each row
+against the requirements, and the plan was fixed as each row states. Findings
+R27 to R31 came from a reading of the plan for release 1.3 (outage at the tap,
+as a functional ECO) against the released LTP rules. Each row
 names the test or run that covers it. A state of "open" means that the covering run has not
 passed yet, and the row says why.
 
@@ -290,3 +292,66 @@ passed yet, and the row says why.
        each top register file and 3.3 mW to each top RAM (least charged 3.09,
        3.12 and 4.12 mW as the drop takes them); drop 0.23% and 0.24% in the
        partition, 0.94% and 1.07% at the top
+   * - R27
+     - The first whole LTP after an outage is dropped as a partial one.
+       Framing again from the next ``sd_ltp_end``, as after a reset, drops the
+       LTP that ends there. With 10 expected and LTPs 10 to 13 lost, LTP 14
+       arrives whole and is dropped, and LTP 15 is 251 behind and is released:
+       five lost for four. An outage of 190 on an LTP boundary costs 256.
+     - Major
+     - After an outage the port counts pairs from the first cycle with
+       ``sd_vld`` at 1. An LTP that ends on its eighth pair is checked as
+       usual, and only a shorter one is dropped, without a count.
+     - Protocol model with the outage (``make model``); port bench outages on
+       and off an LTP boundary at both rates, in the ECO configuration
+       ``fpc_port_eco``
+     - open: release 1.3 is not yet run
+   * - R28
+     - A link error just after an outage is not recovered. With 50 expected,
+       the outage ends inside LTP 60 and LTP 61 is bad at the link too. LTP 62
+       is released and sets 63, and the replay of 61 arrives behind and is
+       dropped: 12 lost for 11.
+     - Minor
+     - Listed in FPC interface, Outage at the tap, as the cost of a second
+       fault within the wait. Recovering it would need a count of bad LTPs in
+       the wait and a second synchronised state, which the ECO leaves out to
+       stay small.
+     - Port bench case of a link error on the first LTP after an outage, with
+       the listed outcome
+     - open: release 1.3 is not yet run
+   * - R29
+     - A threshold of 16 cycles leaves short outages at the old cost. The PCS
+       drops LTP 40 alone (8 cycles of ``sd_vld`` at 0). LTPs 41 to 104 are
+       dropped as ahead, and 105 is released after the run of 64: 65 lost for
+       one.
+     - Minor
+     - The specification bounds a normal run of ``sd_vld`` at 0 to 4 cycles,
+       and the threshold is 8 cycles, one LTP time, so every LTP dropped whole
+       starts an outage. The bench's normal traffic holds to the bound.
+     - Port bench runs of 4 and 7 cycles (no outage) and 8 cycles (outage) at
+       both rates
+     - open: release 1.3 is not yet run
+   * - R30
+     - The nearest clock leaf can be a gated one. Joined to a leaf behind a
+       gate that opens on a pair load, the outage counter gets no edge while
+       ``sd_vld`` is 0 and never reaches 8, so an outage of 10 LTPs still
+       costs 74.
+     - Major
+     - Each new register takes a leaf with the gating that the patched
+       synthesis gives it, an ungated one for the counter. The leaf buffers
+       that gain sinks are listed in the ECO's frozen exceptions.
+     - Sign-off's ``equiv`` and ``frozen`` checks of ``fpc_port_eco``, and the
+       ECO's gate-level bench run
+     - open: release 1.3 is not yet run
+   * - R31
+     - The locked bench and the ECO's bench disagree. The locked ``test=gap``
+       expects a loss of 64 LTPs to cost 256, with 128 replays and no gap. On
+       the ECO's RTL it costs 64 with one gap, so the locked bench fails there.
+     - Major
+     - The frozen configurations run the locked bench on the frozen RTL. The
+       ECO configurations run a patched copy outside ``tb/``, whose patch
+       changes only the outcomes that the outage rule changes. The patched
+       bench joins the lock once release 1.3 is declared.
+     - Bench of the frozen configurations in CI and in the release run; whole
+       sign-off of both ECO configurations
+     - open: release 1.3 is not yet run

@@ -236,6 +236,11 @@ An LTP is 16 flits in 8 receive cycles with ``sd_vld`` 1. ``sd_ltp_end`` marks
 the eighth pair and carries the LTP's CRC-14 and 8-bit sequence number on the
 sideband. A cycle with ``sd_vld`` 0 carries nothing and may fall anywhere.
 
+The link sends LTPs back to back, filled with idle flits, so the PCS holds
+``sd_vld`` at 0 in normal operation only for its own rate matching. From
+release 1.3 such a run lasts at most 4 receive cycles. A longer run is an
+outage (see `Outage at the tap`_). Release 1.2 sets no bound.
+
 The CRC-14 uses the polynomial x^14 + x^13 + x^11 + x^2 + 1 (0x2805, normal
 form), an initial value of 0x3FFF, no reflection and no final inversion. It
 covers the 16 flits, 65 bits each, flit 0 of the LTP first and bit 64 of each
@@ -272,13 +277,14 @@ stays whole.
 Loss at the tap
 ~~~~~~~~~~~~~~~
 
-The port tells a lost LTP only by the sequence numbers that follow it. An
-LTP that the link's receiver also missed comes again in the replay, so the
-rules above lose nothing. LTPs that the link accepted but the port did not
-see (bad CRCs at the tap alone, or ``sd_vld`` held at 0 by the PCS) never
-come again. The port has no timeout on ``sd_vld`` and no limit on bad LTPs
-in a row, so the outcome of such a loss of ``L`` LTPs depends on ``L``
-modulo 256 alone:
+An LTP that the link's receiver also missed comes again in the replay, so
+the rules above lose nothing. LTPs that the link accepted but the port did
+not see (bad CRCs at the tap alone, or ``sd_vld`` held at 0 by the PCS) never
+come again. Release 1.3 tells an outage of ``sd_vld`` by its length (see
+`Outage at the tap`_). Otherwise the port tells a lost LTP only by the
+sequence numbers that follow it, and has no limit on bad LTPs in a row. The
+outcome of a loss of ``L`` LTPs by bad CRCs at the tap alone, in both
+releases, and of an outage in release 1.2, depends on ``L`` modulo 256 alone:
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +314,110 @@ CRC-32 or framing error, unless a CRC-32 matches by chance. Bad LTPs are
 counted in ``LTP_CRC_ERR`` in every row. An LTP takes 10.24 ns at 100G, so
 the third row starts at a loss of 655 ns (1.31 us at 50G). Software that
 must see such a loss watches ``LTP_CRC_ERR`` and ``LTP_REPLAY`` against the
-link's own error count, or the banks' ``GAPS``. The port bench drives losses
-of 63, 64 and 256 LTPs with ``sd_vld`` at 0, and the model's case of 128 bad
-LTPs at the tap, in ``test=gap``.
+link's own error count, or the banks' ``GAPS``. The release 1.2 bench drives
+losses of 63, 64 and 256 LTPs with ``sd_vld`` at 0, and the model's case of
+128 bad LTPs at the tap, in ``test=gap``.
+
+Outage at the tap
+~~~~~~~~~~~~~~~~~
+
+From release 1.3, an outage is a run of at least 8 receive cycles (one LTP
+time, at both rates) with ``sd_vld`` at 0 while the port is enabled and
+synchronised. Here the port counts as synchronised from its first release
+after a reset or an enable, also while it waits to resynchronise or waits
+after an outage. At the end of the eighth cycle of the run the port
+
+- marks every open packet as damaged, as on a resynchronisation,
+- counts one gap in ``LTP_GAP``, and
+- drops the LTP in progress without a count.
+
+A longer run is still one outage. The PCS resumes on an LTP boundary after a
+relock, but it may also resume inside an LTP. After an outage the port
+counts pairs from the first cycle with ``sd_vld`` at 1. An LTP whose
+``sd_ltp_end`` comes on its eighth pair is checked as usual. One that ends
+earlier is the rest of an LTP cut by the outage, and is dropped without a
+count.
+
+The port then waits for its first release. A good LTP that is 1 to 65 behind
+the expected number may be a replay of an LTP already released, since the
+link's sender keeps at most 65 outstanding. It is dropped and counted in
+``LTP_REPLAY``. The first good LTP with any other number, the expected one
+included, is released and sets the expected number. No further gap is counted
+for that outage, and a new outage during the wait is counted as one more.
+Bad LTPs are dropped and counted as usual.
+
+An outage of ``L`` LTPs counts every LTP that the link sent while the port did
+not see it whole, including the one cut at each end. With no other fault, its
+outcome is
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L`` modulo 256
+     - What the port does, release 1.3
+     - LTPs lost
+     - Counted
+   * - 0 to 190
+     - Releases the first good LTP after the outage
+     - ``L``
+     - One gap
+   * - 191 to 255
+     - Drops the first 256 - (``L`` mod 256) LTPs after the outage as
+       replays, since they look 1 to 65 behind, and releases the next one
+     - ``L`` + 256 - (``L`` mod 256), at most ``L`` + 65
+     - One gap, 256 - (``L`` mod 256) replays
+
+No LTP is released twice. In release 1.2 the same outage costs the rows of
+the table in `Loss at the tap`_. For example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L``
+     - Lost, release 1.2
+     - Counted, release 1.2
+     - Lost, release 1.3
+     - Counted, release 1.3
+   * - 1, 63
+     - 65, 127
+     - One gap
+     - 1, 63
+     - One gap
+   * - 64, 128, 190
+     - 256
+     - 128, 128, 66 replays
+     - 64, 128, 190
+     - One gap
+   * - 191, 255
+     - 256
+     - 65, 1 replays
+     - 256
+     - One gap, 65 and 1 replays
+   * - 256
+     - 256
+     - Nothing
+     - 256
+     - One gap
+   * - 1,000
+     - 1,024
+     - 24 replays
+     - 1,024
+     - One gap, 24 replays
+
+Runs of ``sd_vld`` at 0 shorter than 8 cycles and bad CRCs at the tap alone
+keep the release 1.2 rules, because they cannot be told from the link's own
+errors. A disabled or unsynchronised port, a soft reset and a rate switch
+also keep their release 1.2 behaviour. A rate switch while the port is
+enabled normally ends in an outage, because the link retrains.
+
+A link error on the first LTPs after an outage is a second fault that the
+wait does not recover. The good LTP behind the bad one is released and sets
+the expected number, so the link's replay of the bad LTP then arrives behind
+and is dropped, and that LTP is lost too. For example, with 50 expected, an
+outage that ends inside LTP 60 and LTP 61 bad at the link as well, LTP 62 is
+released and the replay of 61 is dropped: 12 LTPs are lost for 11. Recovering
+it would need a count of bad LTPs in the wait and a second synchronised
+state, which release 1.3 leaves out.
 
 Flits
 -----
@@ -497,7 +604,7 @@ Writes to a read-only word are ignored.
    * - 4
      - ``LTP_GAP``
      - R
-     - Resynchronisations
+     - Resynchronisations, and outages from release 1.3
    * - 5
      - ``PKT_GOOD``
      - R

@@ -396,3 +396,71 @@ steps:
    * - Every target of release 1.1 and every locked limit
      - met
      - still met
+
+Release 1.3: outage at the tap, a functional ECO
+------------------------------------------------
+
+Release 1.2 tells a lost LTP only by the sequence numbers that follow it. When
+the tap's PCS holds ``sd_vld`` at 0 while the link runs on (a relock, say), an
+outage of 1 to 63 LTPs costs 64 more than were lost, and one of 64 or more
+costs the loss rounded up to a whole turn of 256 LTPs, up to 2.6 us of traffic
+at 100G, with no gap counted. Release 1.3 tells an outage by its length, in
+the receive domain of ``fpc_port``:
+
+- The SerDes interface now bounds a normal run of ``sd_vld`` at 0 to 4
+  receive cycles. A run of 8 cycles (one LTP time, at both rates) while the
+  port is enabled and synchronised is an outage.
+- At the eighth cycle the port marks every open packet damaged, counts one
+  gap in ``LTP_GAP`` and drops the LTP in progress without a count.
+- After an outage the port frames from the first pair it sees. An LTP that
+  ends on its eighth pair is checked as usual, and a shorter one is the rest
+  of a cut LTP, dropped without a count.
+- Until its first release after the outage, the port drops a good LTP that is
+  1 to 65 behind as a replay, and releases the first good LTP with any other
+  number, which sets the expected number.
+
+FPC interface, Outage at the tap, gives the rule and its outcome by ``L``
+modulo 256 beside release 1.2's, and the cost of a link error in the wait. No
+port, register address, clock, reset length or SRAM changes.
+
+The change is a functional ECO on the routed partition of release 1.2, which
+stays buildable and signed off as it is. The RTL and bench changes are patches
+in ``eco/``, applied by ``make`` to a copy outside ``rtl/`` and ``tb/``, so
+the frozen configurations still run the locked bench on the frozen RTL. A
+scripted stage synthesises the patched RTL as the frozen flow does, brings the
+changed registers' fan-in cones into the routed partition database, places
+the new cells in free sites beside their logic with no start cell moved,
+reroutes only the changed nets, and ends with fill, GDS and the partition's
+views. The top's layout does not change. The ECO top is release 1.2's routed
+top with the ECO partition's views, netlist and GDS. Each level has its own
+ECO sign-off configuration (``fpc_port_eco``, ``fpc_top_eco``), which
+includes the same locked limits as its frozen level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 1.3
+     - Release 1.2
+     - Limit
+   * - LTPs lost to an outage of ``L`` LTPs, at 100G and 50G
+     - ``L`` + 64 for ``L`` modulo 256 from 1 to 63, else ``L`` rounded up to
+       a multiple of 256
+     - ``L`` for ``L`` modulo 256 from 0 to 190, at most ``L`` + 65 otherwise
+   * - Gaps counted for one outage
+     - one for ``L`` modulo 256 from 1 to 63, else none
+     - exactly one
+   * - LTPs released twice
+     - none
+     - none
+   * - Partition cells added by the ECO
+     - none
+     - 400 or fewer
+   * - Start cells moved, partition and top
+     - none
+     - none
+   * - Top netlist, placement and base layers
+     - release 1.2
+     - unchanged
+   * - Every locked limit and every target of releases 1.1 and 1.2
+     - met
+     - still met
