@@ -315,9 +315,13 @@ passed yet, and the row says why.
      - Listed in FPC interface, Outage at the tap, as the cost of a second
        fault within the wait. Recovering it would need a count of bad LTPs in
        the wait and a second synchronised state, which the ECO leaves out to
-       stay small.
+       stay small. The protocol model showed that a bad LTP seen just before
+       the outage, whose replay is still due, costs the same way, so the
+       listed span runs from the last release before the outage to the first
+       after it.
      - Port bench case of a link error on the first LTP after an outage, with
-       the listed outcome
+       the listed outcome; the model's cases ``link_outage_fault_in_wait``
+       and ``link_outage_fault_before`` (``make model``)
      - open: release 1.3 is not yet run
    * - R29
      - A threshold of 16 cycles leaves short outages at the old cost. The PCS

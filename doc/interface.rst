@@ -410,14 +410,19 @@ errors. A disabled or unsynchronised port, a soft reset and a rate switch
 also keep their release 1.2 behaviour. A rate switch while the port is
 enabled normally ends in an outage, because the link retrains.
 
-A link error on the first LTPs after an outage is a second fault that the
-wait does not recover. The good LTP behind the bad one is released and sets
-the expected number, so the link's replay of the bad LTP then arrives behind
-and is dropped, and that LTP is lost too. For example, with 50 expected, an
-outage that ends inside LTP 60 and LTP 61 bad at the link as well, LTP 62 is
-released and the replay of 61 is dropped: 12 LTPs are lost for 11. Recovering
-it would need a count of bad LTPs in the wait and a second synchronised
-state, which release 1.3 leaves out.
+A bad LTP that the port sees between its last release before an outage and
+its first release after it is a second fault that the wait does not recover.
+The good LTP behind the bad one is released and sets the expected number, so
+the link's replay of the bad LTP then arrives behind and is dropped, and that
+LTP is lost too. For example, with 50 expected, an outage that ends inside
+LTP 60 and LTP 61 bad at the link as well, LTP 62 is released and the replay
+of 61 is dropped: 12 LTPs are lost for 11. A bad LTP just before the outage
+costs the same way. With 1 expected, LTP 1 bad at the link and the port, and
+LTP 2 lost in the outage, LTP 3 is released and the replay of 1 to 3 is
+dropped: 2 LTPs are lost for 1. In both cases the bound above holds if the
+outage is taken to start or end at the bad LTP. No LTP is released twice.
+Recovering such a loss would need a count of bad LTPs in the wait and a
+second synchronised state, which release 1.3 leaves out.
 
 Flits
 -----

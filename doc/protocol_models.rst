@@ -1,13 +1,15 @@
 Protocol models
 ===============
 
-Two Murphi models check the protocol logic of the design before its RTL is
+Three Murphi models check the protocol logic of the design before its RTL is
 written. ``model/link_replay.m`` covers the link's go-back-N replay and the
-sequence tracking in ``fpc_ltp``. ``model/bank_pipe.m`` covers the sequence
-compare and the outstanding table of ``fpc_bank`` cycle by cycle against a
-sequential reference. Both are checked with Rumur by ``make model``, which is
-not part of CI. Every counterexample found while the models were written is a
-directed case in ``tests/cases/model_counterexamples.txt``.
+sequence tracking in ``fpc_ltp``. ``model/link_outage.m`` adds outages of
+``sd_vld`` at the tap and the outage rule of release 1.3. ``model/bank_pipe.m``
+covers the sequence compare and the outstanding table of ``fpc_bank`` cycle
+by cycle against a sequential reference. All are checked with Rumur by
+``make model``, which is not part of CI. Every counterexample found while the
+models were written is a directed case in
+``tests/cases/model_counterexamples.txt``.
 
 Link replay and the tap
 -----------------------
@@ -158,6 +160,217 @@ gives two releases, 128 CRC errors, 128 replays and no gap. With 16 sequence
 values, N = 3 and W = 2 the model passes with four errors. With 8 values it
 fails with three, so N + W must stay well inside half the sequence space.
 N = 65 and W = 64 are inside the 128 of an 8-bit number.
+
+Outage at the tap
+-----------------
+
+``model/link_outage.m`` adds the tap's PCS to the link of the previous
+section, so that ``sd_vld`` can stay at 0 while the link runs on, and gives
+the tap the outage rule of release 1.3 as the patched ``fpc_ltp`` holds it.
+The sender, the link and the link's receiver are those of ``link_replay.m``.
+We wrote it as a new file so that ``link_replay.m`` stays the model of release
+1.2's rule, with the figures of its runs unchanged. The PCS, the fourth tap
+state and the checker's counters would change all of them.
+
+The tap has the four states of the RTL. Distances in the table are for 16
+sequence values, where the RTL's are 1 to 128 and 1 to 65.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - RTL
+     - Good LTP released
+     - Good LTP dropped as a replay
+   * - Unsynchronised
+     - none of the flags below
+     - Any
+     - None
+   * - Synchronised
+     - ``synced``
+     - The expected one
+     - 1 to 8 behind
+   * - Resynchronisation wait
+     - ``gap_pending``
+     - The expected one, or one ahead with a gap
+     - 1 to 8 behind
+   * - Outage wait
+     - ``outage_wait``
+     - Any other, with no gap
+     - 1 to N behind
+
+An outage is modelled as follows:
+
+- It can start only while the tap holds an expected number, because the RTL
+  counts idle cycles only then. The model takes the tap's outage step when
+  the outage starts: one gap, the LTP in progress dropped, framing from the
+  next pair and the outage wait. The tap sees nothing more until the outage
+  ends, so this is the same as taking it at the eighth idle cycle.
+- During the outage the link's receiver gets every LTP and the tap none. The
+  outage lasts at least one LTP, since T is one LTP time.
+- It ends on an LTP boundary, and the next LTP is whole and checked as usual,
+  or inside an LTP, and the tap sees only the rest of that one and drops it
+  without a count.
+- An outage that starts inside an LTP is not a case of its own. The tap never
+  sees the end of the partly seen LTP, so that LTP is lost like one missed
+  whole.
+- A second outage can start in the outage wait once the tap has seen part of
+  an LTP after the first.
+
+Sizes and runs
+~~~~~~~~~~~~~~
+
+The link keeps the sizes of ``link_replay``: 16 sequence values, N = 3 and
+W = 2. The outage wait drops good LTPs up to N behind, where the RTL drops up
+to 65.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+   * - LTPs that the link delivers during one outage
+     - 1 to 17
+   * - Outages in one run
+     - 2 (``link_outage``) or 1 (``link_outage_errors``)
+   * - Corrupted LTPs in one run
+     - 1 (``link_outage``) or 2 (``link_outage_errors``)
+   * - True LTP number, checker only
+     - modulo 128
+
+With 16 values and N = 3, outages of 13 to 15 LTPs are the lengths that cost
+more than L, 16 is a whole turn and 17 is past it, so 17 is the shortest
+limit that reaches every case of the bound. The true number runs modulo 128
+so that the longest jump of a release after two outages stays under half of
+it, and a release of an LTP already released is told apart from a jump
+forward. The model moves every number down by a multiple of 16 at each
+acknowledgment, which keeps the states to those of 16 start positions.
+
+One error lets a replay be in flight when an outage starts or ends, or a bad
+LTP follow it. Two errors let both happen around one outage, and a replay
+request be lost so that the sender's timer resends the whole window.
+
+The loss bound
+~~~~~~~~~~~~~~
+
+We count L as every LTP that the link delivers from the start of the outage to
+the end of the last outage in the same wait, whether the tap sees it or not.
+A cut LTP counts, and so do replayed LTPs on the wire and LTPs that the tap
+saw and dropped between two outages. The cost is the number of LTPs from the
+one after the tap's last release before the outage up to the one before its
+first release after it, by true number. The model asserts:
+
+- The cost is at most L when L modulo 16 is 0 to 12 (the space less N less
+  1), and at most L rounded up to a multiple of 16 otherwise, which is at
+  most L + N. At full size this is L for L modulo 256 from 0 to 190, and L
+  rounded up to a multiple of 256, at most L + 65, otherwise.
+- The cost equals that bound when the tap saw no bad LTP and no LTP on the
+  wire from the outage's start to the release was a replay. A replay can only
+  lower the cost, because the tap then sees again an LTP that it missed.
+
+The bound fails when the tap sees a bad LTP between its last release before
+the outage and its first release after it. The model therefore lengthens the
+outage for the check. A bad LTP at the tap before the outage moves the
+outage's start back to that LTP, and one in the outage wait moves its end up
+to it. With that, the bound holds in every reachable state of both runs, and also with
+three errors and one outage. With ``FAULT_EXTENDS`` set to false the model
+fails (cases ``link_outage_fault_before`` and ``link_outage_fault_in_wait``),
+so a bad LTP at the tap in that span is the only way past the bound.
+
+Note that this span is wider than the second fault of review row R28, which is
+a link error on the first LTPs after an outage. A link error on an LTP that
+the tap saw bad just before the outage costs in the same way. The tap waits
+for the replay, the outage comes first, and the outage wait releases the
+first good LTP after it, which is ahead of the bad one. The replay then
+arrives behind and is dropped. A CRC error at the tap alone in the span loses
+its own LTP as well, since the link never sends that one again.
+
+Gaps and the wait's window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap counts one gap at each outage, by the rule, and none at the release
+from the outage wait. The model asserts that a resynchronisation gap comes
+only after a bad LTP at the tap since the last release, so an outage never
+leads to a second gap. With one error the gap is also counted only for an LTP
+that the link has accepted, as in ``link_replay``.
+
+A wait that drops good LTPs only up to N - 1 behind still releases in order,
+and never twice, with one error. That run passes once the bound's assertions
+are taken out. With them it fails only because the smaller window loses less
+than the bound for N. With two errors
+a replay request can be lost, the timer resends the whole window, and that
+wait releases an LTP twice (case ``link_outage_recent_short``). A wait
+that drops up to N + 1 behind costs a whole turn at L modulo 16 = 12 (case
+``link_outage_recent_long``). N is therefore the only window for the bound,
+and at full size it is the link's 65.
+
+Other checks
+~~~~~~~~~~~~
+
+Every assertion of ``link_replay`` is kept, with its deadlock check and both
+liveness properties. The cut flag must be set only in the outage wait, and a
+cut LTP must follow an outage. Each of the following must be reached at least
+once in each run, or the run fails:
+
+- an outage that ends inside an LTP, and a second outage in the wait (in
+  ``link_outage``),
+- an outage that starts or ends while the link's replay is in flight, and one
+  that starts in the resynchronisation wait,
+- a release after outages of 13 to 15, 16 and more than 16 LTPs,
+- a replay dropped in the outage wait, a bad LTP in it, and a release after
+  a replay on the wire or a bad LTP at the tap.
+
+We saw the model fail on copies with one fault each. Framing after an outage
+as after a reset, which drops the first LTP even when it is whole (review row
+R27), breaks the bound. Release 1.2's tap, with no outage rule, counts a gap
+without a bad LTP at the tap. The windows of N - 1 and N + 1 fail as described
+above.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+The traces are in the model's numbers, with 16 values, N = 3 and W = 2. An
+LTP that the tap misses is in brackets with the outage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule under test
+     - LTPs on the wire
+     - Fault found
+   * - ``link_outage_first_whole``
+     - First LTP after an outage dropped, as after a reset
+     - 0, [1], 2, 3
+     - 2 dropped whole and 3 released, so one outage LTP costs 2
+   * - ``link_outage_ahead_run``
+     - Release 1.2, no outage rule
+     - 0 tap, 1, [2], 3, 4, 5
+     - 3 and 4 dropped as ahead, 5 taken with a gap without a bad LTP at the
+       tap
+   * - ``link_outage_fault_before``
+     - Outage rule, bound without lengthening
+     - 0, 1 both, [2], 3
+     - 3 released, so one outage LTP costs 2
+   * - ``link_outage_fault_in_wait``
+     - Outage rule, bound without lengthening
+     - 0, [1], 2 tap, 3
+     - 3 released, so one outage LTP costs 2
+   * - ``link_outage_recent_short``
+     - Wait drops up to N - 1 behind, two errors
+     - 0 rx, 1, 2, 0 rx, 1, [2], (timer) 0
+     - 0 released twice
+   * - ``link_outage_recent_long``
+     - Wait drops up to N + 1 behind
+     - 0, 1 both, 2, [1], 2, [3 to 14], 15 to 19
+     - 15 to 18 dropped and 19 released, so 12 outage LTPs cost 16
+
+The directed cases carry the traces to the 8-bit sequence with the RTL's
+window of 65. In ``link_outage_fault_before`` the bad LTP is bad at the link
+as well, so that its replay is seen to arrive behind. ``link_outage_recent_long``
+becomes an outage of 190 LTPs, the longest that costs exactly L, after which
+the first LTP is 66 behind. ``link_outage_recent_short`` puts the timer's copy
+of an LTP 65 behind the expected one.
 
 Bank pipeline
 -------------
@@ -337,9 +550,11 @@ Directed cases
 ``tests/cases/model_counterexamples.txt`` holds one case a line: the model,
 the case name, its settings, a colon, the events and, after ``->``, the
 expected outcome. Link events are sequence numbers in wire order, with
-``/rx``, ``/tap`` or ``/both`` for a bad CRC there, ``A-B`` for a run of
-numbers and ``(reset)`` for a soft reset of the port. Link cases use the full
-8-bit sequence and give the replay window W as ``window``. Bank events are
+``/rx``, ``/tap`` or ``/both`` for a bad CRC there, ``/dark`` for an LTP
+that the tap does not see because ``sd_vld`` is 0 through it, ``A-B`` for a
+run of numbers and ``(reset)`` for a soft reset of the port. A run of
+``/dark`` LTPs is one outage on LTP boundaries. Link cases use the full 8-bit
+sequence and give the replay window W as ``window``. Bank events are
 ``cycle:msg/context/tag/sequence/port``, ``cycle:ack/context/tag/sequence/port``
 and ``cycle:tick``, where ports 0 and 4 are partners.
 
@@ -348,8 +563,8 @@ Results
 
 ``make model`` builds each run with ``rumur --threads 4`` and
 ``cc -O2 -mcx16``, and runs it with a five-minute limit. The figures below
-are from ``make model MODEL_THREADS=3`` on the RTL as frozen, where every run
-reported no error.
+are from one ``make model MODEL_THREADS=4``, where every run reported no
+error. The whole of it, builds included, took 172 s.
 
 .. list-table::
    :header-rows: 1
@@ -369,44 +584,66 @@ reported no error.
      - 647,889
      - 1,658,736
      - 3 s
+   * - ``link_outage``
+     - Link and outages, one error, two outages
+     - 1,647,929
+     - 5,109,788
+     - 8 s
+   * - ``link_outage_errors``
+     - Link and outages, two errors, one outage
+     - 1,918,594
+     - 4,825,307
+     - 9 s
    * - ``bank_pipe_sequence``
      - Bank, sequence path, old word
      - 117,202
      - 1,054,818
-     - 14 s
+     - 10 s
    * - ``bank_pipe_sequence_any_read``
      - Bank, sequence path, arbitrary word
      - 297,682
      - 10,716,552
-     - 61 s
+     - 43 s
    * - ``bank_pipe_table``
      - Bank, outstanding table, two send times, no tick
      - 600,931
      - 5,408,379
-     - 84 s
+     - 56 s
    * - ``bank_pipe_ageing``
      - Bank, outstanding table and tick, one send time
      - 374,921
      - 4,029,284
-     - 30 s
+     - 22 s
 
 With ``LATE_MARK`` set to false, so that a tick marks the message in S3 as
 well, ``bank_pipe_ageing`` fails after 729 states with the trace of
 ``bank_tick_after_placement``. That run is not part of ``make model``.
 
+The outage model was also run with larger settings through ``MODEL_RUNS``.
+With two errors and two outages it passes with 12,414,226 states in 68 s, and
+with three errors and one outage with 8,699,496 states in 49 s. These are left
+out of ``make model`` to keep it under five minutes. With ``FAULT_EXTENDS``
+set to false it fails at once with the trace of ``link_outage_fault_before``
+(0, 1 both, [2], 3).
+
 What the models leave out
 -------------------------
 
 - Link: one direction only, CRC errors but no lost or inserted LTPs, no null
-  LTPs, the replay timer as described above, and no outage of ``sd_vld``.
-  An outage of ``sd_vld`` acts as a run of bad LTPs that is not counted, and
-  the port bench covers it.
-  The tap's hold buffer, its CRC-14 and its timing in receive cycles are not
-  modelled.
+  LTPs and the replay timer as described above. ``link_replay`` has no outage
+  of ``sd_vld``. The tap's hold buffer, its CRC-14 and its timing in receive
+  cycles are not modelled.
+- Outage: no soft reset, disable or rate switch of the port during an outage,
+  and no outage while the port is unsynchronised, since the RTL does not
+  detect one then. Runs of ``sd_vld`` at 0 shorter than T are not modelled,
+  because they lose no LTP. The eighth idle cycle, a release in progress at
+  the outage and the damage marks are timing that the model does not have,
+  and the counts other than gaps are not kept. These are left to the port
+  bench.
 - Bank: one set instead of 256, so every set compare is true and a
   forward applied to the wrong set would not be seen. Also the context hash,
   the crossbar and its arbitration, the record register, the valid/ready
   hand-off and its drop count, the latency arithmetic, reset, ``AGE_CTRL``
   and the tick counter. Send times are one bit, and a record is checked as
   the entry that it frees.
-- Neither model checks the widths of the counters.
+- No model checks the widths of the counters.

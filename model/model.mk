@@ -8,6 +8,8 @@ MODEL_CC ?= cc
 MODEL_RUNS := \
   link_replay:link_replay: \
   link_replay_errors:link_replay:MAX_ERRORS=4 \
+  link_outage:link_outage: \
+  link_outage_errors:link_outage:MAX_ERRORS=2,MAX_OUTAGES=1 \
   bank_pipe_sequence:bank_pipe: \
   bank_pipe_sequence_any_read:bank_pipe:RDW_OLD=false \
   bank_pipe_table:bank_pipe:SEQUENCE_RUN=false,AGEING=false \
