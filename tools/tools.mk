@@ -56,7 +56,8 @@ flow_hooks = $(FPC_ROOT)/flow/$(1)/config.mk $(FPC_ROOT)/flow/serdes_pins.tcl \
   $(filter-out %/partition_views.tcl,$(wildcard $(FPC_ROOT)/flow/$(1)/*.tcl)) \
   $(if $(filter fpc_top,$(1)),$(wildcard $(BUILD_DIR)/fpc_port/views/fpc_port*.lef $(BUILD_DIR)/fpc_port/views/fpc_port*.lib)) \
   $(FPC_ROOT)/tools/route_settings.tcl $(FPC_ROOT)/tools/repair_settings.tcl $(FPC_ROOT)/tools/extract_timing.tcl \
-  $(FPC_ROOT)/flow/scripts/macro_lef.py $(filter-out %/write_def.tcl %/save_image.tcl %/report_timing.tcl %/partition_views.tcl,$(wildcard $(FPC_ROOT)/flow/scripts/*.tcl))
+  $(FPC_ROOT)/flow/scripts/macro_lef.py $(filter-out %/write_def.tcl %/save_image.tcl %/report_timing.tcl %/partition_views.tcl \
+    $(wildcard $(FPC_ROOT)/flow/scripts/eco*.tcl),$(wildcard $(FPC_ROOT)/flow/scripts/*.tcl))
 
 define level_rules
 $(1)_FPC_DONT_USE_CELLS = $$(call flow_var,$(1),FPC_DONT_USE_CELLS)

@@ -23,9 +23,17 @@ source_file=$synth_netlist
 
 # A layout counts only if its floorplan finished on this very netlist, as the stage hashes
 # record, and a later database only if it is newer than the one before it.
+# FPC_LAYOUT_DB names the database outright (the release 1.3 ECO's, made from another netlist).
 synth_sha=$(sha256sum < "$synth_netlist" | cut -c1-64)
 previous=$FPC_RESULTS/2_floorplan.odb
-if [ -s "$FPC_LEVEL_BUILD/hash/floorplan.sha256" ] && [ -s "$previous" ] &&
+if [ -n "${FPC_LAYOUT_DB:-}" ]; then
+  if [ ! -s "$FPC_LAYOUT_DB" ]; then
+    echo "$top-eqcheck: FAIL, no database at $FPC_LAYOUT_DB"
+    exit 1
+  fi
+  stage=ECO
+  source_file=$FPC_LAYOUT_DB
+elif [ -s "$FPC_LEVEL_BUILD/hash/floorplan.sha256" ] && [ -s "$previous" ] &&
     grep -q "^$synth_sha " "$FPC_LEVEL_BUILD/hash/floorplan.inputs"; then
   for candidate in 3_place:placed 4_cts:clock-tree 5_route:routed; do
     database=$FPC_RESULTS/${candidate%%:*}.odb
