@@ -12,6 +12,9 @@ all: ci
 
 include $(FPC_ROOT)/tools/tools.mk
 include $(FPC_ROOT)/tools/equivalence.mk
+include $(FPC_ROOT)/tools/eco.mk
+include $(FPC_ROOT)/tools/eco_stage.mk
+include $(FPC_ROOT)/tools/eco_top.mk
 -include $(FPC_ROOT)/model/model.mk
 -include $(FPC_ROOT)/flow/fpc_top/top.mk
 include $(FPC_ROOT)/scripts/checks.mk
@@ -20,33 +23,48 @@ include $(FPC_ROOT)/scripts/targets.mk
 include $(FPC_ROOT)/scripts/hold_spread.mk
 include $(FPC_ROOT)/tests/cases/gates.mk
 include $(FPC_ROOT)/scripts/sram_gates.mk
+include $(FPC_ROOT)/scripts/eco_checks.mk
 
 # CI
-# The landing checks: lock, design, bench, coverage and mutants at both levels,
-# the flow at full size through detailed routing, the early sign-off on each
-# placed level, the floorplan and scan targets, the routed levels, the
-# equivalence proofs, our own proofs and the four-state runs of the SRAM clock
-# gates. The function checks run beside the layout, since the
-# top's mutants alone take about 40 minutes on four jobs.
+# The landing checks: lock, design and bench of the frozen release 1.2 configurations; lock,
+# design, bench, coverage and mutants of the release 1.3 ECO configurations on the patched
+# sources; the flow at full size through detailed routing, the early sign-off on each placed
+# level, the floorplan and scan targets, the routed levels, the equivalence proofs, our own
+# proofs and the four-state runs of the SRAM clock gates; then the ECO stage on the routed
+# partition, the equivalence of its netlist with the patched RTL and its committed views. The
+# function checks run beside the layout, since the top's mutants alone take about 40 minutes on
+# four jobs. Coverage and mutants run on the ECO configurations only, whose RTL and bench differ
+# from the frozen ones only in the outage rule.
+CI_FROZEN_CHECKS ?= lock,design,bench
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-# Both levels' function checks start at once; the top's mutants are the longest of all.
+# The ECO top's mutants are the longest of all, so they start first. The frozen benches and then
+# the ECO partition's checks share the other jobs.
 CI_FUNCTION_JOBS_fpc_port ?= 3
-CI_FUNCTION_JOBS_fpc_top ?= 7
+CI_FUNCTION_JOBS_fpc_top ?= 3
+CI_FUNCTION_JOBS_fpc_port_eco ?= 3
+CI_FUNCTION_JOBS_fpc_top_eco ?= 7
 # The early sign-off of a level starts as soon as it is placed, beside the rest of the flow.
 CI_LAYOUT_JOBS ?= 3
 
 ci: lock
 	@mkdir -p $(BUILD_DIR)
-	@rm -f $(BUILD_DIR)/ci_function.rc
-	( $(MAKE) --no-print-directory -j 2 function FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
-	    FUNCTION_JOBS_fpc_port=$(CI_FUNCTION_JOBS_fpc_port) FUNCTION_JOBS_fpc_top=$(CI_FUNCTION_JOBS_fpc_top) \
-	    > $(BUILD_DIR)/ci_function.log 2>&1; \
-	  echo $$? > $(BUILD_DIR)/ci_function.rc ) & \
+	@rm -f $(BUILD_DIR)/ci_function.rc $(BUILD_DIR)/ci_eco_top.rc
+	$(MAKE) --no-print-directory eco-sources
+	( $(MAKE) --no-print-directory function-fpc_top_eco FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
+	    FUNCTION_JOBS_fpc_top_eco=$(CI_FUNCTION_JOBS_fpc_top_eco) > $(BUILD_DIR)/ci_eco_top.log 2>&1; \
+	  echo $$? > $(BUILD_DIR)/ci_eco_top.rc ) & \
+	( status=0; \
+	  $(MAKE) --no-print-directory function FUNCTION_CHECKS=$(CI_FROZEN_CHECKS) \
+	    FUNCTION_JOBS_fpc_port=$(CI_FUNCTION_JOBS_fpc_port) FUNCTION_JOBS_fpc_top=$(CI_FUNCTION_JOBS_fpc_top) || status=1; \
+	  $(MAKE) --no-print-directory function-fpc_port_eco FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) \
+	    FUNCTION_JOBS_fpc_port_eco=$(CI_FUNCTION_JOBS_fpc_port_eco) || status=1; \
+	  echo $$status > $(BUILD_DIR)/ci_function.rc ) > $(BUILD_DIR)/ci_function.log 2>&1 & \
 	$(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) layout-checks; status=$$?; wait; \
-	cat $(BUILD_DIR)/ci_function.log; \
-	test $$status -eq 0 && test "$$(cat $(BUILD_DIR)/ci_function.rc)" = 0
+	cat $(BUILD_DIR)/ci_function.log $(BUILD_DIR)/ci_eco_top.log; \
+	test $$status -eq 0 && test "$$(cat $(BUILD_DIR)/ci_function.rc)" = 0 && test "$$(cat $(BUILD_DIR)/ci_eco_top.rc)" = 0
 
-layout-checks: flow early floorplan-check route-check equivalence proofs gates-fourstate handoff-rebuilt
+layout-checks: flow early floorplan-check route-check equivalence proofs gates-fourstate handoff-rebuilt \
+  eco eco-frozen fpc_port_eco-equivalence eco-handoff-rebuilt
 
 # PROOFS of the project's own: the flit buffer's write queue (top mutant 25), and the SRAM
 # gate enables (tests/cases/gates.mk)
@@ -148,17 +166,54 @@ signoff:
 	echo "sign-off runs: fpc_port exit $$(cat $(BUILD_DIR)/signoff/fpc_port.rc), fpc_top exit $$(cat $(BUILD_DIR)/signoff/fpc_top.rc); project checks exit $$status"; \
 	test "$$(cat $(BUILD_DIR)/signoff/fpc_port.rc)" = 0 && test "$$(cat $(BUILD_DIR)/signoff/fpc_top.rc)" = 0 && test $$status = 0
 
+# RELEASE 1.3 ECO
+# The ECO stage on release 1.2's routed partition, the top's GDS merged again with it, and both
+# ECO sign-off runs. The top's run comes after the partition's, since its levels check reads it.
+.PHONY: eco signoff-eco signoff-fpc_port_eco signoff-fpc_top_eco eco-handoff-rebuilt
+eco: fpc_port_eco-final-def fpc_port_eco-views fpc_top_eco
+
+signoff-fpc_port_eco: fpc_port_eco-final-def fpc_port_eco-views
+	@mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/fpc_port_eco.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/fpc_port_eco; \
+	  echo $$? > $(BUILD_DIR)/signoff/fpc_port_eco.rc
+
+signoff-fpc_top_eco: fpc_top_eco
+	$(SIGNOFF) run signoff/fpc_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/fpc_top_eco; \
+	  echo $$? > $(BUILD_DIR)/signoff/fpc_top_eco.rc
+
+signoff-eco:
+	@mkdir -p $(BUILD_DIR)/signoff
+	@rm -f $(BUILD_DIR)/signoff/fpc_port_eco.rc $(BUILD_DIR)/signoff/fpc_top_eco.rc
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory -j 2 eco eco-frozen power-sources
+	$(MAKE) --no-print-directory signoff-fpc_port_eco
+	$(MAKE) --no-print-directory signoff-fpc_top_eco
+	@echo "ECO sign-off runs: fpc_port_eco exit $$(cat $(BUILD_DIR)/signoff/fpc_port_eco.rc), fpc_top_eco exit $$(cat $(BUILD_DIR)/signoff/fpc_top_eco.rc)"
+	test "$$(cat $(BUILD_DIR)/signoff/fpc_port_eco.rc)" = 0 && test "$$(cat $(BUILD_DIR)/signoff/fpc_top_eco.rc)" = 0
+
+# The committed ECO partition views equal the ones that the ECO stage writes now.
+eco-handoff-rebuilt: fpc_port_eco-views
+	@mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/fpc_port_eco.toml --only rebuilt -v --out $(BUILD_DIR)/signoff/eco_handoff_rebuilt
+
 # RELEASE
-# The sign-off runs with the release bars, under which nothing may stand open, then the
-# hand-off views and the reports that integration reads, all from the same build. A release
-# run compares its figures with runs/signoff.csv and may not write it.
+# Release 1.3: the frozen levels rebuilt and their locked benches run, the protocol models, the
+# ECO stage and both ECO sign-off runs with the release bars, under which nothing may stand
+# open, the project's checks on the ECO design, then the hand-off views and the reports that
+# integration reads, all from the same build. A release run compares its figures with
+# runs/signoff.csv and may not write it. Release 1.2 builds from its own commit.
 RELEASE_REPORTS ?= handoff handoff-timing timing-report clock-reports muxswitch
 
 .PHONY: release
 release:
 	status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory $(RELEASE_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory -j 2 flow fpc_port-views fpc_top-final-def || status=1; \
+	$(MAKE) --no-print-directory eco-sources || status=1; \
+	$(MAKE) --no-print-directory -j 2 function FUNCTION_CHECKS=lock,design,bench || status=1; \
+	$(MAKE) --no-print-directory model MODEL_BUILD=$(BUILD_DIR)/model || status=1; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-reports || status=1; \
 	echo "release: exit $$status"; \
 	test $$status = 0
 

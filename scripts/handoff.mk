@@ -25,7 +25,12 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-check handoff-rebuilt
 
-handoff-copies: fpc_port-final-def fpc_port-views fpc_top-final-def
+# The layouts come from the flow's targets. A run on another build's layouts (the release 1.3
+# ECO view) empties HANDOFF_LAYOUT and HANDOFF_VIEWS, so that no flow stage runs there.
+HANDOFF_LAYOUT ?= fpc_port-final-def fpc_port-views fpc_top-final-def
+HANDOFF_VIEWS ?= fpc_port-views
+
+handoff-copies: $(HANDOFF_LAYOUT)
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc scan)
 	cp $(call flow_results,fpc_top)/6_final.gds $(HANDOFF_DIR)/gds/fpc_top.gds
 	cp $(call flow_results,fpc_port)/6_final.gds $(HANDOFF_DIR)/gds/fpc_port.gds
@@ -40,9 +45,11 @@ handoff-check: handoff-copies $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SPEF) $(HAND
 	$(PYTHON) $(FPC_ROOT)/scripts/check_handoff.py --self-test
 	$(PYTHON) $(FPC_ROOT)/scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_FILES)
 
-handoff-rebuilt: fpc_port-views
+HANDOFF_CONFIG ?= signoff/fpc_port.toml
+
+handoff-rebuilt: $(HANDOFF_VIEWS)
 	@mkdir -p $(BUILD_DIR)/signoff
-	$(SIGNOFF) run signoff/fpc_port.toml --only rebuilt -v --out $(BUILD_DIR)/signoff/handoff_rebuilt
+	$(SIGNOFF) run $(HANDOFF_CONFIG) --only rebuilt -v --out $(BUILD_DIR)/signoff/handoff_rebuilt
 
 # SESSIONS IN OPENROAD
 # The SPEF and SDC are written by OpenROAD, the timer and extractor that sign-off runs, from
@@ -58,7 +65,7 @@ handoff_lefs = $(if $(filter fpc_port,$(1)),$(CHECK_LEFS_fpc_port),$(CHECK_LEFS_
 # SPEF: the kit has one set of extraction rules, so one extraction of a level is written under
 # the name of each corner.
 define handoff_spef_rule
-$(HANDOFF_DIR)/spef/$(1)_SS.spef: $(1)-final-def $(if $(filter fpc_top,$(1)),fpc_port-views) handoff-always
+$(HANDOFF_DIR)/spef/$(1)_SS.spef: $(filter $(1)-final-def $(if $(filter fpc_top,$(1)),fpc_port-views),$(HANDOFF_LAYOUT)) handoff-always
 	@mkdir -p $$(@D)
 	@rm -f $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(1)_$(corner).spef)
 	FPC_LIBS='$$(call check_libs,$(1),SS,slow)' FPC_LEFS='$$(call handoff_lefs,$(1))' FPC_DEF=$(BUILD_DIR)/$(1)/final.def FPC_SPEF=$$@ \
