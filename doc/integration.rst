@@ -757,6 +757,24 @@ each partition and 24 at the top, is driven by a clock gate inside its wrapper:
   or more. Only the IR figures of release 1.2 hold for integration; those of the first step
   were charged below the assumption.
 
+Release 1.3: outage at the tap
+------------------------------
+
+Release 1.3 changes the SerDes interface of every port in one respect. The PCS may hold
+``sd<p>_vld`` at 0 in normal operation only for its own rate matching, in runs of at most 4
+receive cycles. A run of 8 receive cycles or more, while the port is enabled and synchronised,
+is an outage: the port counts one gap in ``LTP_GAP``, marks its open packets damaged and
+recovers as FPC interface, Outage at the tap, describes. A PCS that idles longer in normal
+operation would count false outages and lose the LTP in progress each time, so the chip's
+SerDes must be configured to send LTPs back to back with idle flits, as the link does. A
+relock, a link retrain and a rate switch while the port is enabled end in an outage.
+
+No port, pin, register address, clock, reset length or SRAM changes. The partition is release
+1.2's routed layout with a functional ECO in its receive domain, so its pins, outline,
+placement and clock tree are unchanged, and the top's layout is release 1.2's. The hand-off
+renews the partition's GDS, abstract, Liberty views and netlist, the top's GDS with the ECO
+partition merged in, and the timing files built from them.
+
 Known weaknesses and open items
 -------------------------------
 

@@ -344,7 +344,9 @@ link's sender keeps at most 65 outstanding. It is dropped and counted in
 ``LTP_REPLAY``. The first good LTP with any other number, the expected one
 included, is released and sets the expected number. No further gap is counted
 for that outage, and a new outage during the wait is counted as one more.
-Bad LTPs are dropped and counted as usual.
+An outage while the port waits to resynchronise after 64 LTPs ahead ends that
+wait, and the outage's gap is the only one counted for both. Bad LTPs are
+dropped and counted as usual.
 
 An outage of ``L`` LTPs counts every LTP that the link sent while the port did
 not see it whole, including the one cut at each end. With no other fault, its
