@@ -41,9 +41,20 @@ eco-checks: eco-view
 	$(ECO_VIEW_MAKE) area-targets || status=1; \
 	$(ECO_VIEW_MAKE) sram-gates-self-test || status=1; \
 	$(ECO_VIEW_MAKE) sram-gates || status=1; \
+	$(MAKE) --no-print-directory outage-table || status=1; \
 	echo "ECO checks: exit $$status"; \
 	test $$status = 0
 
 # The hand-off and the reports that integration reads, from the ECO view
 eco-reports: eco-view
 	$(ECO_VIEW_MAKE) $(RELEASE_REPORTS)
+
+# OUTAGE OUTCOMES of the ECO partition's bench at both rates, from its sign-off run, into the
+# committed table; an outcome outside the rule fails.
+OUTAGE_RUN_NAME ?= the sign-off run fpc_port_eco of commit $(shell git -C $(FPC_ROOT) rev-parse --short HEAD)
+
+.PHONY: outage-table
+outage-table:
+	$(PYTHON) $(FPC_ROOT)/scripts/outage_table.py --self-test
+	$(PYTHON) $(FPC_ROOT)/scripts/outage_table.py --bench $(BUILD_DIR)/signoff/fpc_port_eco/bench \
+	  --run '$(OUTAGE_RUN_NAME)' --output $(FPC_ROOT)/runs/outage_outcomes.rst
