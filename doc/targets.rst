@@ -9,12 +9,22 @@ Continuous integration
 ----------------------
 
 CI runs ``.ci/run``, which checks that the machine's tools are present and runs ``make ci``.
-That target runs ``signoff`` with its lock, design, bench, coverage and mutants checks at both
-levels, in the background, while the flow takes both levels at full size through detailed
-routing and GDS. Each level's early sign-off starts once it is placed. Then follow the
-floorplan and scan target check, the routed-level check (router violations and flow slack
-against ``signoff/pending``), the equivalence proof of each level's last netlist, the flit
-buffer proof and sign-off's rebuilt check of the committed partition views.
+That target first applies the release 1.3 patches in ``eco/`` to a copy of ``rtl/`` and ``tb/``
+under the build folder. It then runs ``signoff`` in the background: lock, design and bench of
+the frozen configurations ``fpc_port`` and ``fpc_top`` (release 1.2's RTL and the locked
+bench), and lock, design, bench, coverage and mutants of the ECO configurations
+``fpc_port_eco`` and ``fpc_top_eco`` on the patched copy. Meanwhile the flow takes both levels at
+full size through detailed routing and GDS. Each level's early sign-off starts once it is
+placed. Then follow the floorplan and scan target check, the routed-level check (router
+violations and flow slack against ``signoff/pending``), the equivalence proof of each level's
+last netlist, the project's proofs and sign-off's rebuilt check of the committed partition
+views. The ECO stage runs on the routed partition, the top's GDS is merged again with it, the
+committed ``[frozen]`` table and ECO views are held to what the stage gives, and the ECO's final
+netlist is proved equal to the patched RTL.
+
+Coverage and mutants run on the ECO configurations only, since their RTL and bench differ from
+the frozen ones only in the outage rule. The frozen configurations' bench keeps the locked
+bench running on the frozen RTL.
 
 The scan part of the floorplan check reads the routed database, since the chains are stitched
 again after the tree. CI took 37 minutes in a clean clone of ``5659b18``, at low priority
@@ -30,14 +40,32 @@ Targets
    * - Target
      - Purpose
    * - ``make signoff``
-     - Every level from a clean checkout to GDS, both whole ``signoff`` runs with ``--record``,
-       the project's own checks, the 1.1 targets and the SRAM gate targets of release 1.2 (102
-       minutes in the record run of 1.1)
+     - Release 1.2: every level from a clean checkout to GDS, both whole ``signoff`` runs with
+       ``--record``, the project's own checks, the 1.1 targets and the SRAM gate targets of
+       release 1.2 (102 minutes in the record run of 1.1)
+   * - ``make signoff-eco``
+     - Release 1.3: the ECO stage, the top's GDS merged again, and both ECO sign-off runs
+       (``fpc_port_eco``, then ``fpc_top_eco``) with ``--record``
    * - ``make release``
-     - The same with ``signoff run --release`` (which compares with ``runs/signoff.csv`` and
-       writes nothing to it), then ``make handoff``, ``make handoff-timing``, the timing and
-       clock-tree tables and the mux switch run (142 minutes in the release run of 1.2, 79 of
-       them up to the hand-off)
+     - Release 1.3: the frozen levels rebuilt and their locked benches run, ``make model``,
+       ``make signoff-eco`` with ``signoff run --release`` (which compares with
+       ``runs/signoff.csv`` and writes nothing to it), ``make eco-checks``, then the hand-off,
+       its timing, the timing and clock-tree tables and the mux switch run from the ECO design
+       (``make eco-reports``). Release 1.2's ``make release`` runs from its own commit
+   * - ``make eco``
+     - The ECO stage on the routed partition (``fpc_port_eco``, with its final DEF and views)
+       and the top's GDS merged again with it (``fpc_top_eco``)
+   * - ``make eco-checks``
+     - The project's checks on the ECO design, through a build folder of links
+       (``build/eco_view``): scan shift, clock trees and measures of both levels, flat timing,
+       the ECO netlist's equivalence with the patched RTL, the proofs, the four-state runs on
+       the patched RTL, the 1.1 and 1.2 targets and the outage outcome table
+   * - ``make eco-frozen``
+     - Writes the ECO sign-off's ``[frozen]`` table from the stage's report and fails if it
+       differs from ``signoff/fpc_port_eco_frozen.toml``
+   * - ``make outage-table``
+     - The outage cases of the ECO partition's bench at both rates, from its sign-off run,
+       into ``runs/outage_outcomes.rst``; fails on an outcome outside the rule
    * - ``make area-targets``
      - Cells added by the flow, own placed cells, hold buffers, chain balance and length, and
        the SLVT share, against release 1.1's targets
@@ -79,7 +107,8 @@ Targets
    * - ``make power-sources``
      - Rewrites the top's bump feed points from its routed DEF and fails if they changed
    * - ``make model``
-     - Murphi models of the link replay rule and the bank pipeline (needs rumur, outside CI)
+     - Murphi models of the link replay rule, the outage rule of release 1.3 and the bank
+       pipeline (needs rumur, outside CI)
    * - ``make fpc_port-finish``, ``make fpc_top-route``
      - The layout flow of a level up to a stage
 
@@ -95,7 +124,10 @@ Repository
      - SystemVerilog RTL: ``fpc_pkg.sv``, ``common/`` (wrappers, synchronisers, clock gates),
        ``macros/`` (SRAM models), ``port/``, ``top/``
    * - ``tb/``
-     - Testbenches and reference models of both levels, and the queue model
+     - Testbenches and reference models of both levels, and the queue model, as locked
+   * - ``eco/``
+     - Release 1.3 patches of the RTL and the testbench, applied to a copy under the build
+       folder
    * - ``constraints/``
      - SDC by level and mode
    * - ``flow/``
@@ -111,7 +143,8 @@ Repository
    * - ``model/``
      - Protocol models
    * - ``views/``
-     - The partition's LEF and Liberty at three corners, generated and held to a rebuild
+     - The partition's LEF and Liberty at three corners, generated and held to a rebuild, and
+       in ``views/eco/`` those of the release 1.3 ECO partition
    * - ``doc/``
      - Specification, interface, design review, constraints, integration notes, releases and
        other notes
