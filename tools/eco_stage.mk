@@ -83,3 +83,11 @@ eco-frozen: fpc_port_eco
 	$(PYTHON) $(FPC_ROOT)/scripts/eco_frozen.py --self-test
 	$(PYTHON) $(FPC_ROOT)/scripts/eco_frozen.py $(ECO_PORT_WORK)/eco_layout.txt $(ECO_PORT_WORK)/frozen.toml
 	diff $(FPC_ROOT)/signoff/fpc_port_eco_frozen.toml $(ECO_PORT_WORK)/frozen.toml
+
+# PICTURE of the routed ECO partition, drawn by OpenROAD from its DEF
+.PHONY: fpc_port_eco-image
+fpc_port_eco-image: fpc_port_eco-final-def
+	$(call hashed_stage,fpc_port_eco,final_image,$(ECO_PORT_HOME)/final.def $(FPC_ROOT)/flow/scripts/save_image.tcl,\
+	  FPC_DEF=$(ECO_PORT_HOME)/final.def FPC_IMAGE=$(ECO_PORT_HOME)/final.png \
+	  FPC_LEFS='$(call flow_var,fpc_port,TECH_LEF) $(call flow_var,fpc_port,SC_LEF) $(call flow_var,fpc_port,ADDITIONAL_LEFS)' \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FPC_ROOT)/flow/scripts/save_image.tcl)
