@@ -1,8 +1,9 @@
 # RELEASE 1.3 ECO STAGE
 # On release 1.2's routed partition (ECO_START_DIR): the routed netlist is written, the
 # functional patch is found against the patched synthesis (scripts/eco_patch.py), and the
-# router's session (flow/scripts/eco_layout.tcl) applies it, places and routes the new cells and
-# repairs their setup, each step saved. The stock flow's finish then fills, reports and writes
+# router's session (flow/scripts/eco.tcl with eco_patch, eco_place, eco_route and eco_repair)
+# applies it, places the new cells in fill, routes the touched nets and repairs their setup on
+# new cells alone, each step saved. The stock flow's finish then fills, reports and writes
 # the GDS in the ECO's own work folder, and the views follow as for the frozen partition.
 ECO_START_DIR ?= $(BUILD_DIR)/fpc_port
 ECO_START_RESULTS = $(ECO_START_DIR)/results/asap7/fpc_port/base
@@ -11,6 +12,8 @@ ECO_PORT_RESULTS = $(ECO_PORT_HOME)/results/asap7/fpc_port/base
 ECO_PORT_WORK = $(ECO_PORT_HOME)/eco
 ECO_SETUP_MARGIN ?= 30
 eco_flow = $(call flow_base,fpc_port) WORK_HOME=$(ECO_PORT_HOME)
+ECO_SCRIPTS = $(addprefix $(FPC_ROOT)/flow/scripts/,eco.tcl eco_patch.tcl eco_place.tcl eco_route.tcl \
+  eco_repair.tcl eco_netlist.tcl)
 
 eco_stage_command = rm -rf $(ECO_PORT_HOME)/results $(ECO_PORT_HOME)/logs $(ECO_PORT_HOME)/reports \
     $(ECO_PORT_HOME)/objects $(ECO_PORT_WORK) $(ECO_PORT_HOME)/macros && \
@@ -24,7 +27,7 @@ eco_stage_command = rm -rf $(ECO_PORT_HOME)/results $(ECO_PORT_HOME)/logs $(ECO_
   $(PYTHON) $(FPC_ROOT)/scripts/eco_patch.py --new $(ECO_PORT_SYNTH)/fpc_port.v --old $(ECO_PORT_WORK)/routed.v \
     --lib $(call eqcheck_libs,fpc_port) --tcl $(ECO_PORT_WORK)/eco_edits.tcl --report $(ECO_PORT_WORK)/eco_patch.txt \
     > $(ECO_PORT_WORK)/eco_patch.log 2>&1 && \
-  $(eco_flow) run RUN_SCRIPT=$(FPC_ROOT)/flow/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
+  $(eco_flow) run RUN_SCRIPT=$(FPC_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_layout \
     FPC_ECO_EDITS=$(ECO_PORT_WORK)/eco_edits.tcl FPC_ECO_REPORT=$(ECO_PORT_WORK)/eco_layout.txt \
     FPC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) > $(ECO_PORT_WORK)/eco_layout.log 2>&1 && \
   grep -q 'setup repair' $(ECO_PORT_WORK)/eco_layout.txt && \
@@ -37,7 +40,7 @@ fpc_port_eco: fpc_port-route fpc_port_eco-synth
 	@mkdir -p $(ECO_PORT_HOME)
 	$(call hashed_stage,fpc_port_eco,stage,$(ECO_START_RESULTS)/5_route.odb $(ECO_START_RESULTS)/5_route.sdc \
 	  $(ECO_START_RESULTS)/scan_chains.txt $(ECO_PORT_SYNTH)/fpc_port.v $(FPC_ROOT)/scripts/eco_patch.py \
-	  $(FPC_ROOT)/flow/scripts/eco_layout.tcl $(FPC_ROOT)/flow/scripts/eco_netlist.tcl $(call flow_hooks,fpc_port),\
+	  $(ECO_SCRIPTS) $(call flow_hooks,fpc_port),\
 	  $(eco_stage_command))
 
 fpc_port_eco-final-def: fpc_port_eco
