@@ -853,6 +853,14 @@ def clock_source(design, instance):
     raise SystemExit(f"eco_patch: the clock of {instance} has no source within 64 cells")
 
 
+# Input pins of a patch cell, by its name in the edits; a changed register's D is one too
+def input_pins(cells, netlist, cell_names, name):
+    for instance, cell_name in cell_names.items():
+        if cell_name == name:
+            return cells[netlist.cells[instance][0]].inputs
+    return {"D"}
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -869,6 +877,9 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="input ports held at a constant")
     parser.add_argument("--unpaired-outputs", nargs="*", default=["scan_out*"],
                         help="outputs that scan stitching drives in the routed netlist alone")
+    parser.add_argument("--buffer-loads", type=int, default=6,
+                        help="new loads on one routed net from which they get a buffer of their own")
+    parser.add_argument("--buffer", default="BUFx4f_ASAP7_75t_R")
     parser.add_argument("--z3", default="z3")
     parser.add_argument("--timeout-ms", type=int, default=60000)
     arguments = parser.parse_args()
@@ -983,18 +994,42 @@ def main():
             lines.append(f"eco_net {tcl_word(net_names[net])}")
         return net_names[net]
 
-    lines.append("# NETS AND PINS")
+    # Pins of the new cells and the changed register inputs, each on the net that it reads or
+    # drives in the routed database
+    pins_on = []
     for instance, name in cell_names.items():
         master, pins = new_netlist.cells[instance]
         cell = cells[master]
         for pin, net in sorted(pins.items()):
             if pin in cell.clocks:
                 continue
-            net = new_netlist.resolve(net)
-            lines.append(f"eco_connect {tcl_word(name)} {pin} {tcl_word(net_for(net))}")
-    lines.append("# REGISTER INPUTS that change")
+            pins_on.append(("connect", name, pin, net_for(new_netlist.resolve(net))))
     for instance in changed_registers:
-        lines.append(f"eco_reconnect {tcl_word(instance)} D {tcl_word(net_for(new.register_input(instance)))}")
+        pins_on.append(("reconnect", instance, "D", net_for(new.register_input(instance))))
+
+    # A routed net that the patch loads with many pins (a reset, say) gets a buffer for them, so
+    # that its own loads keep their timing.
+    routed_loads = collections.Counter(net for kind, name, pin, net in pins_on
+                                       if not net.startswith("eco_") and pin in input_pins(cells, new_netlist,
+                                                                                             cell_names, name))
+    buffers = {}
+    for net, count in sorted(routed_loads.items()):
+        if count >= arguments.buffer_loads:
+            number = len(buffers) + 1
+            buffers[net] = (f"eco_buf_{number}", f"eco_buf_net_{number}")
+            lines.append(f"eco_cell {tcl_word(buffers[net][0])} {arguments.buffer}")
+            lines.append(f"eco_net {tcl_word(buffers[net][1])}")
+            lines.append(f"eco_connect {tcl_word(buffers[net][0])} A {tcl_word(net)}")
+            lines.append(f"eco_connect {tcl_word(buffers[net][0])} Y {tcl_word(buffers[net][1])}")
+
+    lines.append("# NETS AND PINS")
+    for kind, name, pin, net in pins_on:
+        if net in buffers and pin in input_pins(cells, new_netlist, cell_names, name):
+            net = buffers[net][1]
+        if kind == "connect":
+            lines.append(f"eco_connect {tcl_word(name)} {pin} {tcl_word(net)}")
+        else:
+            lines.append(f"eco_reconnect {tcl_word(name)} {pin} {tcl_word(net)}")
 
     Path(arguments.tcl).write_text("\n".join(lines) + "\n")
 
@@ -1007,7 +1042,8 @@ def main():
                      f"{len(changed_registers) - seen_changed} by proof), new registers {len(new_registers)}, "
                      f"routed points without a counterpart {len(dropped)}\n")
         report.write(f"cells from the new netlist {len(set(cone_cells))}, inverters for complements {len(inverters)}, "
-                     f"new nets {len(net_names) + len(inverters)}\n")
+                     f"buffers for routed nets with {arguments.buffer_loads} new loads or more {len(buffers)}, "
+                     f"new nets {len(net_names) + len(inverters) + len(buffers)}\n")
         report.write(f"matches proved by z3 {len(pairs)} (rounds {rounds}, z3 runs {proof.calls}, "
                      f"counterexamples {len(proof.found)}, undecided {len(banned)}, "
                      f"checks and seconds of each run {proof.seconds}); "
@@ -1023,7 +1059,8 @@ def main():
         for pair in sorted(banned):
             report.write(f"undecided {pair[0]} {'!' if pair[2] else '='} {pair[1]}\n")
     print(f"eco_patch: {len(changed_registers)} changed and {len(new_registers)} new registers, "
-          f"{len(set(cone_cells))} cells and {len(inverters)} inverters added, {len(pairs)} matches proved, "
+          f"{len(set(cone_cells))} cells, {len(inverters)} inverters and {len(buffers)} buffers added, "
+          f"{len(pairs)} matches proved, "
           f"{len(kept)} registers proved unchanged")
 
 
