@@ -978,15 +978,16 @@
      protected function void frame_error();
 --- a/tb/fpc_top_tb.sv
 +++ b/tb/fpc_top_tb.sv
-@@ -190,6 +190,7 @@
+@@ -190,6 +190,8 @@
    bit        isolated_send;                 // events released now are lone packets on an idle crossbar
    int        exact_latency = -1;            // stamp minus the core count at the LTP end, once measured
    bit        corrupt_next [PORTS];          // the next LTP goes out with a bad CRC-14
 +  int        blank_pairs [PORTS];           // pairs that the link sends and the tap does not see
++  int        blank_from_boundary [PORTS];   // the same, counted from the next LTP's first pair
    bit        rx_stop [PORTS];
    bit        core_stop;                     // holds core_clk low while scan_clk runs the design
    bit        feed_banks = 1'b1;
-@@ -462,6 +463,9 @@
+@@ -462,6 +464,9 @@
    bit           generate_on [PORTS];
  
    // EVENTS TO THE BANK MODEL
@@ -996,7 +997,7 @@
    function automatic void release_events(int port);
      while (port_model[port].events.size() != 0) begin
        bank_event_t bank_event;
-@@ -480,6 +484,7 @@
+@@ -480,6 +485,7 @@
        if (!feed_banks) continue;
        banks.take(bank_event);
        opcode = event_opcode(bank_event.data);
@@ -1004,7 +1005,18 @@
        if (auto_ack && !opcode[3]) begin
          pending_ack_t ack;
          ack.context_id = event_context(bank_event.data);
-@@ -518,27 +523,25 @@
+@@ -509,6 +515,10 @@
+         else @(posedge rx_hi[p]);
+         #(DRIVE_NS);
+         if (pair == 0) begin
++          if (blank_from_boundary[p] != 0) begin
++            blank_pairs[p] = blank_from_boundary[p];
++            blank_from_boundary[p] = 0;
++          end
+           active = link_mode[p] != 0;
+           if (active) begin
+             ltp.flits = scheduler[p].next_ltp_flits();
+@@ -518,27 +528,25 @@
              ltp_seq[p]++;
            end
          end
@@ -1041,7 +1053,7 @@
        end
      end
  
-@@ -680,6 +683,7 @@
+@@ -680,6 +688,7 @@
        return;
      end
      records_seen[b]++;
@@ -1049,12 +1061,35 @@
      if (measure_latency) begin
        longint latency = valid_since[b] - TIME_OFFSET_MIN - ack_time;
        if (latency > latency_max) latency_max = latency;
-@@ -907,6 +911,48 @@
+@@ -907,6 +916,71 @@
  
      bank_hazards();
      check_all_banks();
 +
 +    outage_at_one_port();
++    whole_turn_outages();
++  endtask
++
++  // An outage of exactly 256 LTPs on LTP boundaries at every port at once, with the links idle.
++  // The first LTP after it carries the expected number, so each port releases it at once and
++  // counts one gap and no replay.
++  task automatic whole_turn_outages();
++    int words [7] = '{LTP_GOOD, LTP_CRC_ERR, LTP_REPLAY, LTP_GAP, PKT_GOOD, PKT_FRAME_ERR, EV_SENT};
++    bit [31:0] gaps_before [PORTS];
++    bit [31:0] gaps_after;
++
++    wait_quiet();
++    for (int p = 0; p < PORTS; p++) apb_read(port_address(p, LTP_GAP), gaps_before[p]);
++    for (int p = 0; p < PORTS; p++) blank_from_boundary[p] = 256 * 8;
++    while (blank_from_boundary.sum() != 0 || blank_pairs.sum() != 0) core_cycles(8);
++    wait_quiet();
++    for (int p = 0; p < PORTS; p++) begin
++      apb_read(port_address(p, LTP_GAP), gaps_after);
++      if (gaps_after != gaps_before[p] + 1)
++        fail($sformatf("port %0d counted %0d gaps for an outage of 256 LTPs", p, gaps_after - gaps_before[p]));
++      foreach (words[i]) check_port_word(p, words[i]);
++    end
++    $display("outage of 256 LTPs at every port: one gap each");
 +  endtask
 +
 +  // An outage of about six LTPs at port 2 in mid-traffic, while every port sends messages and
