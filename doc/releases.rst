@@ -9,11 +9,141 @@ every SRAM clock on its access (FPC specification, Release 1.2). It is commit ``
 its release run built and signed off; the commits after it add that run's record, tables and
 pictures and the documents that declare it (run record Release 1.2, ``runs/release_1.2.rst``).
 
+Release 1.3 counts an outage of ``sd_vld`` at the tap (FPC specification, Release 1.3), as a
+functional ECO on release 1.2's routed partition. It is not yet declared: its ECO sign-off runs
+have passed, and its release run is still to come (below). Release 1.2 is the current release.
+
 Releases 1.0 and 1.1 were signed off under the limits committed with them, and their commits
 still build with ``make release``. A sign-off of either against today's limits reads the raised
 macro power of release 1.2, which their ungated SRAMs do not need: under it their static drop
 would be charged well above the assumption, and ``make sram-gates`` fails on them for want of
 gates, as it must.
+
+Release 1.3, in progress
+------------------------
+
+Release 1.3 changes only the receive domain of ``fpc_port``. After 8 receive cycles with
+``sd_vld`` at 0 the port counts one gap, marks its open packets damaged, drops the LTP in
+progress, frames from the next pair and releases the first good LTP that is not up to 65
+behind (FPC interface, Outage at the tap). The SerDes interface now bounds normal runs of
+``sd_vld`` at 0 to 4 cycles. No port, register address, clock, reset length or SRAM changes.
+
+The RTL and bench changes are patches in ``eco/``, applied to a copy under the build folder, so
+``rtl/`` and ``tb/`` stay release 1.2's and the lock holds. ``make release`` now builds release
+1.2's layouts and then the ECO. Release 1.2's own ``make release`` runs from ``5b2e25e``.
+
+We built the ECO in four steps, each a script under ``make fpc_port_eco``:
+
+- The routed netlist is written from release 1.2's ``5_route.odb``, and the patched RTL is
+  synthesised as the frozen flow does it.
+- ``scripts/eco_patch.py`` reads both netlists with the cells' Liberty functions, simulates them
+  with random values on the ports and on the registers (matched by name), and finds the 44
+  registers whose next state changed and the 6 new ones. Each changed cone is copied from the
+  patched netlist down to nets that equal, or complement, a net of the routed netlist. Every such
+  match is proved with Z3, and so is every register of ``u_ltp`` that looks unchanged, since
+  random values never make a good CRC.
+- ``flow/scripts/eco.tcl`` applies the patch in one session of the router. The new cells go
+  in, and the cells of the replaced cones that lose their last load go out. A routed net that
+  gains six or more new loads gets a buffer of its own for them, so that its own loads keep
+  their timing. Each new register takes the clock leaf and scan enable of the nearest register
+  with the same clock root and no clock gate on its path, and joins that register's chain just
+  after it. Each new cell is pulled to the drivers and loads of its nets and takes the nearest
+  sites that hold only fill, so that no start cell moves; only that fill is removed, and the
+  rest of each opening is filled again. Only the nets whose pins changed are routed again. A
+  setup repair may then swap new cells alone to another threshold voltage of the same
+  footprint, with every start cell held.
+- The stock finish fills, reports and writes the GDS, and the final DEF and the views follow as
+  for the frozen partition. The top's database is copied unchanged, and only its GDS is merged
+  again with the ECO partition.
+
+The ECO sign-off configurations ``fpc_port_eco`` and ``fpc_top_eco`` include the frozen levels'
+locked limits. The partition's ``[frozen]`` table keeps ports, pins, pin order, outline,
+placement and clock tree against release 1.2's routed partition, and excepts the replaced cones'
+cells and the new registers. The leaf buffers that gain the new registers do not show as changes
+of their own, so they are not listed. Fill cells are not start cells.
+
+.. list-table:: ECO of release 1.3 against release 1.2, partition (whole ECO sign-off run of
+   ``86ca3a2`` with ``--record``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 ECO
+   * - Cells added, removed, resized, moved
+     - none
+     - 152, 84, 0, 0 (goals: at most 400 added, none moved)
+   * - Nets routed again
+     - none
+     - 393
+   * - Registers
+     - 6,316
+     - 6,322
+   * - Scan chains
+     - 3,154 and 3,154
+     - 3,154 and 3,160
+   * - Worst setup at SS: ``func100``, ``func50``, ``shift``
+     - +97.5, +107.7, +53.8 ps
+     - +46.7, +107.7, +36.3 ps
+   * - Worst hold, all modes and corners
+     - +8.9 ps
+     - +8.9 ps
+   * - Power at TT, ``test=b2b`` (with the added macro power)
+     - 17.32 mW
+     - 17.34 mW
+   * - Static drop, VDD and VSS
+     - 0.23% and 0.24%
+     - 0.23% and 0.24%
+
+The worst setup is still the shift-mode arc from ``rst_n`` through the receive reset's scan
+bypass and the hold chain of ``u_ltp.in_vld``, now +36.3 ps against +53.8 ps. The patched cones
+read the receive reset from the net ahead of its buffers, and the buffer that the patch gives
+them holds the arc's loss to 17.5 ps; without it the inverter on that net went from one load to
+20 and the arc fell to about +10 ps. In ``func100`` the worst path now runs from the LTP's
+sequence number through the sequence compare and the new release rule into ``u_ltp.ahead_run``
+(+46.7 ps, against +97.5 ps on another path in release 1.2). The repair swapped one new cell to
+another threshold voltage.
+
+The ECO top passed 29 of its 30 checks in the same clone: its layout is release 1.2's (no cell
+added, removed or moved, netlist, placement, base layers and clock tree unchanged), and its
+worst setup is now the reset bound into a partition, +12.3 ps, through the partition view's
+longer ``rst_n`` arc. Its mutants caught 25 of 30, under the bar of 85%, because a mutant in
+port 6's outage logic survived the top bench, whose one outage was at port 2 (run record
+Release 1.3 ECO sign-off). The top bench now adds an outage of a whole turn on LTP boundaries
+at every port, and with it the top's function checks pass (mutants 26 of 30 and 17 of 20), so
+every check has passed, though not yet in one whole run.
+
+With release 1.2 an outage cost ``L`` + 64 LTPs for ``L`` modulo 256 from 1 to 63 and the loss
+rounded up to a multiple of 256 otherwise. With release 1.3 the port bench measured, at both
+rates, on and off an LTP boundary (``runs/outage_outcomes.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L``
+     - Lost, release 1.2
+     - Counted, release 1.2
+     - Lost, release 1.3
+     - Counted, release 1.3
+   * - 64
+     - 256
+     - 128 replays
+     - 64
+     - one gap
+   * - 190
+     - 256
+     - 66 replays
+     - 190
+     - one gap
+   * - 191
+     - 256
+     - 65 replays
+     - 256
+     - one gap, 65 replays
+   * - 256
+     - 256
+     - nothing
+     - 256
+     - one gap
 
 Release 1.2
 -----------

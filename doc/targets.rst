@@ -27,7 +27,11 @@ the frozen ones only in the outage rule. The frozen configurations' bench keeps 
 bench running on the frozen RTL.
 
 The scan part of the floorplan check reads the routed database, since the chains are stitched
-again after the tree. CI took 37 minutes in a clean clone of ``5659b18``, at low priority
+again after the tree. With the release 1.3 ECO, ``.ci/run`` of ``c8d4c9f`` in a clean clone
+with an empty HOME passed in 2,218 s (37 minutes), beside a sign-off run of the ECO top's
+mutants on eight jobs. The ECO top's mutants took 2,212 s of it and are its longest part; the
+ECO stage, its frozen table, views and equivalence proof ran beside the top's flow. Earlier,
+CI took 37 minutes in a clean clone of ``5659b18``, at low priority
 beside the record run of 1.1. Release 1.0's took 26 minutes on an idle machine. The top's
 mutants are its longest part.
 

@@ -48,7 +48,7 @@ are in Timing by mode and corner and Clock trees of the build of commit
 | Mux switch, `test=muxswitch` | pulse 576 ps or more, 8 rx_lo cycles or fewer | 640 ps, 3.11 cycles |
 | Line and branch coverage | 90% | 98.9% and 98.6% partition; 99.3% and 98.6% top |
 | Mutants caught | 85%, control 70% | 28 of 30 and 19 of 20 partition; 26 of 30 and 16 of 20 top |
-| CI, `.ci/run` in a clean clone | about 30 minutes | 1,560 s, exit 0, `.ci/run` of `642cb3a` with an empty HOME, only text editing beside it |
+| CI, `.ci/run` in a clean clone | about 30 minutes | release 1.2: 1,560 s, exit 0, `.ci/run` of `642cb3a` with an empty HOME, only text editing beside it; with the release 1.3 ECO: 2,218 s, exit 0, `.ci/run` of `c8d4c9f` with an empty HOME, beside an 8-job mutant run of the ECO top |
 
 ## Releases
 
@@ -71,9 +71,36 @@ and 1.1 were signed off under the limits committed with them.
 What changed in each release, releases 1.1 and 1.2 side by side, the size
 and Vt mix and the known weaknesses are in FPC releases (`doc/releases.rst`).
 
+### Release 1.3, in progress
+
+Release 1.3 counts an outage of `sd_vld` at the tap (FPC specification,
+Release 1.3): after 8 receive cycles at 0 the port counts one gap, drops the
+cut LTP and recovers, so an outage of `L` LTPs costs `L` for `L` modulo 256
+up to 190 and at most `L` + 65 otherwise, where release 1.2 lost up to a
+whole turn of 256 with no gap. It is a functional ECO on release 1.2's routed
+partition: the RTL and bench changes are patches in `eco/`, and the top's
+layout is release 1.2's. It is not declared yet, because its release run
+(`make release` in a clean clone) is still to come.
+
+| Level | Whole ECO sign-off with `--record`, commit `86ca3a2` | Figures |
+|---|---|---|
+| `fpc_port_eco` | **SIGNOFF PASS**, 30 checks | 152 cells added, 84 removed, 0 resized, 0 moved (at most 400 added, none moved); setup +36.3 ps, hold +8.9 ps; coverage 98.9% and 98.7%; mutants 27 of 30 and 19 of 20 |
+| `fpc_top_eco` | **SIGNOFF FAIL**, 29 of 30 checks pass; mutants 25 of 30 under the bar of 85% | layout unchanged (0 cells added, removed or moved); setup +12.3 ps, hold +13.9 ps; static drop 0.94% and 1.07% |
+
+The top's one failing check came from a mutant in port 6's outage logic,
+which the top bench's one outage, at port 2, could not reach. The bench now
+adds an outage of a whole turn at every port (`c8d4c9f`), and with it the
+top's lock, design, bench, coverage and mutants checks pass (mutants 26 of
+30 and 17 of 20). So every check of `fpc_top_eco` has passed, but not yet in
+one whole run.
+
+The runs are in the run record Release 1.3 ECO sign-off
+(`runs/release_1.3_eco.rst`), and the outage outcomes at both rates in
+`runs/outage_outcomes.rst`.
+
 ## Closed and open
 
-Closed: release 1.2, signed off at both levels in all three modes on one
+Closed: release 1.2 is the current release, signed off at both levels in all three modes on one
 routed database each under the release bars and the raised macro power,
 with the project's own checks (scan shift, clock trees, flat timing,
 equivalence, the flit buffer and SRAM gate proofs, the four-state runs of
@@ -81,7 +108,14 @@ the gates), every target of release 1.1 (`make area-targets`) and the SRAM
 gate targets of release 1.2 (`make sram-gates`). Nothing stands in
 `signoff/pending`.
 
-Open:
+Release 1.3 (outage at the tap, as a functional ECO) is in progress. Done: the specification and review rows R27 to R31, the protocol model of the
+outage (`make model`), the RTL and bench patches in `eco/`, the ECO stage on
+release 1.2's routed partition, both ECO sign-off configurations, CI with the
+ECO, and the ECO sign-off runs above. Open: a whole SIGNOFF PASS of
+`fpc_top_eco` in one run, and the release run, with the project's checks on
+the ECO design (`make eco-checks`) and the hand-off from it.
+
+Open for release 1.2:
 
 - The placed view of the top misses its 5% aim: -66.9 ps on core_clk
   against +18.5 ps routed on the release build (run record Release 1.2,
@@ -105,16 +139,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks at both
-levels while the flow takes both levels at full size through detailed routing
-and GDS. Each level's early sign-off starts once it is placed. The floorplan
-and scan check, the routed-level check, the equivalence proofs, the flit
-buffer proof and the rebuilt check of the committed partition views follow.
+It applies the release 1.3 patches in `eco/` to a copy of `rtl/` and `tb/`,
+then runs sign-off's lock, design and bench checks of the frozen release 1.2
+configurations and its lock, design, bench, coverage and mutants checks of the
+ECO configurations, while the flow takes both levels at full size through
+detailed routing and GDS. Each level's early sign-off starts once it is placed.
+The floorplan and scan check, the routed-level check, the equivalence proofs,
+the project's proofs and the rebuilt check of the committed partition views
+follow, and then the ECO stage on the routed partition, its frozen table, its
+views and the proof of its netlist against the patched RTL.
 
 | Target | Purpose |
 |---|---|
-| `make signoff` | Every level from a clean checkout to GDS, both whole `signoff` runs with `--record`, the project's own checks, the 1.1 targets and the 1.2 SRAM gate targets (102 minutes in the record run of 1.1) |
-| `make release` | The same with `signoff run --release`, then the hand-off views, their timing, the timing and clock-tree tables and the mux switch run (142 minutes in the release run of 1.2, 79 of them up to the hand-off) |
+| `make signoff` | Release 1.2: every level from a clean checkout to GDS, both whole `signoff` runs with `--record`, the project's own checks, the 1.1 targets and the 1.2 SRAM gate targets (102 minutes in the record run of 1.1) |
+| `make signoff-eco` | Release 1.3: the frozen levels, the ECO stage and both ECO `signoff` runs (`fpc_port_eco`, `fpc_top_eco`) with `--record` |
+| `make release` | Release 1.3: the frozen levels and their locked benches, the models, `make signoff-eco` with `signoff run --release`, the project's checks on the ECO design, then the hand-off views, their timing, the timing and clock-tree tables and the mux switch run from it. Release 1.2's `make release` runs from its own commit (142 minutes in the release run of 1.2) |
 
 The other targets and the folders of the repository are listed in FPC
 repository and make targets (`doc/targets.rst`). The hand-off views are
