@@ -368,5 +368,5 @@ passed yet, and the row says why.
      - open: the frozen configurations' bench passes on the frozen RTL in CI, and
        ``fpc_port_eco`` passed whole; ``fpc_top_eco`` passed 29 of its 30 checks, its mutants
        catching 25 of 30, and with the bench's outage at every port its function checks passed
-       (26 of 30; run record Release 1.3 ECO sign-off); a whole run of ``fpc_top_eco`` and the
-       release run are still to come
+       (26 of 30), and a second whole run gave SIGNOFF PASS (run record Release 1.3 ECO
+       sign-off); the release run is still to come

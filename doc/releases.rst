@@ -110,7 +110,7 @@ longer ``rst_n`` arc. Its mutants caught 25 of 30, under the bar of 85%, because
 port 6's outage logic survived the top bench, whose one outage was at port 2 (run record
 Release 1.3 ECO sign-off). The top bench now adds an outage of a whole turn on LTP boundaries
 at every port, and with it the top's function checks pass (mutants 26 of 30 and 17 of 20), so
-every check has passed, though not yet in one whole run.
+a second whole run of ``fpc_top_eco`` on ``c8d4c9f`` gave SIGNOFF PASS with 30 checks.
 
 With release 1.2 an outage cost ``L`` + 64 LTPs for ``L`` modulo 256 from 1 to 63 and the loss
 rounded up to a multiple of 256 otherwise. With release 1.3 the port bench measured, at both

@@ -85,14 +85,14 @@ layout is release 1.2's. It is not declared yet, because its release run
 | Level | Whole ECO sign-off with `--record`, commit `86ca3a2` | Figures |
 |---|---|---|
 | `fpc_port_eco` | **SIGNOFF PASS**, 30 checks | 152 cells added, 84 removed, 0 resized, 0 moved (at most 400 added, none moved); setup +36.3 ps, hold +8.9 ps; coverage 98.9% and 98.7%; mutants 27 of 30 and 19 of 20 |
-| `fpc_top_eco` | **SIGNOFF FAIL**, 29 of 30 checks pass; mutants 25 of 30 under the bar of 85% | layout unchanged (0 cells added, removed or moved); setup +12.3 ps, hold +13.9 ps; static drop 0.94% and 1.07% |
+| `fpc_top_eco` | **SIGNOFF FAIL**, 29 of 30 checks pass; mutants 25 of 30 under the bar of 85%; then **SIGNOFF PASS**, 30 checks, on `c8d4c9f` (below) | layout unchanged (0 cells added, removed or moved); setup +12.3 ps, hold +13.9 ps; static drop 0.94% and 1.07% |
 
 The top's one failing check came from a mutant in port 6's outage logic,
 which the top bench's one outage, at port 2, could not reach. The bench now
-adds an outage of a whole turn at every port (`c8d4c9f`), and with it the
-top's lock, design, bench, coverage and mutants checks pass (mutants 26 of
-30 and 17 of 20). So every check of `fpc_top_eco` has passed, but not yet in
-one whole run.
+adds an outage of a whole turn at every port (`c8d4c9f`). A second whole
+run of `fpc_top_eco` with `--record` on `c8d4c9f`, in the same clone, gave
+**SIGNOFF PASS** with 30 checks (3,086 s on 14 jobs), mutants 26 of 30 and 17
+of 20.
 
 The runs are in the run record Release 1.3 ECO sign-off
 (`runs/release_1.3_eco.rst`), and the outage outcomes at both rates in
@@ -111,9 +111,9 @@ gate targets of release 1.2 (`make sram-gates`). Nothing stands in
 Release 1.3 (outage at the tap, as a functional ECO) is in progress. Done: the specification and review rows R27 to R31, the protocol model of the
 outage (`make model`), the RTL and bench patches in `eco/`, the ECO stage on
 release 1.2's routed partition, both ECO sign-off configurations, CI with the
-ECO, and the ECO sign-off runs above. Open: a whole SIGNOFF PASS of
-`fpc_top_eco` in one run, and the release run, with the project's checks on
-the ECO design (`make eco-checks`) and the hand-off from it.
+ECO, and the ECO sign-off runs above, both now SIGNOFF PASS. Open: the
+release run, with `--release` at both levels, the project's checks on the
+ECO design (`make eco-checks`) and the hand-off from it.
 
 Open for release 1.2:
 
