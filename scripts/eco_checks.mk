@@ -4,15 +4,20 @@
 # and views laid over it, release 1.2's top with the GDS merged again, and the ECO sign-off runs
 # under the frozen runs' names. Each check then runs there as it does on the frozen design. The
 # view holds no stage hashes and the hand-off's layout targets are emptied, so no flow stage can
-# run inside it.
+# run inside it. Making the view again keeps the checks' results. The checks are given each
+# level's final database by name, because the links of the view all carry the time they were
+# made, and the newest of them need not be the final one.
 ECO_VIEW = $(BUILD_DIR)/eco_view
 ECO_VIEW_MAKE = $(MAKE) --no-print-directory -f $(FPC_ROOT)/Makefile BUILD_DIR=$(ECO_VIEW) \
+  fpc_port_CHECK_DB=$(ECO_VIEW)/fpc_port/results/asap7/fpc_port/base/6_final.odb \
+  fpc_top_CHECK_DB=$(ECO_VIEW)/fpc_top/results/asap7/fpc_top/base/6_final.odb \
   HANDOFF_LAYOUT= HANDOFF_VIEWS= HANDOFF_CONFIG=signoff/fpc_port_eco.toml \
-  GATES_SRC=$(ECO_SRC) GATES_TOP_DESIGN=designs/fpc_top_eco.json SWITCH_DESIGN=designs/fpc_top_eco.json
+  SRAM_GATES_CONFIGS="fpc_port_eco fpc_top_eco" GATES_SRC=$(ECO_SRC) \
+  GATES_TOP_DESIGN=designs/fpc_top_eco.json SWITCH_DESIGN=designs/fpc_top_eco.json
 
 .PHONY: eco-view eco-checks eco-reports
 eco-view:
-	rm -rf $(ECO_VIEW)
+	rm -rf $(ECO_VIEW)/fpc_port $(ECO_VIEW)/fpc_top $(ECO_VIEW)/signoff
 	mkdir -p $(ECO_VIEW)/signoff
 	cp -rs $(BUILD_DIR)/fpc_port $(ECO_VIEW)/fpc_port
 	cp -rs $(BUILD_DIR)/fpc_top $(ECO_VIEW)/fpc_top

@@ -8,6 +8,7 @@ PYTHON ?= python3
 SRAM_GATES_DIR ?= $(BUILD_DIR)/sram_gates
 SRAM_GATES_PORT_RUN ?= $(BUILD_DIR)/signoff/fpc_port
 SRAM_GATES_TOP_RUN ?= $(BUILD_DIR)/signoff/fpc_top
+SRAM_GATES_CONFIGS ?= fpc_port fpc_top
 SRAM_GATES_LABEL ?= this build
 SRAM_GATES_BEFORE ?=
 SRAM_GATES_BEFORE_LABEL ?= before
@@ -18,7 +19,7 @@ SRAM_GATES_BEFORE_LABEL ?= before
 sram-gates:
 	@mkdir -p $(SRAM_GATES_DIR)
 	@$(PYTHON) $(FPC_ROOT)/scripts/sram_gates.py --port $(SRAM_GATES_PORT_RUN) --top $(SRAM_GATES_TOP_RUN) \
-	  --config $(FPC_ROOT) --label '$(SRAM_GATES_LABEL)' \
+	  --config $(FPC_ROOT) --configs $(SRAM_GATES_CONFIGS) --label '$(SRAM_GATES_LABEL)' \
 	  $(if $(strip $(SRAM_GATES_BEFORE)),--before $(SRAM_GATES_BEFORE) --before-label '$(SRAM_GATES_BEFORE_LABEL)') \
 	  > $(SRAM_GATES_DIR)/sram_gates.rst; \
 	status=$$?; cat $(SRAM_GATES_DIR)/sram_gates.rst; exit $$status
@@ -28,4 +29,4 @@ sram-gates:
 sram-gates-self-test:
 	@mkdir -p $(SRAM_GATES_DIR)
 	$(PYTHON) $(FPC_ROOT)/scripts/sram_gates.py --self-test --port $(SRAM_GATES_PORT_RUN) --top $(SRAM_GATES_TOP_RUN) \
-	  --config $(FPC_ROOT) --work $(SRAM_GATES_DIR)
+	  --config $(FPC_ROOT) --configs $(SRAM_GATES_CONFIGS) --work $(SRAM_GATES_DIR)

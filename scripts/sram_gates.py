@@ -253,8 +253,9 @@ def item_text(report, check, item, path):
 
 # ONE SIGN-OFF RUN
 class Run:
-    def __init__(self, level, folder, config_dir):
+    def __init__(self, level, folder, config_dir, config=None):
         self.level = level
+        config = config or level
         self.folder = Path(folder)
         path = self.folder / "report.json"
         try:
@@ -263,8 +264,8 @@ class Run:
             raise ReadError(f"{path}: {error.strerror}")
         except json.JSONDecodeError as error:
             raise ReadError(f"{path}: {error}")
-        if self.report.get("name") != level:
-            raise ReadError(f"{path}: a run of {self.report.get('name')}, not of {level}")
+        if self.report.get("name") != config:
+            raise ReadError(f"{path}: a run of {self.report.get('name')}, not of {config}")
         self.verdict = self.report.get("verdict", "none")
 
         # power and drop figures
@@ -299,7 +300,7 @@ class Run:
         for name in list(self.srams) + self.partitions:
             if name not in self.instances:
                 raise ReadError(f"{self.folder / 'power' / 'instances.tsv'}: no row for {name}")
-        self.macro_mw = read_macro_power(config_dir, level)
+        self.macro_mw = read_macro_power(config_dir, config)
         if PARTITION in self.macro_mw:
             raise ReadError(f"{config_dir}/signoff/{level}.toml: macro_mw.{PARTITION} is set, and the "
                             "partition then no longer counts at its own run's power")
@@ -605,16 +606,17 @@ def write_tables(now, before, label, before_label):
 
 
 # CHECK
-def measure(port_dir, top_dir, config_dir):
-    port = Run("fpc_port", port_dir, config_dir)
-    top = Run("fpc_top", top_dir, config_dir)
+def measure(port_dir, top_dir, config_dir, configs=None):
+    port_config, top_config = configs or ("fpc_port", "fpc_top")
+    port = Run("fpc_port", port_dir, config_dir, port_config)
+    top = Run("fpc_top", top_dir, config_dir, top_config)
     return Measurement(port, top)
 
 
 def run(arguments, stream=sys.stdout):
     """Prints the tables and the verdict. Returns the failures as (level, item, text)."""
     try:
-        now = measure(arguments.port, arguments.top, arguments.config)
+        now = measure(arguments.port, arguments.top, arguments.config, getattr(arguments, "configs", None))
         before = None
         if arguments.before:
             before = measure(arguments.before[0], arguments.before[1], arguments.before_config or arguments.config)
@@ -866,13 +868,14 @@ def self_test(arguments):
                 opened += gated
             if len(copies) == 2 and opened:
                 arguments_case = argparse.Namespace(port=copies["fpc_port"], top=copies["fpc_top"],
-                                                    config=arguments.config, before=None, before_config=None,
+                                                    config=arguments.config, configs=arguments.configs,
+                                                    before=None, before_config=None,
                                                     label="copy of the runs", before_label="")
                 outcomes.append(self_test_case("runs with every gate open in every cycle", "open", arguments_case,
                                                opened))
             elif len(copies) == 2:
                 arguments_case = argparse.Namespace(port=arguments.port, top=arguments.top, config=arguments.config,
-                                                    before=None, before_config=None, label="runs without gates",
+                                                    configs=arguments.configs, before=None, before_config=None, label="runs without gates",
                                                     before_label="")
                 outcomes.append(self_test_case("runs without gates", "gate", arguments_case,
                                                sum(PINS_EXPECTED.values())))
@@ -891,6 +894,8 @@ def main():
                         help="the top's sign-off run folder")
     parser.add_argument("--config", default=ROOT, type=Path,
                         help="checkout whose signoff/LEVEL.toml and limits the runs used")
+    parser.add_argument("--configs", nargs=2, metavar=("PORT", "TOP"), default=("fpc_port", "fpc_top"),
+                        help="the sign-off configurations that the runs used, such as an ECO's")
     parser.add_argument("--label", default="this run")
     parser.add_argument("--before", nargs=2, metavar=("PORT_RUN", "TOP_RUN"), type=Path,
                         help="run folders of an earlier release, for a before-and-after table")
