@@ -12,7 +12,8 @@ ECO_VIEW_MAKE = $(MAKE) --no-print-directory -f $(FPC_ROOT)/Makefile BUILD_DIR=$
   fpc_port_CHECK_DB=$(ECO_VIEW)/fpc_port/results/asap7/fpc_port/base/6_final.odb \
   fpc_top_CHECK_DB=$(ECO_VIEW)/fpc_top/results/asap7/fpc_top/base/6_final.odb \
   HANDOFF_LAYOUT= HANDOFF_VIEWS= HANDOFF_CONFIG=signoff/fpc_port_eco.toml \
-  SRAM_GATES_CONFIGS="fpc_port_eco fpc_top_eco" GATES_SRC=$(ECO_SRC) \
+  SRAM_GATES_CONFIGS="fpc_port_eco fpc_top_eco" TIMING_VIEWS_RECORDED_AS=build/fpc_port_eco/views \
+  GATES_SRC=$(ECO_SRC) \
   GATES_TOP_DESIGN=designs/fpc_top_eco.json SWITCH_DESIGN=designs/fpc_top_eco.json
 
 .PHONY: eco-view eco-checks eco-reports
@@ -50,9 +51,15 @@ eco-checks: eco-view
 	echo "ECO checks: exit $$status"; \
 	test $$status = 0
 
-# The hand-off and the reports that integration reads, from the ECO view
+# The hand-off and the reports that integration reads, from the ECO view. The timing sessions of
+# each report run side by side, and a failed report does not stop the next.
+ECO_REPORT_JOBS ?= 4
+
 eco-reports: eco-view
-	$(ECO_VIEW_MAKE) $(RELEASE_REPORTS)
+	status=0; \
+	for report in $(RELEASE_REPORTS); do $(ECO_VIEW_MAKE) -j $(ECO_REPORT_JOBS) $$report || status=1; done; \
+	echo "ECO reports: exit $$status"; \
+	test $$status = 0
 
 # OUTAGE OUTCOMES of the ECO partition's bench at both rates, from its sign-off run, into the
 # committed table; an outcome outside the rule fails.

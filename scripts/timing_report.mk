@@ -8,6 +8,7 @@ TIMING_THREADS ?= 1
 TIMING_fpc_port_RUN ?= $(BUILD_DIR)/signoff/fpc_port
 TIMING_fpc_top_RUN ?= $(BUILD_DIR)/signoff/fpc_top
 TIMING_PORT_VIEWS ?= $(abspath $(TIMING_fpc_top_RUN)/../../fpc_port/views)
+TIMING_VIEWS_RECORDED_AS ?= build/fpc_port/views
 TIMING_RST ?= $(FPC_ROOT)/runs/timing_modes.rst
 
 timing_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
@@ -79,7 +80,7 @@ timing-report: $(addprefix $(TIMING_DIR)/,$(addsuffix .log,$(TIMING_SESSIONS)))
 	  for session in $(TIMING_SESSIONS); do tail -n +2 $(TIMING_DIR)/$$session.csv; done; } > $(TIMING_DIR)/timing_modes.csv
 	$(PYTHON) $(FPC_ROOT)/scripts/timing_tables.py --out $(TIMING_RST) \
 	  --run fpc_port=$(TIMING_fpc_port_RUN) --run fpc_top=$(TIMING_fpc_top_RUN) --views $(TIMING_PORT_VIEWS) \
-	  $(TIMING_DIR)/timing_modes.csv $(addprefix $(TIMING_DIR)/,$(addsuffix .paths,$(TIMING_SESSIONS)))
+	  --views-recorded-as $(TIMING_VIEWS_RECORDED_AS) $(TIMING_DIR)/timing_modes.csv $(addprefix $(TIMING_DIR)/,$(addsuffix .paths,$(TIMING_SESSIONS)))
 
 # TIMING SESSIONS in OpenROAD, one per level, mode and corner
 # OpenROAD is the timer that sign-off runs. The budget helper that the SDC sources picks the

@@ -234,14 +234,14 @@ def signoff_items(run):
     return report, found
 
 
-def check_views(top_report, views):
+def check_views(top_report, views, recorded_as):
     recorded = top_report.get("inputs", {})
     for role in VIEW_ROLES.values():
         name = f"fpc_port_{role}.lib"
         path = os.path.join(views, name)
         if not os.path.isfile(path):
             raise InputError(f"{path} is missing")
-        key = f"build/fpc_port/views/{name}"
+        key = f"{recorded_as}/{name}"
         if key not in recorded:
             raise InputError(f"the top's report.json records no checksum for {key}")
         with open(path, "rb") as handle:
@@ -345,6 +345,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", action="append", required=True, help="LEVEL=FOLDER of a sign-off run")
     parser.add_argument("--views", required=True, help="folder of the partition's Liberty views")
+    parser.add_argument("--views-recorded-as", default="build/fpc_port/views",
+                        help="the views' folder as the top's sign-off configuration names it")
     parser.add_argument("csv")
     parser.add_argument("paths", nargs="+")
     arguments = parser.parse_args()
@@ -387,7 +389,7 @@ def main():
         signoff = {}
         for level in LEVELS:
             reports[level], signoff[level] = signoff_items(runs[level])
-        check_views(reports["fpc_top"], arguments.views)
+        check_views(reports["fpc_top"], arguments.views, arguments.views_recorded_as)
         derate_text = {level: describe_derates(derates[level], level) for level in LEVELS}
     except InputError as error:
         fail(str(error))
