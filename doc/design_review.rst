@@ -305,10 +305,9 @@ passed yet, and the row says why.
      - Protocol model with the outage (``make model``); port bench outages on
        and off an LTP boundary at both rates, in the ECO configuration
        ``fpc_port_eco``
-     - passes in the ECO sign-off runs of release 1.3 (commit ``86ca3a2``, run record Release
-       1.3 ECO sign-off): ``make model`` passes with the outage, and the port bench's outages
-       on and off an LTP boundary lose exactly L at both rates up to L modulo 256 of 190; the
-       release run is still to come
+     - passes in the release run of release 1.3 (commit ``2ae1c95``, run record Release 1.3):
+       ``make model`` passes with the outage, and the port bench's outages on and off an LTP
+       boundary lose exactly L at both rates up to L modulo 256 of 190
    * - R28
      - A link error just after an outage is not recovered. With 50 expected,
        the outage ends inside LTP 60 and LTP 61 is bad at the link too. LTP 62
@@ -325,8 +324,8 @@ passed yet, and the row says why.
      - Port bench case of a link error on the first LTP after an outage, with
        the listed outcome; the model's cases ``link_outage_fault_in_wait``
        and ``link_outage_fault_before`` (``make model``)
-     - passes in the ECO sign-off runs of release 1.3: the case loses 12 LTPs for 11 with one
-       gap, as listed; the release run is still to come
+     - passes in the release run of release 1.3: the case loses 12 LTPs for 11 with one gap,
+       as listed
    * - R29
      - A threshold of 16 cycles leaves short outages at the old cost. The PCS
        drops LTP 40 alone (8 cycles of ``sd_vld`` at 0). LTPs 41 to 104 are
@@ -338,8 +337,8 @@ passed yet, and the row says why.
        starts an outage. The bench's normal traffic holds to the bound.
      - Port bench runs of 4 and 7 cycles (no outage) and 8 cycles (outage) at
        both rates
-     - passes in the ECO sign-off runs of release 1.3: runs of 4 and 7 cycles count nothing,
-       and 8 cycles count one gap, at both rates; the release run is still to come
+     - passes in the release run of release 1.3: runs of 4 and 7 cycles count nothing, and 8
+       cycles count one gap, at both rates
    * - R30
      - The nearest clock leaf can be a gated one. Joined to a leaf behind a
        gate that opens on a pair load, the outage counter gets no edge while
@@ -351,9 +350,8 @@ passed yet, and the row says why.
        that gain sinks are listed in the ECO's frozen exceptions.
      - Sign-off's ``equiv`` and ``frozen`` checks of ``fpc_port_eco``, and the
        ECO's gate-level bench run
-     - passes in the ECO sign-off runs of release 1.3: ``equiv``, ``frozen`` and ``gatesim``
-       of ``fpc_port_eco``; each new register sits on an ungated leaf of the receive tree; the
-       release run is still to come
+     - passes in the release run of release 1.3: ``equiv``, ``frozen`` and ``gatesim`` of
+       ``fpc_port_eco``; each new register sits on an ungated leaf of the receive tree
    * - R31
      - The locked bench and the ECO's bench disagree. The locked ``test=gap``
        expects a loss of 64 LTPs to cost 256, with 128 replays and no gap. On
@@ -365,8 +363,6 @@ passed yet, and the row says why.
        bench joins the lock once release 1.3 is declared.
      - Bench of the frozen configurations in CI and in the release run; whole
        sign-off of both ECO configurations
-     - open: the frozen configurations' bench passes on the frozen RTL in CI, and
-       ``fpc_port_eco`` passed whole; ``fpc_top_eco`` passed 29 of its 30 checks, its mutants
-       catching 25 of 30, and with the bench's outage at every port its function checks passed
-       (26 of 30), and a second whole run gave SIGNOFF PASS (run record Release 1.3 ECO
-       sign-off); the release run is still to come
+     - passes in CI and in the release run of release 1.3: the frozen configurations' bench
+       passes on the frozen RTL, and both ECO configurations pass whole with the patched bench.
+       Open: the patched bench has not joined the lock, so ``tb/`` still holds release 1.2's

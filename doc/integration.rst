@@ -775,6 +775,13 @@ placement and clock tree are unchanged, and the top's layout is release 1.2's. T
 renews the partition's GDS, abstract, Liberty views and netlist, the top's GDS with the ECO
 partition merged in, and the timing files built from them.
 
+The partition's views change in one arc that matters to the top. The patched cones read the
+receive reset from the net ahead of its buffers, so the slow view asks about 17.5 ps more setup
+on ``rst_n`` against the receive clock. The top's reset bound into ``u_port3`` is then its worst
+setup, +12.3 ps at SS in sign-off, where release 1.2's views gave +28.2 ps in the view session
+of flat timing. A chip top that drives ``rst_n`` from farther away than the FPC's own port must
+allow for that.
+
 Known weaknesses and open items
 -------------------------------
 

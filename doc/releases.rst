@@ -10,8 +10,8 @@ its release run built and signed off; the commits after it add that run's record
 pictures and the documents that declare it (run record Release 1.2, ``runs/release_1.2.rst``).
 
 Release 1.3 counts an outage of ``sd_vld`` at the tap (FPC specification, Release 1.3), as a
-functional ECO on release 1.2's routed partition. It is not yet declared: its ECO sign-off runs
-have passed, and its release run is still to come (below). Release 1.2 is the current release.
+functional ECO on release 1.2's routed partition. It is commit ``2ae1c95`` and the current
+release (run record Release 1.3, ``runs/release_1.3.rst``).
 
 Releases 1.0 and 1.1 were signed off under the limits committed with them, and their commits
 still build with ``make release``. A sign-off of either against today's limits reads the raised
@@ -19,8 +19,8 @@ macro power of release 1.2, which their ungated SRAMs do not need: under it thei
 would be charged well above the assumption, and ``make sram-gates`` fails on them for want of
 gates, as it must.
 
-Release 1.3, in progress
-------------------------
+Release 1.3
+-----------
 
 Release 1.3 changes only the receive domain of ``fpc_port``. After 8 receive cycles with
 ``sd_vld`` at 0 the port counts one gap, marks its open packets damaged, drops the LTP in
@@ -62,8 +62,8 @@ placement and clock tree against release 1.2's routed partition, and excepts the
 cells and the new registers. The leaf buffers that gain the new registers do not show as changes
 of their own, so they are not listed. Fill cells are not start cells.
 
-.. list-table:: ECO of release 1.3 against release 1.2, partition (whole ECO sign-off run of
-   ``86ca3a2`` with ``--record``)
+.. list-table:: ECO of release 1.3 against release 1.2, partition (release run of ``2ae1c95``;
+   the ECO sign-off run of ``86ca3a2`` gave the same figures)
    :header-rows: 1
 
    * - Figure
@@ -103,14 +103,35 @@ sequence number through the sequence compare and the new release rule into ``u_l
 (+46.7 ps, against +97.5 ps on another path in release 1.2). The repair swapped one new cell to
 another threshold voltage.
 
-The ECO top passed 29 of its 30 checks in the same clone: its layout is release 1.2's (no cell
-added, removed or moved, netlist, placement, base layers and clock tree unchanged), and its
-worst setup is now the reset bound into a partition, +12.3 ps, through the partition view's
-longer ``rst_n`` arc. Its mutants caught 25 of 30, under the bar of 85%, because a mutant in
-port 6's outage logic survived the top bench, whose one outage was at port 2 (run record
-Release 1.3 ECO sign-off). The top bench now adds an outage of a whole turn on LTP boundaries
-at every port, and with it the top's function checks pass (mutants 26 of 30 and 17 of 20), so
-a second whole run of ``fpc_top_eco`` on ``c8d4c9f`` gave SIGNOFF PASS with 30 checks.
+The ECO top's layout is release 1.2's (no cell added, removed or moved, netlist, placement, base
+layers and clock tree unchanged), and its worst setup is now the reset bound into a partition,
++12.3 ps, through the partition view's longer ``rst_n`` arc. In its first whole ECO sign-off run
+its mutants caught 25 of 30, under the bar of 85%, because a mutant in port 6's outage logic
+survived the top bench, whose one outage was at port 2 (run record Release 1.3 ECO sign-off).
+The top bench now adds an outage of a whole turn on LTP boundaries at every port, and with it
+the top's mutants catch 26 of 30 and 17 of 20.
+
+Its figures come from one ``make release`` in a clean clone of ``2ae1c95``, with ``build``
+linked to an empty folder, which ended with exit 0 after 7,734 s (2 h 9 min) and was not
+stopped. A first release run of ``d93d57d`` was stopped during the top's sign-off, once a test
+of the report targets on the ECO sign-off build had shown that the timing tables would refuse
+the ECO top's run. The fix is ``2ae1c95``, and the release run started again in a new clone
+with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run --release``
+     - Checks
+   * - ``fpc_port_eco``
+     - SIGNOFF PASS
+     - 31 passed, frozen, goals, rebuilt and record included. Not applicable: antenna,
+       levels, faults.
+   * - ``fpc_top_eco``
+     - SIGNOFF PASS
+     - 31 passed, frozen, goals, levels and record included. Not applicable: antenna,
+       rebuilt, faults.
 
 With release 1.2 an outage cost ``L`` + 64 LTPs for ``L`` modulo 256 from 1 to 63 and the loss
 rounded up to a multiple of 256 otherwise. With release 1.3 the port bench measured, at both
@@ -434,8 +455,10 @@ Timing and the flow:
   Release 1.0 read 47 ps under routed on core_clk (r08).
 - The partition view carries ``rst_n`` through the receive reset synchroniser's scan bypass in
   every mode, because it is one view for all modes. Behind a chain of hold cells, that arc is
-  the partition's worst setup (+53.8 ps, in shift) and the top's worst reset bound into a
-  partition (+28.2 ps, with the flow's bound 30 ps tighter than sign-off's).
+  the partition's worst setup (in shift, +53.8 ps in release 1.2 and +36.3 ps in release 1.3)
+  and the top's worst reset bound into a partition (+28.2 ps in release 1.2, with the flow's
+  bound 30 ps tighter than sign-off's). In release 1.3 that bound is the top's worst setup,
+  +12.3 ps.
 - In release 1.1, 637 of the partition's 814 hold buffers sat on the SerDes inputs (release 1.2
   has 725 hold buffers; they were not counted by pin again). The SerDes inputs' window starts
   5% of the receive period less 20 ps after the clock pin, while their capture flops sit about

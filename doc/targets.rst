@@ -27,9 +27,10 @@ the frozen ones only in the outage rule. The frozen configurations' bench keeps 
 bench running on the frozen RTL.
 
 The scan part of the floorplan check reads the routed database, since the chains are stitched
-again after the tree. With the release 1.3 ECO, ``.ci/run`` of ``c8d4c9f`` in a clean clone
-with an empty HOME passed in 2,218 s (37 minutes), beside a sign-off run of the ECO top's
-mutants on eight jobs. The ECO top's mutants took 2,212 s of it and are its longest part; the
+again after the tree. With release 1.3, ``.ci/run`` of ``2ae1c95`` in a clean clone with an
+empty HOME passed in 1,877 s (31 minutes), with only text editing beside it. Earlier, that of
+``c8d4c9f`` passed in 2,218 s (37 minutes), beside a sign-off run of the ECO top's mutants on
+eight jobs. The ECO top's mutants took 2,212 s of it and are its longest part; the
 ECO stage, its frozen table, views and equivalence proof ran beside the top's flow. Earlier,
 CI took 37 minutes in a clean clone of ``5659b18``, at low priority
 beside the record run of 1.1. Release 1.0's took 26 minutes on an idle machine. The top's
@@ -64,6 +65,10 @@ Targets
        (``build/eco_view``): scan shift, clock trees and measures of both levels, flat timing,
        the ECO netlist's equivalence with the patched RTL, the proofs, the four-state runs on
        the patched RTL, the 1.1 and 1.2 targets and the outage outcome table
+   * - ``make eco-reports``
+     - The hand-off, its timing, the timing and clock-tree tables and the mux switch run, from
+       the ECO design in ``build/eco_view``, with each report's timing sessions four side by
+       side (``ECO_REPORT_JOBS``)
    * - ``make eco-frozen``
      - Writes the ECO sign-off's ``[frozen]`` table from the stage's report and fails if it
        differs from ``signoff/fpc_port_eco_frozen.toml``

@@ -4,8 +4,8 @@ Release 1.3 ECO sign-off
 Release 1.3 counts an outage of ``sd_vld`` at the tap (FPC specification, Release 1.3) and is
 built as a functional ECO on release 1.2's routed partition (FPC releases, Release 1.3, in
 progress). This record gives the first whole sign-off of both ECO configurations, which wrote
-their figures into ``runs/signoff.csv``. The release run of release 1.3 is still to come, so the
-release is not declared.
+their figures into ``runs/signoff.csv``. The release run came after it, from ``2ae1c95``, and
+declared the release (run record Release 1.3).
 
 Runs
 ----
@@ -204,8 +204,8 @@ What was not run
 ----------------
 
 - The release run (``make release``), and with it the project's checks on the ECO design
-  (``make eco-checks``: scan shift through the top's chains, clock trees, flat timing, the
-  four-state runs, the 1.1 and 1.2 targets) and the hand-off from it. Only the partition's
-  scan shift and clock checks were run on the ECO design, in the main build: both chains
-  shifted (3,154 and 3,160 flops), and the partition's clock trees passed.
+  (``make eco-checks``) and the hand-off from it, which the run record Release 1.3 gives. At
+  the time of this record only the partition's scan shift and clock checks had run on the ECO
+  design, in the main build: both chains shifted (3,154 and 3,160 flops), and the partition's
+  clock trees passed.
 - ``make model`` ran in the main build, not in the clone.
