@@ -117,7 +117,8 @@ Targets
      - Rewrites the top's bump feed points from its routed DEF and fails if they changed
    * - ``make model``
      - Murphi models of the link replay rule, the outage rule of release 1.3 and the bank
-       pipeline (needs rumur, outside CI)
+       pipeline (needs Debian's package rumur, which CI does not install; the target stops with
+       that name where rumur is missing)
    * - ``make fpc_port-finish``, ``make fpc_top-route``
      - The layout flow of a level up to a stage
 

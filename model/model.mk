@@ -17,6 +17,7 @@ MODEL_RUNS := \
 
 .PHONY: model
 model:
+	@command -v rumur > /dev/null || { echo "model: rumur is missing (Debian's package rumur: apt-get install rumur)"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 	@status=0; \
 	for run in $(MODEL_RUNS); do \
