@@ -207,6 +207,7 @@ RELEASE_REPORTS ?= handoff handoff-timing timing-report clock-reports muxswitch
 
 .PHONY: release
 release:
+	for tool in signoff rumur; do command -v $$tool > /dev/null || { echo "release: $$tool is missing"; exit 1; }; done
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 flow fpc_port-views fpc_top-final-def || status=1; \
 	$(MAKE) --no-print-directory eco-sources || status=1; \
