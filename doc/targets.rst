@@ -98,7 +98,10 @@ Targets
      - The top bench's ``muxswitch`` run on the RTL, its checks and the two waveform pictures
        (Mux switch simulation)
    * - ``make proofs``
-     - The flit buffer write-queue proof (top mutant 25) and the SRAM gate enable proofs
+     - The flit buffer write-queue proof (top mutant 25), the proofs that partition survivor 4
+       (the idle counter saturating at 12) and top control mutant 108 (``gap_pending`` set at
+       the first LTP ahead) change no output, each with a copy on which it must fail, and the
+       SRAM gate enable proofs
    * - ``make fpc_top-timing STAGE=3_place``
      - The top's placed view, with a setup repair on a copy
    * - ``make checks``
