@@ -1061,7 +1061,7 @@
      if (measure_latency) begin
        longint latency = valid_since[b] - TIME_OFFSET_MIN - ack_time;
        if (latency > latency_max) latency_max = latency;
-@@ -907,6 +916,71 @@
+@@ -907,6 +916,103 @@
  
      bank_hazards();
      check_all_banks();
@@ -1070,26 +1070,58 @@
 +    whole_turn_outages();
 +  endtask
 +
-+  // An outage of exactly 256 LTPs on LTP boundaries at every port at once, with the links idle.
-+  // The first LTP after it carries the expected number, so each port releases it at once and
-+  // counts one gap and no replay.
++  // An outage of exactly 256 LTPs on LTP boundaries at every port at once, while a packet is open
++  // on every lane and the links carry nothing else. The first LTP after it carries the expected
++  // number, so each port releases it at once and counts one gap and no replay. The open packets
++  // lose no flit, but the outage has damaged them, so each tail counts as a framing error and
++  // makes no event.
 +  task automatic whole_turn_outages();
 +    int words [7] = '{LTP_GOOD, LTP_CRC_ERR, LTP_REPLAY, LTP_GAP, PKT_GOOD, PKT_FRAME_ERR, EV_SENT};
 +    bit [31:0] gaps_before [PORTS];
 +    bit [31:0] gaps_after;
++    packet_c   open_packets [PORTS][NUM_VL];
++    bit [31:0] good_before [PORTS];
++    bit [31:0] frame_errors_before [PORTS];
 +
 +    wait_quiet();
 +    for (int p = 0; p < PORTS; p++) apb_read(port_address(p, LTP_GAP), gaps_before[p]);
++
++    // head and first data flit of a packet on every lane, in LTPs ahead of the outage
++    for (int p = 0; p < PORTS; p++) begin
++      good_before[p] = port_model[p].counters[PKT_GOOD];
++      frame_errors_before[p] = port_model[p].counters[PKT_FRAME_ERR];
++      for (int lane = 0; lane < NUM_VL; lane++) begin
++        open_packets[p][lane] = packet_c::build(lane, 5, 1'b1, {1'b1, 3'($urandom())}, context_for(lane % BANKS, 250),
++                                                16'($urandom()), 16'($urandom()));
++        for (int i = 0; i < 2; i++) scheduler[p].push_raw(open_packets[p][lane].flits[i]);
++      end
++    end
++    while (!links_idle()) core_cycles(8);
++
 +    for (int p = 0; p < PORTS; p++) blank_from_boundary[p] = 256 * 8;
 +    while (blank_from_boundary.sum() != 0 || blank_pairs.sum() != 0) core_cycles(8);
++
++    // the rest of each packet behind a marker of its lane
++    for (int p = 0; p < PORTS; p++) begin
++      for (int lane = 0; lane < NUM_VL; lane++) begin
++        scheduler[p].push_raw(marker_flit(lane));
++        for (int i = 2; i < 5; i++) scheduler[p].push_raw(open_packets[p][lane].flits[i]);
++      end
++    end
 +    wait_quiet();
 +    for (int p = 0; p < PORTS; p++) begin
 +      apb_read(port_address(p, LTP_GAP), gaps_after);
 +      if (gaps_after != gaps_before[p] + 1)
 +        fail($sformatf("port %0d counted %0d gaps for an outage of 256 LTPs", p, gaps_after - gaps_before[p]));
++      // a lane that earlier traffic left open adds a framing error at its new head
++      if (port_model[p].counters[PKT_GOOD] != good_before[p]
++          || port_model[p].counters[PKT_FRAME_ERR] < frame_errors_before[p] + NUM_VL)
++        fail($sformatf("port %0d model: %0d good packets and %0d framing errors for %0d packets damaged by the outage",
++                       p, port_model[p].counters[PKT_GOOD] - good_before[p],
++                       port_model[p].counters[PKT_FRAME_ERR] - frame_errors_before[p], NUM_VL));
 +      foreach (words[i]) check_port_word(p, words[i]);
 +    end
-+    $display("outage of 256 LTPs at every port: one gap each");
++    $display("outage of 256 LTPs at every port: one gap each, %0d open packets damaged each", NUM_VL);
 +  endtask
 +
 +  // An outage of about six LTPs at port 2 in mid-traffic, while every port sends messages and
