@@ -68,11 +68,13 @@ layout-checks: flow early floorplan-check route-check equivalence proofs gates-f
 
 # PROOFS of the project's own: the flit buffer's write queue (top mutant 25), the idle counter
 # of the ECO partition's outage logic (survivor 4), gap_pending at the first LTP ahead (top
-# control mutant 108) and the SRAM gate enables (tests/cases/gates.mk)
+# control mutant 108), port_issued cleared in the done state (top control mutant 95) and the
+# SRAM gate enables (tests/cases/gates.mk)
 proofs: eco-sources
 	sby -f --prefix $(BUILD_DIR)/proof/flitbuf_queue tests/cases/flitbuf_queue.sby
 	ECO_SRC=$(ECO_SRC) sby -f -j 2 --prefix $(BUILD_DIR)/proof/ltp_idle_mutant tests/cases/ltp_idle_mutant.sby saturate12 saturate6
 	ECO_SRC=$(ECO_SRC) sby -f -j 2 --prefix $(BUILD_DIR)/proof/ltp_ahead_mutant tests/cases/ltp_ahead_mutant.sby pending_at_first give_up_at_first
+	ECO_SRC=$(ECO_SRC) sby -f -j 2 --prefix $(BUILD_DIR)/proof/apb_issued_mutant tests/cases/apb_issued_mutant.sby cleared_in_done never_cleared
 
 test: ci
 

@@ -99,9 +99,10 @@ Targets
        (Mux switch simulation)
    * - ``make proofs``
      - The flit buffer write-queue proof (top mutant 25), the proofs that partition survivor 4
-       (the idle counter saturating at 12) and top control mutant 108 (``gap_pending`` set at
-       the first LTP ahead) change no output, each with a copy on which it must fail, and the
-       SRAM gate enable proofs
+       (the idle counter saturating at 12), top control mutant 108 (``gap_pending`` set at the
+       first LTP ahead) and top control mutant 95 (``port_issued`` cleared in the done state and
+       held in idle) change no output, each with a copy on which it must fail, and the SRAM gate
+       enable proofs
    * - ``make fpc_top-timing STAGE=3_place``
      - The top's placed view, with a setup repair on a copy
    * - ``make checks``
