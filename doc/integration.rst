@@ -840,7 +840,8 @@ Function:
 - A loss of 64 or more LTPs at one port alone, with the link's own receiver unaffected, costs a
   whole turn of 256 LTPs and counts no gap (FPC interface, Loss at the tap).
 - Top mutants 16, 17 and 22 survive with their reasons, and mutant 25 is proved equivalent
-  (fpc_top: tests for the surviving mutants). In the partition, mutants 2 and 9 and control
+  (fpc_top: tests for the surviving mutants). On the release 1.3 top, control mutants 95 and 108
+  are proved to change no output, and 98 is caught by the bench. In the partition, mutants 2 and 9 and control
   mutant 91 survived in the final run.
 - The case of an age tick 3 cycles after a message is taken has no directed test in the bank model,
   and the phase of the tick in functional mode is checked only to a window of four cycles.

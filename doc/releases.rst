@@ -117,6 +117,13 @@ stopped. A first release run of ``d93d57d`` was stopped during the top's sign-of
 of the report targets on the ECO sign-off build had shown that the timing tables would refuse
 the ECO top's run. The fix is ``2ae1c95``, and the release run started again in a new clone
 with an empty build folder.
+The machine was replaced before the release landed, and ``make release`` of ``2ae1c95`` was
+repeated on the new one in a clean clone. It passed with every figure and generated table equal,
+exit 0 after 11,216 s.
+
+After the release, the top bench gained a case that catches control mutant 98, and ``make
+proofs`` shows that control mutants 95 and 108 change no output (run record Release 1.3, After
+the release).
 
 .. list-table::
    :header-rows: 1

@@ -47,6 +47,38 @@ committed ``[frozen]`` table again, and its final DEF, its slow view and the ECO
 equal those of the ECO sign-off runs (run record Release 1.3 ECO sign-off). The GDS files
 differ by MD5 between the two builds, as they carry the time they were written.
 
+Release run repeated on a new machine
+-------------------------------------
+
+The machine that ran the release was replaced before release 1.3 landed, and every build folder
+went with it. On the new machine we ran ``make release`` again in a clean clone of ``2ae1c95``,
+with ``build`` linked to an empty folder and the locked limits folder beside the clone. It
+started at 16:52:08 UTC and ended at 19:59:04 UTC with exit 0 after 11,216 s (3 h 7 min).
+
+- Both ECO configurations gave SIGNOFF PASS under ``--release`` with 31 checks each, and every
+  figure equalled its record (18 of 18 and 19 of 19). The top's run took about 78 minutes, its
+  mutants check 4,636 s, against 58 minutes on the old machine. We did not look into why.
+- The ECO stage gave 152 cells added, 84 removed, 0 resized, 0 moved and 306 nets routed again
+  as the stage counts them.
+- The partition's slow, typical and fast views, frozen and ECO, equal the committed copies in
+  ``views/`` but for their version line.
+- The tables and pictures that the run wrote (timing by mode and corner, clock trees, outage
+  outcomes and both mux switch pictures) equal the committed ones, but for the width of the
+  folder column in the clock-tree table.
+- ``make eco-checks`` and ``make eco-reports`` passed with the same results as the first release
+  run.
+
+A first attempt, in another clone, was stopped by us about 25 minutes in. The new machine had
+no rumur, so the protocol models failed, and no locked limits folder stood beside the clone, so
+sign-off's lock check could compare nothing. We installed Debian's rumur 2025.02.02-1, put the
+folder beside the clone and began again in a new clone with an empty build folder. Since then
+``make release`` and ``make model`` stop at once, with a message, where rumur is missing
+(``0740d34``, ``ad6589d``).
+
+Beside the run, a testbench case for top control mutant 98 was written and simulated one run at
+a time on one thread (17:00 to 17:32 UTC), and the proofs of control mutants 108 and 95 ran on
+two jobs for about two minutes each (After the release, below).
+
 Sign-off
 --------
 
@@ -415,6 +447,44 @@ project's proofs. The ECO top's mutants are its longest part. The commits after 
 change only records, tables, pictures and documents. The CI of the last landing (``206bf2d``)
 passed in 1,809 s.
 
+On the new machine, ``.ci/run`` of ``4567690`` in a clean clone, with an empty HOME and no tool
+caches, passed with exit 0 after 2,035 s. ``.ci/run`` of ``40bbcf6``, which adds the bench case and
+the proofs below, passed with exit 0 after 2,049 s, after the repeated release run and with only
+text editing beside it.
+
+After the release
+-----------------
+
+The release's top run left three control mutants alive, and we answered each of them after the
+release commit. None changes the design or the draw.
+
+=======  ================================================  ===========================================
+Mutant   Change                                            Answer
+=======  ================================================  ===========================================
+95       Idle match of ``u_apb.port_issued`` inverted, so  Changes no output. Every reader of
+         the bit is cleared in the bank and done states    ``port_issued`` is gated by the port state,
+         and held in idle                                  which is entered from idle with the bit at
+                                                           0 in both copies. Proved by
+                                                           ``tests/cases/apb_issued_mutant.sby``
+98       Lane 7 of ``u_port3`` never marked damaged        Caught. The whole-turn outage of the top
+         while another lane takes a pair                   bench now cuts a packet open on each of the
+                                                           14 lanes of every port, lets its rest
+                                                           follow intact and expects a framing error
+                                                           for each (``test=pairing``)
+108      ``gap_pending`` of ``u_port3`` set at every good  Changes no output. Every reader of
+         LTP ahead, not only the 64th                      ``gap_pending`` ignores it while ``synced``
+                                                           is 1. Proved by
+                                                           ``tests/cases/ltp_ahead_mutant.sby``
+=======  ================================================  ===========================================
+
+Each proof is an induction (abc pdr) on a miter of the module and a mutant copy that a script
+makes from the patched RTL, with both copies powering up in the same state. Each has a second
+copy on which it must fail, and fails (a copy that never clears ``port_issued`` at step 13, one
+that also drops ``synced`` at the first LTP ahead at step 20). ``make proofs`` runs all four.
+With the new case, mutant 98 fails ``test=pairing`` on sign-off's mutated netlist (port 3 reads
+status word 5 as 0x44 against 0x43), the unmutated bench passes all 12 runs, and ``pairing`` ends
+60 ns later in simulated time. CI of ``40bbcf6`` counts the top's mutants at 26 of 30 and 18 of 20.
+
 What was not run or checked
 ---------------------------
 
@@ -426,8 +496,12 @@ What was not run or checked
   netlist (``equiv`` and ``rtl``, and ``make fpc_port_eco-equivalence``) stand.
 - The proof of the surviving partition mutant assumes that both copies power up in the same
   state.
-- Control mutant 108 at the top (the ahead run of ``u_port3``, release 1.2's logic) survives and
-  was not chased. No bench case drives an eighth pair without ``sd_ltp_end``.
+- The top's control survivors 95 and 108 are proved to change no output, and 98 is caught, only
+  after the release (below). Sign-off's own count does not know the proofs.
+- The ECO top bench's 12 runs took 51 s in all in the repeated release run's sign-off and in CI of
+  ``40bbcf6`` (the frozen top bench 48 s and 45 s), over the 40 s that sign-off advises for its
+  gate and mutant runs. Both checks passed. The runs were not shortened. No bench case drives
+  an eighth pair without ``sd_ltp_end``.
 - DRC is sampled as in release 1.2 (36 of the partition's 96 windows). The SRAMs' typical views,
   the missing capture mode and the surviving top mutants 16, 17 and 22 stand as before (FPC
   releases, Known weaknesses).

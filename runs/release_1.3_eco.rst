@@ -176,8 +176,9 @@ in the same clone, pulled to ``c8d4c9f``, passed (1,686 s of mutants on 8 jobs, 
 The mutants caught 26 of 30 and 17 of 20. Survivors 16, 17, 22 and 25 are those of release 1.2
 (fpc_top: tests for the surviving mutants; 25 is covered by the project's flit buffer proof).
 Survivors 95, 98 and 108 are control draws. 108 sits in the ahead run of ``u_port3``, which
-release 1.2 already had, and not in the outage logic; it was not chased. So every check of
-``fpc_top_eco`` has passed on the ECO top.
+release 1.2 already had, and not in the outage logic; it was not chased here. After the release,
+95 and 108 were proved to change no output and a bench case catches 98 (run record Release 1.3,
+After the release). So every check of ``fpc_top_eco`` has passed on the ECO top.
 
 A second whole run of ``fpc_top_eco`` with ``--record`` on ``c8d4c9f``, in the same clone and
 with nothing heavy beside it, gave ``SIGNOFF PASS fpc_top_eco: 30 passed`` after 3,086 s on 14

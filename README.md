@@ -23,7 +23,11 @@ checks on the ECO design, the hand-off, its timing and the reports, exit
 0 after 7,734 s (2 h 9 min). The run is in the run record Release 1.3
 (`runs/release_1.3.rst`); tables by mode and corner are in Timing by mode
 and corner and Clock trees of the build of commit 2ae1c95
-(`runs/timing_modes.rst`, `runs/clock_trees.rst`).
+(`runs/timing_modes.rst`, `runs/clock_trees.rst`). The machine was
+replaced before the release landed, and `make release` of `2ae1c95` was
+repeated on the new one in a clean clone. It passed again with the same
+figures, exit 0 after 11,216 s (run record Release 1.3, Release run repeated
+on a new machine).
 
 | Target | Limit | Result |
 |---|---|---|
@@ -54,8 +58,8 @@ and corner and Clock trees of the build of commit 2ae1c95
 | Throughput, `test=workload` | 4,167 M events/s, no drops | 4,172.2 M events/s, 0 drops |
 | Mux switch, `test=muxswitch` | pulse 576 ps or more, 8 rx_lo cycles or fewer | 640 ps, 3.11 cycles |
 | Line and branch coverage | 90% | 98.9% and 98.7% partition; 99.3% and 98.6% top |
-| Mutants caught | 85%, control 70% | 27 of 30 and 19 of 20 partition; 26 of 30 and 17 of 20 top |
-| CI, `.ci/run` in a clean clone | about 30 minutes | release 1.3: 1,877 s, exit 0, `.ci/run` of `2ae1c95` in a clean clone with an empty HOME, started after the release run, with only text editing beside it |
+| Mutants caught | 85%, control 70% | 27 of 30 and 19 of 20 partition; 26 of 30 and 17 of 20 top; after the release, CI of `40bbcf6`: top 26 of 30 and 18 of 20, with control survivors 95 and 108 proved to change no output |
+| CI, `.ci/run` in a clean clone | about 30 minutes | release 1.3: 1,877 s, exit 0, `.ci/run` of `2ae1c95` in a clean clone with an empty HOME, started after the release run, with only text editing beside it; new machine: 2,035 s for `4567690` and 2,049 s for `40bbcf6`, exit 0 |
 
 ## Releases
 
@@ -104,7 +108,10 @@ Open:
   core_clk against +18.5 ps routed).
 - No capture mode is timed or simulated, and no test patterns exist.
 - Top mutants 16, 17 and 22 survive (fpc_top: tests for the surviving
-  mutants), and control mutant 108 in the ahead run of `u_port3`.
+  mutants). Control mutants 95 and 108 survive in sign-off's count, and
+  `make proofs` shows that neither changes an output. Control mutant 98 is
+  caught by a bench case added after the release (run record Release 1.3,
+  After the release).
 - The rest is in FPC releases, Known weaknesses, and in FPC integration
   notes, Known weaknesses and open items.
 
