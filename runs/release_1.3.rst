@@ -9,7 +9,8 @@ ECO on release 1.2's routed partition: the RTL and bench changes are patches in 
 ECO stage ``make fpc_port_eco`` works on the database that ``make`` rebuilds from release 1.2's
 committed scripts, and the top's layout is release 1.2's with the ECO partition merged into its
 GDS. Release 1.3 is commit ``2ae1c95``, which the release run below built and signed off; the
-commits after it add this record and the documents that declare the release. Release 1.2
+commits after it add this record and the documents that declare the release, and after the
+repeated release run a bench case, two proofs and a check for rumur (After the release). Release 1.2
 (``5b2e25e``), release 1.1 (``ea23070``) and release 1.0 (``94b74d4``) stay named.
 
 Release run
@@ -443,8 +444,9 @@ empty HOME, started at 14:33 UTC after the release run and passed with exit 0 af
 (31 minutes), with only text editing beside it. It ran the frozen configurations' lock, design
 and bench, the ECO configurations' lock, design, bench, coverage and mutants, the flow of both
 levels through GDS, the ECO stage with its frozen table, views and equivalence proof, and the
-project's proofs. The ECO top's mutants are its longest part. The commits after ``2ae1c95``
-change only records, tables, pictures and documents. The CI of the last landing (``206bf2d``)
+project's proofs. The ECO top's mutants are its longest part. Up to ``4567690`` the commits after
+``2ae1c95`` change only records, tables, pictures and documents. The CI of the last landing
+(``206bf2d``)
 passed in 1,809 s.
 
 On the new machine, ``.ci/run`` of ``4567690`` in a clean clone, with an empty HOME and no tool
