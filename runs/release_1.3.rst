@@ -9,8 +9,8 @@ ECO on release 1.2's routed partition: the RTL and bench changes are patches in 
 ECO stage ``make fpc_port_eco`` works on the database that ``make`` rebuilds from release 1.2's
 committed scripts, and the top's layout is release 1.2's with the ECO partition merged into its
 GDS. Release 1.3 is commit ``2ae1c95``, which the release run below built and signed off; the
-commits after it add this record and the documents that declare the release, and after the
-repeated release run a bench case, two proofs and a check for rumur (After the release). Release 1.2
+commits after it add this record and the documents that declare the release, and later a
+bench case, two proofs and a check for rumur (After the release). Release 1.2
 (``5b2e25e``), release 1.1 (``ea23070``) and release 1.0 (``94b74d4``) stay named.
 
 Release run
