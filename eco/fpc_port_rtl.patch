@@ -20,7 +20,7 @@
    logic         enabled;
  
    logic [129:0] in_flit;
-@@ -83,6 +90,14 @@
+@@ -83,6 +90,15 @@
    logic         ahead_ltp;
    logic         resync_ltp;
  
@@ -31,11 +31,12 @@
 +  logic         outage_cut;
 +  logic         cut_ltp;
 +  logic         seq_recent;
++  logic         replay_failed;
 +
    logic         release_active;
    logic [2:0]   release_index;
    logic         release_resync;
-@@ -115,10 +130,28 @@
+@@ -115,10 +131,28 @@
    assign in_take = in_vld && enabled;
    assign count_pair = in_take;
  
@@ -65,7 +66,7 @@
    always_comb begin
      for (int row = 0; row < 14; row++) begin
        crc_next[row] = ^(CRC14_ROWS[row] & {crc, in_flit});
-@@ -130,13 +163,15 @@
+@@ -130,13 +164,15 @@
    always_ff @(posedge clk) begin
      if (!rst_n || !enabled) begin
        framed <= 1'b0;
@@ -82,7 +83,7 @@
        pair_index <= '0;
        crc <= LTP_CRC_INIT;
      end else if (in_take) begin
-@@ -146,6 +181,18 @@
+@@ -146,6 +182,18 @@
    end
  
    always_ff @(posedge clk) begin
@@ -101,7 +102,7 @@
      for (int index = 0; index < LTP_PAIRS; index++) begin
        if (in_take && framed && pair_index == 3'(index)) begin
          hold[index] <= in_flit;
-@@ -159,11 +206,15 @@
+@@ -159,23 +207,43 @@
    assign seq_behind = expected - in_seq;
    assign seq_match = seq_behind == 8'd0;
    assign seq_replay = seq_behind != 8'd0 && seq_behind <= 8'd128;
@@ -119,7 +120,13 @@
    assign ahead_ltp = ltp_done && ltp_good && synced && !seq_match && !seq_replay;
    assign resync_ltp = release_ltp && gap_pending && !seq_match;
  
-@@ -172,10 +223,17 @@
++  // A bad LTP that ends with the expected number on the sideband is the link's replay of
++  // that LTP, hit again. It starts the run of LTPs ahead again and ends a resynchronisation
++  // wait, since the link replays it once more and the runs of two passes must not add up.
++  assign replay_failed = ltp_done && in_end && !ltp_good && seq_match && (synced || gap_pending);
++
+   always_ff @(posedge clk) begin
+     if (!rst_n || !enabled) begin
        synced <= 1'b0;
        gap_pending <= 1'b0;
        ahead_run <= '0;
@@ -134,10 +141,14 @@
        gap_pending <= 1'b0;
        ahead_run <= '0;
 +      outage_wait <= 1'b0;
++    end else if (replay_failed) begin
++      synced <= 1'b1;
++      gap_pending <= 1'b0;
++      ahead_run <= '0;
      end else if (replay_ltp) begin
        ahead_run <= '0;
      end else if (ahead_ltp) begin
-@@ -218,12 +276,13 @@
+@@ -218,12 +286,13 @@
  
    // DAMAGE MARKS
    // A resynchronisation marks open packets before the first pair it releases.
@@ -154,7 +165,7 @@
        damage_pending <= 1'b1;
      end else if (!release_active) begin
        damage_pending <= 1'b0;
-@@ -251,9 +310,9 @@
+@@ -251,9 +320,9 @@
        count_gap <= 1'b0;
      end else begin
        count_good <= release_ltp;
