@@ -379,7 +379,7 @@ synchronisers in FPC specification, Resets. In short:
      - Minimum length
    * - ``rst_n``
      - Every domain of the block
-     - 100 ns, with every clock running
+     - 100 ns, with core_clk and pclk running
    * - ``apb_presetn``
      - The APB completer and its registers
      - 4 pclk cycles (40 ns)
@@ -394,6 +394,10 @@ synchronisers in FPC specification, Resets. In short:
 - After ``rst_n`` every port is disabled and set to 100G. Software selects the rate before it
   enables a port, because flits that arrive during a clock switch are lost (FPC interface,
   Clock selection).
+- The receive clocks and scan_clk may be stopped during ``rst_n``, and the receive clock that is
+  not selected may be stopped at any time (FPC interface, Resets and Clock selection). A SerDes
+  that runs at 50G from reset may therefore hold ``rx_hi_<p>`` still, because a switch away from
+  a clock that has not run since ``rst_n`` needs only the new clock.
 - While a domain is in reset it takes no input. A port takes no flits, the APB completer holds
   ``apb_pready`` at 0 and a bank takes no events.
 

@@ -203,8 +203,9 @@ passes a two-flop synchroniser:
   which the answer has been seen low, so that an answer left over from an
   earlier request is never taken.
 
-A request never completes while the receive clock is stopped or the port is
-in reset. The top covers that case with a timeout, see `APB access rules`_.
+A request that the port has not answered never completes while the receive
+clock is stopped or the port is in reset. The top covers that case with a
+timeout, see `APB access rules`_.
 
 A soft reset discards a request that the port has not answered yet. If
 ``st_req`` is still high when the reset ends, the port answers it then, from
@@ -217,17 +218,26 @@ is 0 from the next edge until the reset ends. Such an ``st_ack`` can fall
 after one cycle, before the top has dropped ``st_req``. The port bench checks
 both cases in ``test=softreset`` (100G) and ``test=rateswitch`` (50G).
 
+A request that spans ``rst_n`` may complete with the data taken before it.
+The receive domain is not clocked while ``rst_n`` is 0, so an answer given
+just before it stays up, and the core side, which ``rst_n`` clears, takes it
+as the answer to a request that is still high. The top clears its requester
+with ``rst_n``.
+
 Clock selection
 ---------------
 
 Each port's receive clock comes from a glitch-free mux. ``cfg_rate`` is
 synchronised on the falling edge of each receive clock. The gate of the newly
-selected clock opens only after the other gate has closed. A switch completes
-within 8 rx_lo cycles after ``cfg_rate`` changes, and no mux output pulse is
-shorter than 576 ps. While ``scan_mode`` is 1 both receive gates are closed
-and scan_clk drives the tree. A switch does not reset the port. Flits that
-arrive while the old clock's gate is closed and the new one is not yet open
-are lost, so software disables the port (``cfg_en`` 0) or accepts the loss.
+selected clock opens only after the other gate has closed. The clock that is
+not selected may be stopped. A switch needs both clocks running, except a
+switch away from a clock that has not run since ``rst_n``, because ``rst_n``
+cleared that clock's synchroniser. A switch completes within 8 rx_lo cycles
+after ``cfg_rate`` changes, and no mux output pulse is shorter than 576 ps.
+While ``scan_mode`` is 1 both receive gates are closed and scan_clk drives
+the tree. A switch does not reset the port. Flits that arrive while the old
+clock's gate is closed and the new one is not yet open are lost, so software
+disables the port (``cfg_en`` 0) or accepts the loss.
 
 Link transfer packets
 ---------------------
@@ -262,17 +272,19 @@ the one expected. The expected number then advances by one, modulo 256.
 - The rule holds while the link's sender has at most 65 LTPs outstanding,
   since a replay must reach the expected LTP before 64 others pass.
 - An LTP with a bad CRC is dropped and counted. So is a misframed LTP: an
-  ``sd_ltp_end`` before the eighth pair, or an eighth pair without it.
+  ``sd_ltp_end`` before the eighth pair, or an eighth pair without it. After
+  an eighth pair without ``sd_ltp_end``, the port frames again from the next
+  one, as after a reset, and drops the LTP that it ends without a count.
 - After a reset, or while the port is disabled, the port is unsynchronised.
   It frames from the first ``sd_ltp_end`` it sees, and drops that partial LTP
   without counting it. The first good LTP after that is released and sets
   the expected number. No gap is counted.
 
-A resynchronisation or a port disable marks every open packet as damaged,
-because flits may be missing. A damaged packet is counted as a framing error
-at its tail or at the next head on its lane, and makes no event. A bad CRC
-marks nothing, because the link replays the LTP and the released stream
-stays whole.
+A resynchronisation onto a number other than the expected one, or a port
+disable, marks every open packet as damaged, because flits may be missing. A
+damaged packet is counted as a framing error at its tail or at the next head
+on its lane, and makes no event. A bad CRC marks nothing, because the link
+replays the LTP and the released stream stays whole.
 
 Loss at the tap
 ~~~~~~~~~~~~~~~
@@ -548,7 +560,8 @@ Software reads the words through ``CAP_INDEX`` and ``CAP_DATA``, then writes
 ``release``, which returns the slot to the spares. A packet longer than 16
 flits is kept with its first 16 flits. Arming a lane that has no packet yet
 waits for its next good packet. An arm while a packet is held takes effect
-after the release.
+after the release. A write with both arm and release releases, then arms. A
+release does not cancel a waiting arm, and a later arm replaces it.
 
 Event
 -----
@@ -603,7 +616,7 @@ Writes to a read-only word are ignored.
    * - 2
      - ``LTP_CRC_ERR``
      - R
-     - LTPs with a bad CRC
+     - LTPs with a bad CRC or misframed
    * - 3
      - ``LTP_REPLAY``
      - R
@@ -640,8 +653,8 @@ Writes to a read-only word are ignored.
    * - 17
      - ``CAP_STATUS``
      - R
-     - Bit 0 armed, bit 1 held, bits 7:4 lane, bits 15:8 length, bit 16
-       long
+     - Bit 0 armed (waiting for a packet), bit 1 held. Bits 7:4 lane, bits
+       15:8 length and bit 16 long of the last packet held, 0 after a reset.
    * - 18
      - ``CAP_INDEX``
      - RW
@@ -720,9 +733,11 @@ the request's synchroniser, the ticks come one cycle later. In scan mode one
 clock drives both sides, so the cycle is exact. The rule assumes that no
 other command is in flight from pclk to core_clk, because the copy of
 ``AGE_CTRL`` waits for a counter or status read, or an earlier copy, to
-finish. A write that leaves the enable bit set does not restart the count,
-and a new shift then applies to the running count. A write that clears the
-bit stops the ticks after the same delay.
+finish. A write that leaves the enable bit set does not restart the count.
+Once its new shift has reached core_clk, after the same delay, the ticks are
+in the cycles that start at edges ``k * 2^(shift + 10) + 3`` (``k`` = 1, 2,
+...), numbered from the write that set the enable bit, with the new shift. A
+write that clears the bit stops the ticks after the same delay.
 
 Each event meets the ticks in one cycle of its bank. Without contention in
 the crossbar this is 6 cycles after the event's stamp, and the crossbar's
@@ -873,6 +888,10 @@ Bank counters, 32 bits, cleared by ``rst_n``, wrapping:
 APB access rules
 ~~~~~~~~~~~~~~~~
 
+- A write changes ``PORT_EN``, ``PORT_RATE``, ``PORT_RESET`` or
+  ``AGE_CTRL`` at the pclk edge that samples its setup phase, one cycle
+  before it completes. Where that edge falls in a reset of the completer,
+  the write acts at the first edge after the reset instead.
 - A read of a counter or status word is carried to core_clk by a handshake
   and completes with wait states.
 - An access to an unmapped address completes with ``apb_pslverr`` 1 and reads
@@ -900,7 +919,8 @@ Resets
    * - ``rst_n``
      - Every domain: receive, core and pclk of the whole block, both sides
        of every event FIFO
-     - 100 ns with every clock running
+     - 100 ns with core_clk and pclk running. scan_clk and the receive
+       clocks may be stopped.
    * - ``apb_presetn``
      - The APB completer and its registers (pclk domain)
      - 4 pclk cycles (40 ns)
@@ -913,12 +933,14 @@ in each domain. A domain takes no input while its reset is active: a port
 takes no flits, the APB completer holds ``apb_pready`` 0 and a bank takes no
 events.
 
-The core side of a port's event FIFO stays empty after any reset until the
-receive side, on a running clock, has reported through a synchroniser that it
-is out of reset. A soft reset reaches the core side through a synchroniser,
-so an event can still be taken in the first 3 core_clk cycles after
-``cfg_port_reset`` rises. No event written before a reset is delivered after
-that.
+With ``scan_mode`` at 0, the clock muxes keep every receive domain unclocked
+while ``rst_n`` is 0, so a port's receive domain is reset on the first edges
+of its selected clock after ``rst_n``. The core side of a port's event FIFO
+stays empty after any reset until the receive side, on a running clock, has
+reported through a synchroniser that it is out of reset. A soft reset
+reaches the core side through a synchroniser, so an event can still be taken
+in the first 3 core_clk cycles after ``cfg_port_reset`` rises. No event
+written before a reset is delivered after that.
 Resetting ``PORT_RESET`` or ``PORT_EN`` of one port leaves the other ports and
 the banks running.
 

@@ -195,10 +195,12 @@ note. The minimum lengths follow from the synchronisers:
 
 - ``rst_n`` asserts every domain's synchroniser at once and releases them
   two edges later. The domains' synchronous resets then act on the next
-  edge. The slowest clocks, pclk and scan_clk, need 3 edges (30 ns). The
-  event FIFO's core side waits for the receive side's confirmation through a
-  further two-stage synchroniser, about 6 rx_lo cycles (15 ns). 100 ns covers
-  both with margin.
+  edge. The slowest clock, pclk, needs 3 edges (30 ns), and 100 ns covers
+  that with margin. scan_clk reaches no flop in the functional modes. The
+  receive domains are not clocked during ``rst_n`` and are reset on the first
+  edges of their selected clocks after it. The event FIFO's core side then
+  waits for the receive side's confirmation through a further two-stage
+  synchroniser, about 6 rx_lo cycles (15 ns), and takes no event until then.
 - ``apb_presetn`` needs 3 pclk edges, rounded up to 4 cycles.
 - A port's soft reset crosses from pclk into the receive reset synchroniser
   and into the core side of the event FIFO. 100 ns covers 3 rx_lo edges, the
