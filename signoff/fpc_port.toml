@@ -135,7 +135,13 @@ reason = "each mux leg waits for the other leg's synchroniser to show its gate c
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["st_wdata"]
+names = [
+  "st_wdata[5]", "st_wdata[6]", "st_wdata[7]",
+  "st_wdata[10]", "st_wdata[11]", "st_wdata[12]", "st_wdata[13]", "st_wdata[14]", "st_wdata[15]",
+  "st_wdata[16]", "st_wdata[17]", "st_wdata[18]", "st_wdata[19]", "st_wdata[20]", "st_wdata[21]",
+  "st_wdata[22]", "st_wdata[23]", "st_wdata[24]", "st_wdata[25]", "st_wdata[26]", "st_wdata[27]",
+  "st_wdata[28]", "st_wdata[29]", "st_wdata[30]", "st_wdata[31]"
+]
 reason = "writes reach only CAP_CTRL and CAP_INDEX, so the status port reads st_wdata bits 9:8 and 4:0 alone"
 
 # SCAN
