@@ -267,8 +267,14 @@ the one expected. The expected number then advances by one, modulo 256.
   that is not behind, sets the expected number from it and, unless that LTP
   is the expected one, counts one gap. Good LTPs behind the expected number
   are still dropped as replays while the port waits. A release or a replay
-  before the 64th starts the run again. LTPs with a bad CRC neither count in
-  the run nor end it.
+  before the 64th starts the run again.
+- A bad LTP whose ``sd_ltp_end`` carries the expected number is the link's
+  replay of the expected LTP, hit again, and the link will send it once more.
+  The port starts the run again and, if it waits to resynchronise, ends the
+  wait without a gap and expects that LTP again. Every other bad LTP, and
+  every bad LTP in the wait after an outage, neither counts in the run nor
+  ends it. Release 1.2's frozen partition treats the expected number's bad
+  LTP in the same way as any other.
 - The rule holds while the link's sender has at most 65 LTPs outstanding,
   since a replay must reach the expected LTP before 64 others pass.
 - An LTP with a bad CRC is dropped and counted. So is a misframed LTP: an
