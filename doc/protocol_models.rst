@@ -7,9 +7,8 @@ sequence tracking in ``fpc_ltp``. ``model/link_outage.m`` adds outages of
 ``sd_vld`` at the tap and the outage rule of release 1.3. ``model/bank_pipe.m``
 covers the sequence compare and the outstanding table of ``fpc_bank`` cycle
 by cycle against a sequential reference. All are checked with Rumur by
-``make model``, which is not part of CI. Every counterexample found while the
-models were written is a directed case in
-``tests/cases/model_counterexamples.txt``.
+``make model``, which is not part of CI. Every counterexample that the models
+found is a directed case in ``tests/cases/model_counterexamples.txt``.
 
 Link replay and the tap
 -----------------------
@@ -20,11 +19,16 @@ request channel back to the sender, and our tap on the same wire. Each LTP
 that is sent can have a bad CRC at the link's receiver, at the tap, or at both.
 The tap cannot hold the link back.
 
-The tap follows the rule in ``doc/interface.rst`` (link transfer packets).
-It releases a good LTP with the expected number, drops good LTPs behind it as
+The tap follows the rule of FPC interface, Link transfer packets. It
+releases a good LTP with the expected number, drops good LTPs behind it as
 replays, and resynchronises after a run of W good LTPs ahead of it. A replay
-starts the run again, and an LTP with a bad CRC neither counts nor ends it.
-The interface sets W to 64.
+starts the run again. A bad LTP that carries the expected number while the
+tap is synchronised or waits to resynchronise is a failed replay of that LTP.
+It returns the tap to synchronised on the same number with its run at 0,
+because the link's next pass repeats the LTPs already counted. Any other bad
+LTP neither counts in the run nor ends it. The interface sets W to 64. In both
+link models, ``FAILED_REPLAY_SYNCS`` set to false gives release 1.2's rule, in
+which no bad LTP ends the run.
 
 Note that the LTP the link's receiver missed is always replayed, so the tap
 must wait for it. The LTP that the tap alone missed has been accepted by the
@@ -42,6 +46,18 @@ the rule is:
 With W = N - 2 the model finds a gap counted for an LTP that is still to come
 (case ``link_window_exceeded``). A false gap of this kind is not a data fault,
 because the replayed LTPs are dropped as behind, but the gap count is wrong.
+
+With two errors the replay of the expected LTP can fail as well. The link's
+receiver then sends no second replay request, the sender's timer resends the
+whole window, and the tap sees the LTPs ahead of the expected one once in each
+pass. The failed replay starts the run again, so no run spans two passes, and
+with W = N - 1 the runs listed under Results find no false gap with up to
+eight errors. Under release 1.2's rule two errors give a false gap in two
+ways. The runs of two passes add up (case ``link_failed_replay_run``), or the
+failed replay arrives in the resynchronisation wait and the next LTP ahead is
+taken with a gap (case ``link_failed_replay_wait``). The LTPs from the
+expected one to the one before the LTP taken are then lost, because their
+replays arrive behind.
 
 Sizes and checks
 ~~~~~~~~~~~~~~~~
@@ -76,22 +92,20 @@ The model asserts the following:
 - The tap releases, in sync, exactly the LTP that follows its last release, so
   its stream has no duplicate, no loss and no alias.
 - A resynchronisation moves forward, never onto an LTP already released.
-- With a single error, a gap is counted only for an LTP that the link has
-  already accepted, which is one that the tap alone missed.
+- A gap is counted only for an LTP that the link has already accepted, which
+  is one that the tap alone missed. This holds whatever the number of errors.
 - An acknowledgment or replay request outside the sender's outstanding LTPs,
   and an LTP ahead of the expected one at the link's receiver without an error
   before it, are errors.
 - Rumur's deadlock check, and liveness: from every state the link's receiver
   can accept again and the tap can release again.
+- Each run must reach a failed replay that arrives after LTPs ahead and one
+  that arrives in the resynchronisation wait, or it fails. A run with one
+  error passes these two covers, since a failed replay needs two errors.
 
 The tap's framing after a reset (the first, possibly partial, LTP is dropped)
 is not modelled. The model takes the first good LTP after a reset as the
 start.
-
-The check for false gaps runs with one error only. With two or more errors in
-one replay, a replay request can itself be lost and the sender's replay timer
-then resends the whole window, so no finite W avoids a false gap. Safety and
-liveness still hold with four errors.
 
 Link's receiver and sender
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,6 +150,14 @@ CRC at the link's receiver (``rx``), at the tap (``tap``) or at both.
      - Interface rule, N = 3, W = 1
      - 0, 1 both, 2, 3
      - Gap counted at LTP 3 while LTP 1 was still to come
+   * - ``link_failed_replay_run``
+     - Release 1.2's rule, N = 3, W = 2, two errors
+     - 0, 1 both, 2, 1 both, 2, 3
+     - Gap counted at LTP 3 while LTP 1 was still to come
+   * - ``link_failed_replay_wait``
+     - Same rule
+     - 0, 1 both, 2, 3, 1 both, 2
+     - Gap counted at LTP 2 while LTP 1 was still to come
    * - ``link_tap_outage_alias``
      - Interface rule, 8 sequence values, N = 2, W = 1, three errors
      - 0, 1 tap, 2, 3 tap, 4 tap, 5, 6, 7, 0, 1
@@ -146,7 +168,13 @@ at a resynchronisation. The fourth gives the rule for W. Its directed cases
 use W = 64 and put 64 and then 65 good LTPs between the lost one and its
 replay.
 
-The fifth is a limit of any rule that looks only at sequence numbers. When
+The fifth and sixth show why a failed replay must start the run again. Their
+directed cases have 41 and 65 LTPs outstanding. The expected LTP fails at the
+link and at the tap in the first pass and in its replay, the timer's pass
+brings it good, and every LTP must be released once, in order, with no gap.
+Under release 1.2's rule the first loses 25 LTPs and the second one.
+
+The last is a limit of any rule that looks only at sequence numbers. When
 the tap alone loses LTPs that the link accepted, the LTPs after the loss look
 like replays once they are 128 or more ahead, and the next one with the
 expected number is released as if nothing had been lost. The design has no
@@ -157,9 +185,10 @@ that would resynchronise the port is already 128 or more ahead and looks like
 a replay, so the port waits for the number to come round and loses a whole
 turn of 256 LTPs without a gap. The directed case of the model's trace (128 bad at the tap)
 gives two releases, 128 CRC errors, 128 replays and no gap. With 16 sequence
-values, N = 3 and W = 2 the model passes with four errors. With 8 values it
-fails with three, so N + W must stay well inside half the sequence space.
-N = 65 and W = 64 are inside the 128 of an 8-bit number.
+values, N = 3 and W = 2 the model passes with five errors and fails this way
+with six. With 8 values it fails with three, so N + W must stay well inside
+half the sequence space. N = 65 and W = 64 are inside the 128 of an 8-bit
+number.
 
 Outage at the tap
 -----------------
@@ -167,10 +196,10 @@ Outage at the tap
 ``model/link_outage.m`` adds the tap's PCS to the link of the previous
 section, so that ``sd_vld`` can stay at 0 while the link runs on, and gives
 the tap the outage rule of release 1.3 as the patched ``fpc_ltp`` holds it.
-The sender, the link and the link's receiver are those of ``link_replay.m``.
-We wrote it as a new file so that ``link_replay.m`` stays the model of release
-1.2's rule, with the figures of its runs unchanged. The PCS, the fourth tap
-state and the checker's counters would change all of them.
+The sender, the link and the link's receiver are those of ``link_replay.m``,
+which models the current rule without outages. The PCS, the fourth tap state
+and the checker's counters would change all of its figures, so the outage has
+a file of its own.
 
 The tap has the four states of the RTL. Distances in the table are for 16
 sequence values, where the RTL's are 1 to 128 and 1 to 65.
@@ -198,6 +227,10 @@ sequence values, where the RTL's are 1 to 128 and 1 to 65.
      - ``outage_wait``
      - Any other, with no gap
      - 1 to N behind
+
+A bad LTP with the expected number takes the synchronised state and the
+resynchronisation wait to synchronised, with the run at 0, as in
+``link_replay``. In the outage wait a bad LTP changes nothing.
 
 An outage is modelled as follows:
 
@@ -247,8 +280,9 @@ forward. The model moves every number down by a multiple of 16 at each
 acknowledgment, which keeps the states to those of 16 start positions.
 
 One error lets a replay be in flight when an outage starts or ends, or a bad
-LTP follow it. Two errors let both happen around one outage, and a replay
-request be lost so that the sender's timer resends the whole window.
+LTP follow it. Two errors let both happen around one outage, and let the
+replay of the expected LTP fail so that the sender's timer resends the whole
+window.
 
 The loss bound
 ~~~~~~~~~~~~~~
@@ -291,8 +325,8 @@ Gaps and the wait's window
 The tap counts one gap at each outage, by the rule, and none at the release
 from the outage wait. The model asserts that a resynchronisation gap comes
 only after a bad LTP at the tap since the last release, so an outage never
-leads to a second gap. With one error the gap is also counted only for an LTP
-that the link has accepted, as in ``link_replay``.
+leads to a second gap. The gap is also counted only for an LTP that the link
+has accepted, as in ``link_replay``, whatever the number of errors.
 
 A wait that drops good LTPs only up to N - 1 behind still releases in order,
 and never twice, with one error. That run passes once the bound's assertions
@@ -318,7 +352,9 @@ once in each run, or the run fails:
   that starts in the resynchronisation wait,
 - a release after outages of 13 to 15, 16 and more than 16 LTPs,
 - a replay dropped in the outage wait, a bad LTP in it, and a release after
-  a replay on the wire or a bad LTP at the tap.
+  a replay on the wire or a bad LTP at the tap,
+- a failed replay after LTPs ahead and one in the resynchronisation wait (in
+  ``link_outage_errors``).
 
 We saw the model fail on copies with one fault each. Framing after an outage
 as after a reset, which drops the first LTP even when it is whole (review row
@@ -563,8 +599,9 @@ Results
 
 ``make model`` builds each run with ``rumur --threads 4`` and
 ``cc -O2 -mcx16``, and runs it with a five-minute limit. The figures below
-are from one ``make model MODEL_THREADS=4``, where every run reported no
-error. The whole of it, builds included, took 172 s.
+are from one ``make model MODEL_THREADS=4`` of the current models, where every
+run reported no error. The whole of it, builds included, took 246 s, with
+other jobs loading the machine.
 
 .. list-table::
    :header-rows: 1
@@ -581,50 +618,156 @@ error. The whole of it, builds included, took 172 s.
      - under 1 s
    * - ``link_replay_errors``
      - Link, four errors
-     - 647,889
-     - 1,658,736
-     - 3 s
+     - 618,257
+     - 1,583,952
+     - 4 s
    * - ``link_outage``
      - Link and outages, one error, two outages
      - 1,647,929
      - 5,109,788
-     - 8 s
+     - 11 s
    * - ``link_outage_errors``
      - Link and outages, two errors, one outage
-     - 1,918,594
-     - 4,825,307
-     - 9 s
+     - 1,937,730
+     - 4,887,339
+     - 16 s
    * - ``bank_pipe_sequence``
      - Bank, sequence path, old word
      - 117,202
      - 1,054,818
-     - 10 s
+     - 14 s
    * - ``bank_pipe_sequence_any_read``
      - Bank, sequence path, arbitrary word
      - 297,682
      - 10,716,552
-     - 43 s
+     - 53 s
    * - ``bank_pipe_table``
      - Bank, outstanding table, two send times, no tick
      - 600,931
      - 5,408,379
-     - 56 s
+     - 70 s
    * - ``bank_pipe_ageing``
      - Bank, outstanding table and tick, one send time
      - 374,921
      - 4,029,284
-     - 22 s
+     - 28 s
 
 With ``LATE_MARK`` set to false, so that a tick marks the message in S3 as
 well, ``bank_pipe_ageing`` fails after 729 states with the trace of
 ``bank_tick_after_placement``. That run is not part of ``make model``.
 
-The outage model was also run with larger settings through ``MODEL_RUNS``.
-With two errors and two outages it passes with 12,414,226 states in 68 s, and
-with three errors and one outage with 8,699,496 states in 49 s. These are left
-out of ``make model`` to keep it under five minutes. With ``FAULT_EXTENDS``
-set to false it fails at once with the trace of ``link_outage_fault_before``
-(0, 1 both, [2], 3).
+The link models were also run with other settings through ``MODEL_RUNS``, on
+4 threads and with the same five-minute limit. These runs are not part of
+``make model``. A run with fewer errors is contained in one with more, so the
+four errors of ``link_replay_errors`` include every case of two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Errors and outages
+     - Rule
+     - Result
+     - States
+     - Time
+   * - ``link_replay``
+     - 2
+     - Current
+     - Pass
+     - 78,634
+     - under 1 s
+   * - ``link_replay``
+     - 3
+     - Current
+     - Pass
+     - 265,088
+     - 1 s
+   * - ``link_replay``
+     - 5
+     - Current
+     - Pass
+     - 1,115,825
+     - 7 s
+   * - ``link_replay``
+     - 6
+     - Current
+     - Fails, an LTP released as an alias after the tap alone lost half the
+       sequence space (the limit of ``link_tap_outage_alias``)
+     -
+     - 2 s
+   * - ``link_replay``, 32 sequence values, true number modulo 64
+     - 6
+     - Current
+     - Pass
+     - 3,439,007
+     - 30 s
+   * - ``link_replay``, 32 sequence values, true number modulo 64
+     - 8
+     - Current
+     - Pass
+     - 6,498,102
+     - 61 s
+   * - ``link_replay``
+     - 1
+     - Release 1.2
+     - Pass
+     - 13,663
+     - under 1 s
+   * - ``link_replay``
+     - 2
+     - Release 1.2
+     - Fails, gap for an LTP still to come (trace of
+       ``link_failed_replay_run`` or ``link_failed_replay_wait``)
+     -
+     - under 1 s
+   * - ``link_outage``
+     - 2 errors, 2 outages
+     - Current
+     - Pass
+     - 12,457,874
+     - 121 s
+   * - ``link_outage``
+     - 3 errors, 1 outage
+     - Current
+     - Pass
+     - 8,893,080
+     - 80 s
+   * - ``link_outage``
+     - 4 errors, 1 outage
+     - Current
+     - Not finished. The search ended without an error at about 28 million
+       states, and the liveness proof was cut at five minutes
+     -
+     - 300 s
+   * - ``link_outage``
+     - 3 errors, 2 outages
+     - Current
+     - Not finished. The search ended without an error at about 55 million
+       states, and the liveness proof was cut at five minutes
+     -
+     - 300 s
+   * - ``link_outage``
+     - 1 error, 2 outages
+     - Release 1.2
+     - Pass
+     - 1,647,929
+     - 10 s
+   * - ``link_outage``
+     - 2 or 3 errors, 1 outage
+     - Release 1.2
+     - Fails, gap for an LTP still to come (trace of
+       ``link_failed_replay_wait``)
+     -
+     - under 1 s
+
+With one error the two rules give the same states, because a failed replay
+needs two errors. On 4 threads the release 1.2 runs of ``link_replay`` find
+either trace, depending on the threads' timing. On one thread, with the
+false-gap assertion limited to traces in which the failed replay did or did
+not arrive in the resynchronisation wait, ``link_replay`` gives the shortest
+trace of each case, as listed under Counterexamples. With ``FAULT_EXTENDS`` set to
+false the outage model still fails at once on the outage's loss bound, and so
+do the outage wait's windows of N - 1 and N + 1.
 
 What the models leave out
 -------------------------
@@ -633,6 +776,13 @@ What the models leave out
   LTPs and the replay timer as described above. ``link_replay`` has no outage
   of ``sd_vld``. The tap's hold buffer, its CRC-14 and its timing in receive
   cycles are not modelled.
+- A bad LTP carries its sequence number as sent. A number corrupted on the
+  sideband, which could hide a failed replay or make another bad LTP look
+  like one, is not modelled.
+- In ``link_replay`` a replay in the resynchronisation wait ends the wait,
+  where the RTL goes on waiting. ``link_outage`` has the RTL's states. A copy
+  of ``link_replay`` that keeps the wait gives the same states in both of its
+  runs in ``make model``.
 - Outage: no soft reset, disable or rate switch of the port during an outage,
   and no outage while the port is unsynchronised, since the RTL does not
   detect one then. Runs of ``sd_vld`` at 0 shorter than T are not modelled,

@@ -10,6 +10,7 @@ const
   MAX_OUTAGES : 2;           -- outages in one run
   MAX_OUTAGE_LTPS : 17;      -- LTPs that the link delivers during one outage
   FAULT_EXTENDS : true;      -- false: a bad LTP at the tap leaves the outage's length as it is
+  FAILED_REPLAY_SYNCS : true; -- false: release 1.2's rule, a bad LTP never ends the run
 
 type
   id_t : 0..ID_MOD-1;
@@ -182,6 +183,16 @@ begin
 
   if ltp.tap_bad then
     -- counted as a CRC error and dropped
+    if (tap_state = SYNCED | tap_state = RESYNC) & behind = 0 then
+      -- failed replay of the expected LTP, which the link sends again
+      -- a failed replay needs two errors, so a run with one passes these covers
+      cover "failed replay after LTPs ahead" tap_state = SYNCED & tap_ahead > 0 | MAX_ERRORS = 1;
+      cover "failed replay in the resynchronisation wait" tap_state = RESYNC | MAX_ERRORS = 1;
+      if FAILED_REPLAY_SYNCS then
+        tap_state := SYNCED;
+        tap_ahead := 0;
+      endif;
+    endif;
     if tap_state = OUTAGE_WAIT then
       cover "bad LTP in the outage wait" true;
       if FAULT_EXTENDS then
@@ -238,9 +249,7 @@ begin
     -- resynchronise and count a gap
     assert is_ahead(forward(tap_next_id, ltp.id)) "tap resynchronised onto an older LTP";
     assert tap_fault "gap counted without a bad LTP at the tap";
-    if MAX_ERRORS = 1 then
-      assert is_ahead(forward(tap_next_id, rx_expected)) "tap counted a gap for an LTP that is still to come";
-    endif;
+    assert is_ahead(forward(tap_next_id, rx_expected)) "tap counted a gap for an LTP that is still to come";
     tap_release(ltp);
   endif;
 end;

@@ -13,6 +13,7 @@ const
   BACK_DEPTH : 2;       -- acknowledgments and replay requests in flight
   MAX_ERRORS : 1;       -- corrupted LTPs in one run
   MAX_TAP_RESETS : 1;   -- soft resets of the tap in one run
+  FAILED_REPLAY_SYNCS : true; -- false: release 1.2's rule, a bad LTP never ends the run
 
 type
   id_t : 0..ID_MOD-1;
@@ -224,7 +225,17 @@ begin
   -- tap
   tap_released := false;
   if ltp.tap_bad then
-    -- neither counts in the run nor ends it
+    -- A failed replay of the expected LTP starts the run again, because the
+    -- link's next pass repeats the LTPs ahead. Other bad LTPs neither count
+    -- in the run nor end it.
+    if tap_synced & seq = tap_expected then
+      -- a failed replay needs two errors, so a run with one passes these covers
+      cover "failed replay after LTPs ahead" tap_missed > 0 & tap_missed < REPLAY_WINDOW | MAX_ERRORS = 1;
+      cover "failed replay in the resynchronisation wait" tap_missed = REPLAY_WINDOW | MAX_ERRORS = 1;
+      if FAILED_REPLAY_SYNCS then
+        tap_missed := 0;
+      endif;
+    endif;
   elsif !tap_synced then
     tap_synced := true;
     tap_expected := (seq + 1) % SEQ_MOD;
@@ -241,9 +252,7 @@ begin
     if tap_missed = REPLAY_WINDOW then
       -- resynchronise and count a gap
       assert is_ahead(forward(tap_next_id, ltp.id)) "tap resynchronised onto an older LTP";
-      if MAX_ERRORS = 1 then
-        assert is_ahead(forward(tap_next_id, rx_expected)) "tap counted a gap for an LTP that is still to come";
-      endif;
+      assert is_ahead(forward(tap_next_id, rx_expected)) "tap counted a gap for an LTP that is still to come";
       tap_expected := (seq + 1) % SEQ_MOD;
       tap_missed := 0;
       tap_released := true;
