@@ -48,25 +48,24 @@
    endfunction
  
    function automatic void finish_run();
-@@ -148,6 +157,10 @@
+@@ -148,12 +157,17 @@
    endfunction
  
    // EVENT CHECK
-+  // Each LTP of the outage cases carries one packet of MARK_CONTEXT, tagged with the LTP's mark,
-+  // so that the events tell which LTPs the port released.
++  // Each LTP of the outage and failed replay cases carries one packet of MARK_CONTEXT, tagged with
++  // the LTP's mark, so that the events tell which LTPs the port released, expected or not.
 +  localparam bit [9:0] MARK_CONTEXT = 10'h2c7;
 +  bit [15:0] released_marks [$];
    logic         last_valid = 1'b0;
    logic         last_ready = 1'b0;
    logic [159:0] last_data = '0;
-@@ -160,6 +173,7 @@
-     end
-     expected = model.events.pop_front();
-     if (data !== expected) fail($sformatf("event %0d is %h, expected %h", events_taken, data, expected));
-+    if (data[75:66] == MARK_CONTEXT) released_marks.push_back(data[31:16]);
-     events_taken++;
-   endfunction
  
+   function automatic void take_event(logic [159:0] data);
+     event_t expected;
++    if (data[75:66] == MARK_CONTEXT) released_marks.push_back(data[31:16]);
+     if (model.events.size() == 0) begin
+       fail($sformatf("event %0d not expected: %h", events_taken, data));
+       return;
 @@ -290,6 +304,16 @@
    endtask
  
@@ -140,7 +139,15 @@
        pairs_driven++;
      end
    endtask
-@@ -839,13 +864,14 @@
+@@ -797,6 +822,7 @@
+     bad_crc_percent = 4;
+     long_percent = 50;
+     send_ltps(120);
++    failed_replay_cases();
+   endtask
+ 
+   // Back-to-back 3-flit packets, first on one lane, then on every lane.
+@@ -839,13 +865,14 @@
      wait_drained();
      check_counters();
  
@@ -157,7 +164,7 @@
      check_counters();
      bad_crc_percent = 15;
      scheduler.preempt_percent = 10;
-@@ -868,16 +894,22 @@
+@@ -868,16 +895,22 @@
      case_start = model.counters;
    endfunction
  
@@ -181,7 +188,7 @@
      check_counters();
    endtask
  
-@@ -927,7 +959,9 @@
+@@ -927,7 +960,9 @@
      send_queued();
      end_case("link_behind_counted_two_errors", 2, 0, 4, 0);
  
@@ -192,7 +199,15 @@
      start = link.next_seq;
      queue_ltp(1'b1);
      repeat (5) queue_ltp();
-@@ -1052,6 +1086,7 @@
+@@ -997,6 +1032,7 @@
+     send_queued();
+     end_case("link_reset_during_replay, after the reset", 2, 0, 0, 0);
+     send_ltps(6);
++    failed_replay_cases();
+   endtask
+ 
+   // Runs of good LTPs ahead of the expected one, on both sides of the 64 that start a resync.
+@@ -1052,6 +1088,7 @@
      end_case("link_window_exceeded", 2, 1, 66, 1);
  
      // a replay after 40 ahead starts the run again, so 40 more do not resynchronise
@@ -200,7 +215,7 @@
      start_case();
      start = link.next_seq;
      queue_ltp(1'b1);
-@@ -1063,6 +1098,7 @@
+@@ -1063,6 +1100,7 @@
      end_case("replay inside the run", 81, 1, 1, 0);
  
      // a bad LTP inside the run neither counts nor ends it, so the 65th good one resynchronises
@@ -208,7 +223,7 @@
      start_case();
      start = link.next_seq;
      queue_ltp(1'b1);
-@@ -1092,8 +1128,9 @@
+@@ -1092,8 +1130,9 @@
      end_case("link_tap_outage_alias", 2, 128, 128, 0);
      send_ltps(6);
  
@@ -220,7 +235,7 @@
      start_case();
      repeat (63) begin
        queue_ltp();
-@@ -1108,11 +1145,11 @@
+@@ -1108,11 +1147,11 @@
      if (!scheduler.all_closed()) fail("bench: packets still open at the resynchronisation");
      scheduler.starts_enabled = 1'b1;
      send_ltps(1);
@@ -235,7 +250,7 @@
      start_case();
      repeat (64) begin
        queue_ltp();
-@@ -1122,10 +1159,10 @@
+@@ -1122,10 +1161,10 @@
      repeat (AHEAD_LIMIT + 128) queue_ltp();
      send_queued();
      send_ltps(1);
@@ -248,7 +263,7 @@
      start_case();
      repeat (256) begin
        queue_ltp();
-@@ -1133,10 +1170,486 @@
+@@ -1133,10 +1172,546 @@
      end
      drive_quiet(16);
      send_ltps(1);
@@ -733,10 +748,70 @@
 +    check_counters();
 +  endtask
 +
++  // FAILED REPLAYS
++  // The link's replay of the expected LTP is hit again after a first pass of `outstanding` LTPs,
++  // and the third pass comes whole. Each bad copy of the expected LTP starts the run of LTPs ahead
++  // again, so the two passes never add up to a resynchronisation, and every LTP is released once,
++  // in order, with no gap. Every LTP carries one marked packet, and the port's events show which
++  // LTPs it released.
++  //   link_failed_replay_run: 0, 1 both, 2 to 41, 1 both, 2 to 41, 1 to 42
++  //   link_failed_replay_wait: 0, 1 both, 2 to 65, 1 both, 2 to 65, 1 to 66, where the first pass
++  //   fills the run of 64 ahead and the failed replay meets the wait to resynchronise
++  task automatic link_failed_replay(string name, int outstanding);
++    bit [7:0] start;
++    bit [15:0] first_mark;
++    int releases [int];
++    int twice = 0;
++    int previous = -1;
++    bit ordered = 1'b1;
++    string order = "kept";
++    int lost;
++
++    quiesce();
++    wait_drained();
++    released_marks.delete();
++
++    // LTP 0 also ends the wait of the outage that the drain's quiet wire made
++    start_case();
++    first_mark = next_mark;
++    queue_marked_ltp();
++    start = link.next_seq;
++    queue_marked_ltp(0, 1'b1);
++    repeat (outstanding - 1) queue_marked_ltp();
++    link.resend(start, 1'b1);
++    link.replay_from(start + 8'd1);
++    link.replay_from(start);
++    queue_marked_ltp();
++    send_queued();
++    end_case(name, outstanding + 2, 2, 0, 0);
++
++    // every LTP of the case released once and in order
++    wait_drained();
++    foreach (released_marks[i]) begin
++      int offset = 16'(released_marks[i] - first_mark);
++      if (offset >= outstanding + 2) continue;
++      if (releases.exists(offset)) twice++;
++      else releases[offset] = 1;
++      if (offset <= previous) ordered = 1'b0;
++      previous = offset;
++    end
++    lost = outstanding + 2 - releases.num();
++    if (!ordered) order = "broken";
++    $display("REPLAY rate=%s %s lost=%0d released_twice=%0d order=%s", rate_name(), name, lost, twice, order);
++    if (lost != 0 || twice != 0 || !ordered)
++      fail($sformatf("case %s at %s: %0d LTPs lost, %0d released twice, order %s", name, rate_name(), lost,
++                     twice, order));
++  endtask
++
++  task automatic failed_replay_cases();
++    link_failed_replay("link_failed_replay_run", 41);
++    link_failed_replay("link_failed_replay_wait", AHEAD_LIMIT + 1);
++  endtask
++
    // Event FIFO overflow with ev_ready held low, then the drain.
    task automatic run_overflow();
      ready_percent = 100;
-@@ -1151,7 +1664,8 @@
+@@ -1151,7 +1726,8 @@
      model.fifo_room = FIFO_DEPTH;
      scheduler.idle_percent = 0;
      send_ltps(12);
@@ -746,7 +821,7 @@
      check_status(EV_DROP);
      check_status(EV_SENT);
      model.fifo_room = -1;
-@@ -1174,17 +1688,20 @@
+@@ -1174,17 +1750,20 @@
      lane_mask = 16'h00ff;
      send_ltps(10);
      capture_lane(3, 21, 1'b1, 40);
@@ -767,7 +842,7 @@
      check_status(CAP_STATUS);
      check_capture_words();
      quiesce();
-@@ -1192,11 +1709,13 @@
+@@ -1192,11 +1771,13 @@
      status_write(CAP_CTRL, 32'h200 | 7);
      check_status(CAP_STATUS);
      read_capture_in_traffic(12);
@@ -781,7 +856,7 @@
      status_write(CAP_CTRL, 32'h200 | 13);
      check_status(CAP_STATUS);
      send_ltps(6);
-@@ -1290,6 +1809,7 @@
+@@ -1290,6 +1871,7 @@
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
@@ -789,7 +864,7 @@
      void'($urandom(seed));
      idle_bus();
      cfg_rate = test == "rate50";
-@@ -1322,6 +1842,9 @@
+@@ -1322,6 +1904,9 @@
        default:      fail({"unknown test ", test});
      endcase
  
@@ -869,7 +944,7 @@
      function bit is_synced();
        return synced;
      endfunction
-@@ -402,22 +416,84 @@
+@@ -402,22 +416,93 @@
        return held;
      endfunction
  
@@ -896,9 +971,9 @@
        if (!framed) begin
 -        framed = 1;
 +        if (ltp_end) framed = 1;
-         return;
-       end
- 
++        return;
++      end
++
 +      ltp_pairs[pair_count] = flits;
 +      pair_count++;
 +      if (ltp_end || pair_count == LTP_PAIRS) end_ltp(ltp_end, crc, seq);
@@ -925,9 +1000,9 @@
 +      cut_pending = 0;
 +      if (cut && pairs < LTP_PAIRS) return;
 +      if (pairs < LTP_PAIRS || !ltp_end) begin
-+        counters[LTP_CRC_ERR]++;
-+        return;
-+      end
++        bad_ltp(ltp_end, seq);
+         return;
+       end
 +      for (int pair = 0; pair < LTP_PAIRS; pair++) begin
 +        ltp.flits[2 * pair] = ltp_pairs[pair][64:0];
 +        ltp.flits[2 * pair + 1] = ltp_pairs[pair][129:65];
@@ -936,13 +1011,23 @@
 +      ltp.seq = seq;
 +      take_ltp(ltp);
 +    endfunction
-+
+ 
 +    // LINK TRANSFER PACKETS
++
++    // A bad LTP that ends with sd_ltp_end and carries the expected number is the link's replay of the
++    // expected LTP, hit again. While the port is synchronised, or waits to resynchronise after 64
++    // ahead, it starts the run of LTPs ahead again, which ends the wait without a gap. The link
++    // sends that LTP and the ones after it once more, and the runs of two passes must not add up.
++    protected function void bad_ltp(bit ltp_end, bit [7:0] seq);
++      counters[LTP_CRC_ERR]++;
++      if (ltp_end && synced && !waiting && seq == expected_seq) ahead_run = 0;
++    endfunction
 +
 +    protected function void take_ltp(ltp_t ltp);
 +      bit [7:0] behind;
        if (ltp_crc14(ltp.flits) != ltp.crc) begin
-         counters[LTP_CRC_ERR]++;
+-        counters[LTP_CRC_ERR]++;
++        bad_ltp(1'b1, ltp.seq);
          return;
        end
  
@@ -959,7 +1044,7 @@
          behind = expected_seq - ltp.seq;
          if (behind >= 1 && behind <= 128) begin
            counters[LTP_REPLAY]++;
-@@ -439,16 +515,6 @@
+@@ -439,16 +524,6 @@
        for (int index = 0; index < LTP_FLITS; index++) take_flit(ltp.flits[index]);
      endfunction
  
