@@ -10,14 +10,91 @@ its release run built and signed off; the commits after it add that run's record
 pictures and the documents that declare it (run record Release 1.2, ``runs/release_1.2.rst``).
 
 Release 1.3 counts an outage of ``sd_vld`` at the tap (FPC specification, Release 1.3), as a
-functional ECO on release 1.2's routed partition. It is commit ``2ae1c95`` and the current
-release (run record Release 1.3, ``runs/release_1.3.rst``).
+functional ECO on release 1.2's routed partition. It is commit ``2ae1c95`` (run record Release
+1.3, ``runs/release_1.3.rst``). Release 1.3.1 adds the failed replay rule to the same ECO. It is
+commit ``55b4f00`` and the current release (run record Release 1.3.1,
+``runs/release_1.3.1.rst``).
 
 Releases 1.0 and 1.1 were signed off under the limits committed with them, and their commits
 still build with ``make release``. A sign-off of either against today's limits reads the raised
 macro power of release 1.2, which their ungated SRAMs do not need: under it their static drop
 would be charged well above the assumption, and ``make sram-gates`` fails on them for want of
 gates, as it must.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes one rule of the LTP check in the receive domain of ``fpc_port``. A bad
+LTP whose ``sd_ltp_end`` carries the expected number, while the port is synchronised or waits to
+resynchronise, starts the run of LTPs ahead again and ends the wait (FPC interface, Link
+transfer packets). Two link errors on one LTP then lose nothing. Release 1.3 could give the
+expected LTP up in the second pass, count a gap and lose it with the LTPs after it, 25 of them
+with 41 outstanding. The outcomes of a loss at the tap and of an outage
+do not change, and no port, register, clock or SRAM changes.
+
+The rule is part of the same RTL patch, so the ECO stage runs once on release 1.2's routed
+partition, as for release 1.3, and the top is again release 1.2's layout with the ECO
+partition's GDS merged in. The ECO configurations, their goals and the frozen layouts are
+those of release 1.3. Release 1.3's own ``make release`` runs from ``2ae1c95``.
+
+Its figures come from one ``make release`` in a clean clone of ``55b4f00``, with ``build``
+linked to an empty folder, and one ``signoff run --release`` of ``fpc_top_eco`` at ``6b3d1c1``
+on the layouts of that build. The release run's partition sign-off, project checks and hand-off
+passed, and its top sign-off failed only its mutants check (25 of 30). A mutant of the new rule
+in port 1 survived, since the top bench drove no failed replay. ``6b3d1c1`` adds a failed
+replay at every port to the top bench's ``test=errors`` and changes nothing else. A whole
+``make release`` of ``6b3d1c1`` was not run (run record Release 1.3.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run --release``
+     - Checks
+   * - ``fpc_port_eco``, release run of ``55b4f00``
+     - SIGNOFF PASS
+     - 31 passed, frozen, goals, rebuilt and record included. Not applicable: antenna,
+       levels, faults.
+   * - ``fpc_top_eco``, release run of ``55b4f00``
+     - SIGNOFF FAIL
+     - 30 passed, mutants failed (25 of 30 caught, bar 85%)
+   * - ``fpc_top_eco`` at ``6b3d1c1``, same layouts
+     - SIGNOFF PASS
+     - 31 passed, frozen, goals, levels and record included. Not applicable: antenna,
+       rebuilt, faults.
+
+.. list-table:: Release 1.3.1 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.3.1
+   * - ECO cells added, removed, resized, moved
+     - 152, 84, 0, 0
+     - 156, 86, 0, 0
+   * - Nets routed again, as sign-off counts them
+     - 393
+     - 391
+   * - Worst setup, partition and top
+     - +36.3 and +12.3 ps
+     - +34.0 and +9.3 ps
+   * - Worst hold, partition and top
+     - +8.9 and +13.9 ps
+     - +8.9 and +13.9 ps
+   * - Mutants caught, partition
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Mutants caught, top
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - Outage outcomes, 49 cases at each rate
+     - within the bound, one gap each
+     - unchanged
+
+The worst setup of both levels still runs from ``rst_n`` through the receive reset's scan
+bypass, in shift in the partition and through the partition view's arc into ``u_port3`` at the
+top. It lost 2.3 ps in the partition and 3.1 ps at the top. The worst ``func100`` path of the
+partition still ends at ``u_ltp.ahead_run`` and gained 13.4 ps (+60.1 ps).
 
 Release 1.3
 -----------
@@ -516,5 +593,9 @@ Function:
 
 - A loss of 64 or more LTPs at one port alone, with the link's own receiver unaffected, costs a
   whole turn of 256 LTPs and counts no gap (FPC interface, Loss at the tap).
+- The failed replay rule takes the number on a bad LTP's sideband as sent. A corrupted number
+  can hide a failed replay or imitate one, and neither case is modelled or tested. No bench case
+  drives a failed replay that ends before its eighth pair, or a bad LTP with the expected number
+  in the wait after an outage.
 - The bank model follows the RTL pipeline with one set of two ways and ticks at least 2 cycles
   apart. Its case of a tick 3 cycles after a message is taken has no directed test.

@@ -425,6 +425,11 @@ FPC interface, Outage at the tap, gives the rule and its outcome by ``L``
 modulo 256 beside release 1.2's, and the cost of a link error in the wait. No
 port, register address, clock, reset length or SRAM changes.
 
+Release 1.3.1 adds one rule to the same ECO. A bad LTP whose ``sd_ltp_end``
+carries the expected number starts the run of LTPs ahead again and ends a
+resynchronisation wait (FPC interface, Link transfer packets), so that two
+link errors on one LTP lose nothing. Its targets are those of release 1.3.
+
 The change is a functional ECO on the routed partition of release 1.2, which
 stays buildable and signed off as it is. The RTL and bench changes are patches
 in ``eco/``, applied by ``make`` to a copy outside ``rtl/`` and ``tb/``, so

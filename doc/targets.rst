@@ -9,7 +9,7 @@ Continuous integration
 ----------------------
 
 CI runs ``.ci/run``, which checks that the machine's tools are present and runs ``make ci``.
-That target first applies the release 1.3 patches in ``eco/`` to a copy of ``rtl/`` and ``tb/``
+That target first applies the release 1.3.1 patches in ``eco/`` to a copy of ``rtl/`` and ``tb/``
 under the build folder. It then runs ``signoff`` in the background: lock, design and bench of
 the frozen configurations ``fpc_port`` and ``fpc_top`` (release 1.2's RTL and the locked
 bench), and lock, design, bench, coverage and mutants of the ECO configurations
@@ -23,11 +23,13 @@ committed ``[frozen]`` table and ECO views are held to what the stage gives, and
 netlist is proved equal to the patched RTL.
 
 Coverage and mutants run on the ECO configurations only, since their RTL and bench differ from
-the frozen ones only in the outage rule. The frozen configurations' bench keeps the locked
+the frozen ones only in the outage and failed replay rules. The frozen configurations' bench keeps the locked
 bench running on the frozen RTL.
 
 The scan part of the floorplan check reads the routed database, since the chains are stitched
-again after the tree. With release 1.3, ``.ci/run`` of ``2ae1c95`` in a clean clone with an
+again after the tree. With release 1.3.1, ``.ci/run`` of ``6b3d1c1`` in a clean clone with an
+empty HOME passed in 3,987 s (66 minutes), beside a release run's reports and a top sign-off.
+With release 1.3, ``.ci/run`` of ``2ae1c95`` in a clean clone with an
 empty HOME passed in 1,877 s (31 minutes), with only text editing beside it. Earlier, that of
 ``c8d4c9f`` passed in 2,218 s (37 minutes), beside a sign-off run of the ECO top's mutants on
 eight jobs. The ECO top's mutants took 2,212 s of it and are its longest part; the
@@ -49,10 +51,10 @@ Targets
        ``--record``, the project's own checks, the 1.1 targets and the SRAM gate targets of
        release 1.2 (102 minutes in the record run of 1.1)
    * - ``make signoff-eco``
-     - Release 1.3: the ECO stage, the top's GDS merged again, and both ECO sign-off runs
+     - Release 1.3.1: the ECO stage, the top's GDS merged again, and both ECO sign-off runs
        (``fpc_port_eco``, then ``fpc_top_eco``) with ``--record``
    * - ``make release``
-     - Release 1.3: the frozen levels rebuilt and their locked benches run, ``make model``,
+     - Release 1.3.1: the frozen levels rebuilt and their locked benches run, ``make model``,
        ``make signoff-eco`` with ``signoff run --release`` (which compares with
        ``runs/signoff.csv`` and writes nothing to it), ``make eco-checks``, then the hand-off,
        its timing, the timing and clock-tree tables and the mux switch run from the ECO design
@@ -140,7 +142,7 @@ Repository
    * - ``tb/``
      - Testbenches and reference models of both levels, and the queue model, as locked
    * - ``eco/``
-     - Release 1.3 patches of the RTL and the testbench, applied to a copy under the build
+     - Release 1.3.1 patches of the RTL and the testbench, applied to a copy under the build
        folder
    * - ``constraints/``
      - SDC by level and mode
@@ -158,7 +160,7 @@ Repository
      - Protocol models
    * - ``views/``
      - The partition's LEF and Liberty at three corners, generated and held to a rebuild, and
-       in ``views/eco/`` those of the release 1.3 ECO partition
+       in ``views/eco/`` those of the release 1.3.1 ECO partition
    * - ``doc/``
      - Specification, interface, design review, constraints, integration notes, releases and
        other notes

@@ -63,3 +63,10 @@ rec_top_1.2,2026-12-26,fpc_top,signoff,,,,,,,"top power check with --record on t
 rel_port_1.2,2026-12-26,fpc_port,signoff,53.8,0.0,8.9,,0,8815.5,"make release of 5b2e25e in a clean clone: SIGNOFF PASS under --release, 29 checks; drop 0.23% and 0.24% with 1.9 mW added to each register file; 17.32 mW under test=b2b"
 rel_top_1.2,2026-12-26,fpc_top,signoff,18.5,0.0,13.9,,0,134560.0,"make release of 5b2e25e in a clean clone: SIGNOFF PASS under --release, 30 checks; drop 0.94% and 1.07% with the raised macro power; power_mw 238.11 mW, 162.9 mW without added power; release exit 0 after 8,543 s"
 rel_top_1.2_placed,2026-12-26,fpc_top,place,-66.9,,,,,,"placed view of the release build (make fpc_top-timing STAGE=3_place): core_clk -66.9 ps against +18.5 ps routed, reset bounds -119.4 ps against +28.2 ps; misses the 5% aim"
+rel_port_1.3,2026-12-26,fpc_port,signoff,36.3,0.0,8.9,,0,8815.5,"make release of 2ae1c95 in a clean clone (release 1.3, ECO partition): SIGNOFF PASS under --release, 31 checks; 152 cells added, 84 removed, 0 moved; repeated on the new machine with the same figures"
+rel_top_1.3,2026-12-26,fpc_top,signoff,12.3,0.0,13.9,,0,134560.0,"make release of 2ae1c95 in a clean clone (release 1.3, ECO top): SIGNOFF PASS under --release, 31 checks; top layout unchanged; release exit 0 after 7,734 s, 11,216 s on the new machine"
+eco_port_1.3.1_work,2026-12-27,fpc_port,signoff,34.0,0.0,8.9,,0,8815.5,"ECO partition with the failed replay rule, working build at 33deac1 and release 1.3's bench: SIGNOFF PASS, 31 checks, record 18 of 18; 156 cells added, 86 removed, 0 moved"
+eco_top_1.3.1_work,2026-12-27,fpc_top,signoff,,,,,,,"ECO top on the same build: 20 checks passed through gatesim; power and ir could not read the partition's report, which was in another folder; stopped during mutants for the release run"
+rel_port_1.3.1,2026-12-27,fpc_port,signoff,34.0,0.0,8.9,,0,8815.5,"make release of 55b4f00 in a clean clone: SIGNOFF PASS under --release, 31 checks, record 18 of 18; mutants 27 of 30 and 19 of 20; structure with the 25 unread st_wdata bits named one by one"
+rel_top_1.3.1,2026-12-27,fpc_top,signoff,9.3,0.0,13.9,,0,134560.0,"make release of 55b4f00: SIGNOFF FAIL under --release, 30 passed, mutants 25 of 30 (survivor 6 in port 1's failed replay rule, not reached by the top bench); project checks and reports passed; release exit 1 after 14,988 s"
+rel_top_1.3.1_rerun,2026-12-27,fpc_top,signoff,9.3,0.0,13.9,,0,134560.0,"signoff run --release of fpc_top_eco at 6b3d1c1 on the layouts of the release run of 55b4f00, with the top bench's failed replays: SIGNOFF PASS, 31 checks, record 19 of 19; mutants 26 of 30 and 17 of 20; 7,193 s"
