@@ -12,7 +12,7 @@ pictures and the documents that declare it (run record Release 1.2, ``runs/relea
 Release 1.3 counts an outage of ``sd_vld`` at the tap (FPC specification, Release 1.3), as a
 functional ECO on release 1.2's routed partition. It is commit ``2ae1c95`` (run record Release
 1.3, ``runs/release_1.3.rst``). Release 1.3.1 adds the failed replay rule to the same ECO. It is
-commit ``55b4f00`` and the current release (run record Release 1.3.1,
+commit ``6b3d1c1`` and the current release (run record Release 1.3.1,
 ``runs/release_1.3.1.rst``).
 
 Releases 1.0 and 1.1 were signed off under the limits committed with them, and their commits
